@@ -26,11 +26,15 @@ clock runs at 100 MHz from its own port.
 
 Each domain has an active-low reset port (``rst_core_n``, ``rx_rst_n_0..3``,
 ``presetn``). A reset may be asserted at any time, asynchronously. It is released
-through a synchronizer, so the logic leaves reset a few cycles of its own clock
-after the port rises. Every ready output of a domain (``axi_arready``,
-``axi_awready``, ``axi_wready``, ``apb_pready``) is low from the first edge of its
-clock at which the port is low until the synchronized reset is released, and the
-valid outputs of that domain (``axi_rvalid``, ``axi_bvalid``) are low in that time.
+through a synchronizer. The synchronizer also carries the assertion into the
+domain on clock edges, so the logic enters reset at the third edge of its own
+clock after the port falls and leaves it a few edges after the port rises. Every
+ready output of a domain (``axi_arready``, ``axi_awready``, ``axi_wready``,
+``apb_pready``) is low for exactly the time that the logic behind it is in reset,
+and the valid outputs (``axi_rvalid``, ``axi_bvalid``) are low in that time, so no
+port accepts a transfer while its logic is in reset. A transfer taken in the two
+edges between the port falling and the logic entering reset is lost with the
+reset, like every other transfer in flight.
 
 What a reset of one domain alone does:
 
@@ -210,6 +214,12 @@ The link has four lanes in each direction. A receive lane carries one 64-bit wor
 per ``rx_clk_i`` cycle when ``rx_valid_i`` is high, and a transmit lane one 32-bit
 word per ``clk_core`` cycle, so each lane moves 25.6 Gb/s.
 
+The four receive lanes carry words at one rate, set by the host's transmitter.
+Each lane's PHY delivers them on its recovered clock ``rx_clk_i``, which may run up
+to 300 ppm faster than that rate, with ``rx_valid_i`` low in the gaps. The lanes'
+clocks differ in phase and wander independently, so they are asynchronous to each
+other, but over a frame every lane delivers the same number of words.
+
 Each lane is framed in frames of 1,024 words. Word 0 of a frame is the alignment
 marker of that lane and word 1 is a skip word. Words 2 to 1,023 carry flits. The
 four lanes of one direction send their frames in step.
@@ -227,7 +237,8 @@ or two skip words after its marker. The receiver takes the word after the marker
 and its skips as the first flit word, counts 1,022 flit words and then expects the
 next marker. A missing marker, or a marker of the wrong lane, loses alignment,
 which is counted, and the receiver searches for markers again. The lanes of one
-direction may be skewed by up to four words at the receiver.
+direction may be skewed by up to four words at the receiver. The transmit lanes
+send zero words while the core is in reset.
 
 Flits
 ~~~~~

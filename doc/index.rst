@@ -1,0 +1,16 @@
+Maia-MMB
+========
+
+.. toctree::
+   :maxdepth: 1
+
+   plan
+   interface
+   core
+   link
+   registers
+   integration
+   design_review
+   model_checking
+   verification
+   flow
