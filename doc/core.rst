@@ -151,7 +151,7 @@ place when it hits, joins or allocates.
 Tracker
 -------
 
-``TRACKER_ENTRIES`` is 48 (32 to 64, set at the top). Entry number is the host
+``TRACKER_ENTRIES`` is 32 (32 to 64, set at the top from the first synthesis, see the plan). Entry number is the host
 read tag.
 
 ==============  ====  =================================================================

@@ -2,7 +2,7 @@
 module maia_mmb
   import mmb_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 48
+  parameter int TRACKER_ENTRIES = 32
 ) (
   // core clock and reset
   input  logic                    clk_core,
