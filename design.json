@@ -27,27 +27,116 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "rx_clk_0", "period_ns": 2.49925, "target_ns": 2.49925},
-    {"port": "rx_clk_1", "period_ns": 2.49925, "target_ns": 2.49925},
-    {"port": "rx_clk_2", "period_ns": 2.49925, "target_ns": 2.49925},
-    {"port": "rx_clk_3", "period_ns": 2.49925, "target_ns": 2.49925},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "rx_clk_0",
+      "period_ns": 2.49925,
+      "target_ns": 2.49925
+    },
+    {
+      "port": "rx_clk_1",
+      "period_ns": 2.49925,
+      "target_ns": 2.49925
+    },
+    {
+      "port": "rx_clk_2",
+      "period_ns": 2.49925,
+      "target_ns": 2.49925
+    },
+    {
+      "port": "rx_clk_3",
+      "period_ns": 2.49925,
+      "target_ns": 2.49925
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n_0", "active": "low", "sync": false},
-    {"port": "rx_rst_n_1", "active": "low", "sync": false},
-    {"port": "rx_rst_n_2", "active": "low", "sync": false},
-    {"port": "rx_rst_n_3", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n_0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "maia_mmb_tb",
+    "files": [
+      "model/mmb_ref_model.sv",
+      "tb/mmb_tb_pkg.sv",
+      "tb/mmb_apb_master.sv",
+      "tb/mmb_axi_master.sv",
+      "tb/mmb_host_link.sv",
+      "tb/maia_mmb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=ordering",
+      "+test=freeze",
+      "+test=core_reset",
+      "+test=lane_reset",
+      "+test=link_errors",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/plan.rst",
   "model": "model/mmb_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x28", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,280 @@
+Maia-MMB verification
+=====================
+
+The testbench ``maia_mmb_tb`` drives the bridge, instance ``dut`` with its
+default parameters, only through its ports, and checks everything it sees
+against the interface specification (Maia-MMB interface). It was written from
+that specification and from the port list and shared constants of the RTL, not
+from the RTL's logic. It is self-checking. A run prints ``BENCH FAIL`` with the
+time, core cycle and rule for every error it finds, and ends with the line
+``BENCH PASS`` only when it found none.
+
+The bench has four parts around the bridge:
+
+=======================  ===================================================================
+File                     Contents
+=======================  ===================================================================
+``model/mmb_ref_model``  transaction-level reference model: memory image, burst rules,
+                         acceptance order, per-ID order of R and B
+``tb/mmb_tb_pkg``        shared state of a run, the AXI transaction class, flit helpers
+``tb/mmb_host_link``     the host: four receive lanes at their own clocks, the four
+                         transmit lanes, host memory, answers, errors it can inject
+``tb/mmb_axi_master``    the emulated design's AXI master and the response scoreboard,
+                         with the freeze check
+``tb/mmb_apb_master``    the system control APB master
+``tb/maia_mmb_tb``       clocks, resets, the bridge, the watchdog and the runs
+=======================  ===================================================================
+
+Files are compiled in the order above, after the RTL and its macro models. The
+bench imports ``mmb_pkg`` for flit field positions, markers and the CRC
+function, and writes no file, uses no DPI and reaches into no instance of the
+bridge.
+
+Clocks
+------
+
+``clk_core`` runs at the period given by ``+period_ns`` (1.25 ns), ``pclk`` at
+10 ns, and each ``rx_clk_i`` at 2.5 ns with its own offset of up to 300 ppm.
+The lane clocks keep their edges on a real-valued grid, so an offset of a few
+ppm survives the 1 ps time precision. The workload run uses nominal lane
+clocks, the others use four different offsets each.
+
+Reference model
+---------------
+
+The model keeps a memory image of the host: every line starts with a
+deterministic content computed from its line address and beat, and every legal
+write is applied to it in the order of its AW handshake. The bridge takes at
+most one address a cycle, so the handshakes give the order of acceptance
+directly.
+
+A read takes its expected bytes from the image at its AR handshake. A write
+taken while a read of the same line is still open (its last beat not yet
+handshaken) adds its bytes to that read as allowed values, because the
+interface specification leaves that order free: each byte may come back with
+either value. The model allows exactly this and no more, so it neither forces
+the bridge to see such a write nor to miss it.
+
+Bursts follow the AXI4 port rules: size 4, INCR of 1 to 4 beats inside the line
+or WRAP of 2 or 4 beats. The model gives the beat order of each (a four-beat
+WRAP starting at beat 2 returns beats 2, 3, 0, 1). Any other burst must return
+``len`` + 1 beats of zero data with SLVERR, or SLVERR on B after all its W
+beats, and changes nothing.
+
+R beats of one ID must come in AR order and B responses of one ID in AW order.
+The beats of one burst must be contiguous, with ``axi_rlast`` on the last.
+
+A core reset loses every open request. The model then drops them and copies the
+host memory as it stands when the reset is released, because the writes that
+reached the host survive and the others are lost, as the specification says.
+
+Host link model
+---------------
+
+The host receives the four 32-bit transmit lanes on ``clk_core``, finds the
+markers, checks the skip word and the frame length, assembles flits and checks
+their CRC and unused fields. It answers:
+
+- an init with an init answer carrying the sequence number and its request
+  window, after dropping every request and partial flush it held,
+- a read request with four data flits from the host memory as it stands when
+  the request arrives, in any beat order, interleaved with other answers,
+  delayed, and on request duplicated or held back,
+- the four write data flits of a WCB tag and generation with one acknowledge,
+  after writing the masked bytes to its memory.
+
+The host holds one request per tag, and a newer request on a tag replaces the
+held one and purges its unsent answers. The bridge may finish a line from beats
+of an older generation, so a new request on a held tag is always taken as a
+replacement.
+
+On receive, the host decides the content of each word slot once, and each lane
+sends slot n when its own clock reaches the slot's scheduled time plus its skew
+of up to three words. The schedule runs at the slowest lane's period, so faster
+lanes leave gaps in ``rx_valid``, and in some runs all lanes pause together for
+a slot after a frame's skip word, which keeps the skew and adds gaps. Words
+with ``rx_valid`` low carry random data, sometimes a marker or a skip pattern.
+
+The host can corrupt chosen flits in either direction (read requests, inits and
+write data on transmit, data, acknowledges and init answers on receive) and one
+marker. It can also send flits that the bridge must drop: flits of an unknown
+type, repeated beats, and poisoned data (the inverted line) under a replaced
+generation or, after a core reset, under the tags of requests from before it.
+Poisoned data that the bridge takes shows up as wrong data at the scoreboard.
+The host itself never sends a poisoned flit that the live request, or the next
+generation on its way, could take.
+
+Checks
+------
+
+================================================  ==============================================
+Check                                             Rule of the interface specification
+================================================  ==============================================
+R data, resp, last, ID order, burst contiguity    AXI4 port, Reads, Requests that meet
+B resp and ID order                               Writes
+AW taken only after all its W beats, no W beat    Writes
+taken while an earlier burst waits for its AW
+no AR and AW handshake in one cycle               Requests that meet
+R and B valid held and payload stable             Reads
+ready and valid outputs low at every edge with    Clocks and resets
+``rst_core_n`` low, ``apb_pready`` likewise
+freeze high five cycles after every read that     Freeze
+cannot hit (see below)
+freeze low when nothing is open at the end        Freeze
+transmit framing, CRC and unused fields           Host link
+one request per tag, no more than the window      Initialisation and credits
+outstanding, no request before the init answer
+flushes of one line in order                      Requests that meet (flush against re-write)
+register values, errors, counters, STATUS         Registers
+every open request finished at the end            (watchdog and end of run)
+================================================  ==============================================
+
+The freeze check
+----------------
+
+The specification bounds ``freeze``: it rises at most five ``clk_core`` cycles
+after the AR handshake of every read that is not answered as a hit. From
+outside we cannot always tell a hit, so the bench checks only reads that
+certainly cannot hit. For a legal read of line L taken at cycle c, let the base
+be the later of the last core reset release and the AW handshake of the last
+legal write to L taken before c. If the host has completed no answer for L
+(all four beats sent with a good CRC, counted over every request and
+generation, poisoned and repeated copies included) between the base and cycle
+c + 5, then ``freeze`` must be high at the edge c + 5.
+
+This cannot fire falsely. Without such an answer the line cannot be valid in
+the cache (a write invalidates it, and every fill of older data is stale), it
+cannot be complete in the reorder buffer, and no read can have been looked up
+again as a hit. So freeze, once raised for this read, cannot have fallen by
+c + 5. The check covers reads of lines never fetched, written since they were
+fetched, and still in flight.
+
+It leaves out reads of lines that may be cached (fetched and not written
+since), including lines whose fill may have been dropped or evicted, reads
+whose line completed at the host within the five cycles, illegal bursts, and
+reads around a core reset. It never checks that a hit leaves freeze low, and it
+checks the release of freeze only where a run waits for freeze to fall (the L3
+case, O2, L7 and the end of every run).
+
+Figures
+-------
+
+The workload run prints three figure lines.
+
+``FIGURE hit_cycles_per_line`` is the largest of four hit phases on 32 lines
+read beforehand: 200 reads with one ID, 200 reads over 16 IDs, one miss
+followed by 200 hits on the same ID, and 200 hits on eight IDs while a
+sequential miss stream on a ninth makes the prefetcher fill. Each phase counts
+core cycles from the first R beat to the last R beat of its reads, inclusive,
+and divides by the lines returned in that window (the miss stream's lines
+included), so an R channel that is busy every cycle gives 4.0.
+
+``FIGURE link_rx_gbps`` and ``FIGURE link_tx_gbps`` are measured in a window
+where both directions are saturated at nominal clocks: reads of new lines and
+full-line writes of new lines are offered faster than the link can carry them,
+and the host sends acknowledges ahead of read data. The receive window is two
+whole frames from a marker on lane 0, timed at lane 0's own clock edges, and
+counts 256 bits for every framing slot and every slot that carried the first
+good copy of a beat for a held request or a good acknowledge of the latest
+generation. The transmit window is four whole frames from a marker and counts
+128 bits for every framing cycle and both cycles of every good read request and
+of every write data flit that became part of a flush that the host completed.
+Idle, repeated, corrupted and stale flits count zero.
+
+Runs
+----
+
+=========================  ====================================  ====================================  ================
+Run (plusargs)             Drives                                Checks                                Covers
+=========================  ====================================  ====================================  ================
+``+test=workload``         hit phases, then both link            scoreboard, freeze check, prints the  O4, O5, O6, B1
+                           directions saturated, nominal         three figures
+                           clocks
+``+test=random +seed=1``   900 + 600 random transactions on      scoreboard, order-free cases, freeze  L6 (minor parts)
+                           hot lines and sequential runs, 16     check, R and B stability
+                           IDs, INCR/WRAP and 8% illegal
+                           bursts, RREADY and BREADY spells,
+                           lanes slower than nominal (skip add),
+                           skew, pauses, repeated beats
+``+test=random +seed=2``   as seed 1, lanes faster (skip drop),  as seed 1, credit stalls              L2 (random)
+                           window 12, acknowledges first
+``+test=random +seed=3``   as seed 1, window 33, in-order host   as seed 1, prefetch switched off      registers
+                           with 400 ns delays, W gaps            midway
+``+test=ordering``         O1 reads in each of the 8 cycles      scoreboard after each case            O1, L2, cases 1
+                           after B and at 32 offsets from the                                          and 2, flush
+                           acknowledge, acknowledge ahead of                                           against
+                           older read data, L2 credit wait and                                         re-write,
+                           prefetch while in the WCB, write                                            prefetch against
+                           while a fill waits behind hits,                                             write, merging
+                           read during a half-sent W burst,
+                           re-write during a flush, merging
+``+test=freeze``           back-to-back AR with RREADY low 100   freeze check, exactly 64 reads taken  O2, O3, L3, L7,
+                           cycles, hits with RREADY low 200,     with RREADY low, freeze low while AR  cases 5 and 6
+                           demand read joining a held prefetch,  waits, freeze high while the WCB is
+                           200-line sequential run, 70 reads     full
+                           with RREADY held while frozen, WCB
+                           full with acknowledges held, three
+                           misses in consecutive cycles with
+                           every credit used
+``+test=core_reset``       core reset in cycles with AR, W or    no handshake in reset, first-cycle    L4, L5, L6,
+                           R handshakes high, with 48 reads and  accesses, poisoned old answers        case 3, case 4
+                           8 flushes held, during a flush, with  dropped, reads of flushed lines,
+                           the init answered late, the init      APB values in core reset
+                           lost and its answer lost, APB
+                           access in core reset
+``+test=lane_reset``       each ``rx_rst_n_i`` alone in          recovery by timeouts, AXI access in   L8
+                           mid-traffic                           the first cycle after each reset
+``+test=link_errors``      100 request, 100 data, 10 write and   every read completes, freeze low,     L1, L4
+                           10 acknowledge flits corrupted, one   CRC_ERRORS, RETRIES, ALIGN_LOSSES,
+                           marker of the wrong lane, unknown     DROPPED exact
+                           flit types, repeated beats, answers
+                           held past two read timeouts with
+                           poisoned older generations
+``+test=registers``        APB reset values, writable bits,      register values and errors, counter   registers,
+                           errors, prefetch on and off,          relations, SLVERR bursts, presetn     SLVERR bursts,
+                           counters, STATUS, timeout floor,      alone                                 L6 (APB)
+                           every legal and illegal burst
+                           shape, ``presetn`` in mid-access
+=========================  ====================================  ====================================  ================
+
+Every run has a watchdog (60 us of simulated time by default, ``+watchdog_us``
+to change it) and ends by waiting until every request has finished and
+``freeze`` is low.
+
+Results
+-------
+
+All ten runs were built with Verilator 5.046 (``--binary --timing``,
+timescale 1ns/1ps) against the RTL as it stood at hand-over, with the kit's
+fakeram models with their write corrected and a behavioural clock gate, and run
+with ``+period_ns=1.25``. Together they take about 7 s of wall time. Nine pass.
+``+test=core_reset`` fails: the AXI ready and valid outputs stay high for the
+first two ``clk_core`` edges after ``rst_core_n`` falls, which the interface
+specification (Clocks and resets) forbids. The run is listed in ``tb/pending``.
+
+The workload run (``+test=workload``) printed ``hit_cycles_per_line`` 4.000,
+``link_rx_gbps`` 102.400 and ``link_tx_gbps`` 102.400.
+
+Each check of the bench was seen to fail on a bad input: a freeze input held
+low fails the freeze check, one flipped R data bit fails the scoreboard, and
+one flipped transmit bit fails the host's CRC check. The reset check fails on
+the RTL as it stands.
+
+Limits of the bench
+-------------------
+
+- The freeze check covers only reads that certainly cannot hit (see above).
+  Hits are never checked for a low ``freeze``.
+- A host answer is checked only through the data that reaches the AXI port.
+  The bench cannot see whether the bridge took or dropped a given beat, so a
+  "used" flit in the link figures is the host's view.
+- The host model learns of a core reset from the bench and drops partial
+  flushes then, instead of detecting it on the link.
+- Lane skew at the pins stays below four words (three words plus less than one
+  word of clock phase). A skew of exactly four words is not driven.
+- The tracker size is not visible at the ports. With every answer held, the
+  RTL keeps 32 read requests outstanding, so the case of 48 outstanding reads
+  in L4 ran with 32 at the host and 4 more taken and waiting.
+- ``scan_en`` and ``scan_mode`` are held low, and no run uses scan.
+- Counter wrap-around, and ``axi_arready`` not depending on ``axi_arvalid``,
+  are not checked.

@@ -1,0 +1,2234 @@
+// Maia-MMB self-checking top-level testbench
+module maia_mmb_tb;
+
+  import mmb_pkg::*;
+  import mmb_ref_model::*;
+  import mmb_tb_pkg::*;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_READ_TIMEOUT = 12'h008;
+  localparam logic [11:0] REG_WRITE_TIMEOUT = 12'h00C;
+  localparam logic [11:0] REG_INIT_TIMEOUT = 12'h010;
+  localparam logic [11:0] REG_STATUS = 12'h014;
+  localparam logic [11:0] REG_HIT_COUNT = 12'h020;
+  localparam logic [11:0] REG_MISS_COUNT = 12'h024;
+  localparam logic [11:0] REG_CRC_ERRORS = 12'h028;
+  localparam logic [11:0] REG_RETRIES = 12'h02C;
+  localparam logic [11:0] REG_FREEZES = 12'h030;
+  localparam logic [11:0] REG_PREFETCHES = 12'h034;
+  localparam logic [11:0] REG_DROPPED = 12'h038;
+  localparam logic [11:0] REG_ALIGN_LOSSES = 12'h03C;
+
+  // clocks and resets
+  logic        clk_core = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic [3:0]  rx_clk = '0;
+  logic [3:0]  rx_rst_n = '0;
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b0;
+  real         core_period_ns = 1.25;
+  real         rx_half_ns[4];
+  real         rx_phase_ns[4];
+
+  // DUT ports
+  logic [3:0][63:0] rx_data;
+  logic [3:0]       rx_valid;
+  logic [3:0][31:0] tx_data;
+  logic                 axi_arvalid;
+  logic                 axi_arready;
+  logic [ID_BITS-1:0]   axi_arid;
+  logic [ADDR_BITS-1:0] axi_araddr;
+  logic [7:0]           axi_arlen;
+  logic [2:0]           axi_arsize;
+  logic [1:0]           axi_arburst;
+  logic                 axi_rvalid;
+  logic                 axi_rready;
+  logic [ID_BITS-1:0]   axi_rid;
+  logic [BEAT_BITS-1:0] axi_rdata;
+  logic [1:0]           axi_rresp;
+  logic                 axi_rlast;
+  logic                 axi_awvalid;
+  logic                 axi_awready;
+  logic [ID_BITS-1:0]   axi_awid;
+  logic [ADDR_BITS-1:0] axi_awaddr;
+  logic [7:0]           axi_awlen;
+  logic [2:0]           axi_awsize;
+  logic [1:0]           axi_awburst;
+  logic                 axi_wvalid;
+  logic                 axi_wready;
+  logic [BEAT_BITS-1:0] axi_wdata;
+  logic [STRB_BITS-1:0] axi_wstrb;
+  logic                 axi_wlast;
+  logic                 axi_bvalid;
+  logic                 axi_bready;
+  logic [ID_BITS-1:0]   axi_bid;
+  logic [1:0]           axi_bresp;
+  logic                 freeze;
+  logic                 apb_psel;
+  logic                 apb_penable;
+  logic                 apb_pwrite;
+  logic [11:0]          apb_paddr;
+  logic [31:0]          apb_pwdata;
+  logic [31:0]          apb_prdata;
+  logic                 apb_pready;
+  logic                 apb_pslverr;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  maia_mmb dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .rx_clk_0    (rx_clk[0]),
+    .rx_rst_n_0  (rx_rst_n[0]),
+    .rx_data_0   (rx_data[0]),
+    .rx_valid_0  (rx_valid[0]),
+    .rx_clk_1    (rx_clk[1]),
+    .rx_rst_n_1  (rx_rst_n[1]),
+    .rx_data_1   (rx_data[1]),
+    .rx_valid_1  (rx_valid[1]),
+    .rx_clk_2    (rx_clk[2]),
+    .rx_rst_n_2  (rx_rst_n[2]),
+    .rx_data_2   (rx_data[2]),
+    .rx_valid_2  (rx_valid[2]),
+    .rx_clk_3    (rx_clk[3]),
+    .rx_rst_n_3  (rx_rst_n[3]),
+    .rx_data_3   (rx_data[3]),
+    .rx_valid_3  (rx_valid[3]),
+    .tx_data_0   (tx_data[0]),
+    .tx_data_1   (tx_data[1]),
+    .tx_data_2   (tx_data[2]),
+    .tx_data_3   (tx_data[3]),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp),
+    .freeze      (freeze),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0),
+    .scan_in     ('0),
+    .scan_out    (scan_out)
+  );
+
+  mmb_host_link u_host (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .tx_data    (tx_data),
+    .rx_clk     (rx_clk),
+    .rx_data    (rx_data),
+    .rx_valid   (rx_valid)
+  );
+
+  mmb_axi_master u_axi (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .freeze      (freeze),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp)
+  );
+
+  mmb_apb_master u_apb (
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // clock generators
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    forever begin
+      #5.0;
+      pclk = ~pclk;
+    end
+  end
+
+  initial begin
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_half_ns[lane] = 1.25;
+      rx_phase_ns[lane] = 0.1 + 0.37 * real'(lane);
+    end
+  end
+
+  // Lane clocks keep their edges on a real-valued grid, so that offsets of a
+  // few ppm survive the 1 ps time precision.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_rx_clock
+    initial begin
+      real edge_ns;
+      #0.05;
+      edge_ns = rx_phase_ns[lane];
+      forever begin
+        #(edge_ns - $realtime);
+        rx_clk[lane] = ~rx_clk[lane];
+        edge_ns += rx_half_ns[lane];
+      end
+    end
+  end
+
+  // core cycle count
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  // freeze rises since the last core reset release
+  longint freeze_rises = 0;
+  logic   freeze_before = 1'b0;
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      freeze_rises = 0;
+      freeze_before = 1'b0;
+    end else begin
+      if (freeze && !freeze_before) begin
+        freeze_rises++;
+      end
+      freeze_before = freeze;
+    end
+  end
+
+  // port activity while the link window is open
+  longint window_cycles = 0;
+  longint window_aw_stalled = 0;
+  longint window_w_stalled = 0;
+  longint window_ar_stalled = 0;
+  longint window_frozen = 0;
+  longint window_aw_taken = 0;
+  always @(posedge clk_core) begin
+    if (u_host.tx_in_window()) begin
+      window_cycles++;
+      window_aw_stalled += longint'(axi_awvalid && !axi_awready);
+      window_w_stalled += longint'(axi_wvalid && !axi_wready);
+      window_ar_stalled += longint'(axi_arvalid && !axi_arready);
+      window_frozen += longint'(freeze);
+      window_aw_taken += longint'(axi_awvalid && axi_awready);
+    end
+  end
+
+  // settings of the run
+  string  test_name;
+  int     seed = 0;
+  int     read_timeout = 16'h0800;
+  int     write_timeout = 16'h0800;
+  int     init_timeout = 400;
+  real    watchdog_us = 60.0;
+  int     fresh_counter = 0;
+  bit     background_stop = 1'b0;
+  int     jobs_running = 0;
+
+  // run
+  initial begin
+    $timeformat(-9, 1, "", 0);
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    fresh_counter = 0;
+    note($sformatf("test %s seed %0d clk_core period %0.4f ns", test_name, seed, core_period_ns));
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "ordering": test_ordering();
+      "freeze": test_freeze();
+      "core_reset": test_core_reset();
+      "lane_reset": test_lane_reset();
+      "link_errors": test_link_errors();
+      "registers": test_registers();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #1.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_us));
+    summary();
+    $finish;
+  end
+
+  // helpers: time
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic abort(input string message);
+    fail(message);
+    summary();
+    $finish;
+  endtask
+
+  // helpers: lane clocks
+  task automatic set_lane_clocks(input int ppm[4], input int extra_ppm, input int skew[4]);
+    real slowest;
+    slowest = 0.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_half_ns[lane] = 1.25 * (1.0 + real'(ppm[lane]) * 1.0e-6);
+      if (2.0 * rx_half_ns[lane] > slowest) begin
+        slowest = 2.0 * rx_half_ns[lane];
+      end
+      u_host.lane_skew[lane] = real'(skew[lane]);
+    end
+    u_host.rx_slot_ns = slowest * (1.0 + real'(extra_ppm) * 1.0e-6);
+    note($sformatf("lane clocks %0d %0d %0d %0d ppm, slot %0.6f ns, skew %0d %0d %0d %0d words",
+                   ppm[0], ppm[1], ppm[2], ppm[3], u_host.rx_slot_ns, skew[0], skew[1], skew[2], skew[3]));
+  endtask
+
+  // helpers: APB
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    u_apb.transfer(1'b0, address, 32'd0, data, error);
+    if (error) begin
+      fail($sformatf("APB read of %h returned an error", address));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    bit error;
+    logic [31:0] unused;
+    u_apb.transfer(1'b1, address, data, unused, error);
+    if (error) begin
+      fail($sformatf("APB write of %h to %h returned an error", data, address));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: register %h reads %h, %h expected", what, address, data, expected));
+    end
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] address, input logic [31:0] write_data);
+    bit error;
+    logic [31:0] data;
+    u_apb.transfer(write, address, write_data, data, error);
+    if (!error) begin
+      fail($sformatf("APB %s of %h completed without pslverr", write ? "write" : "read", address));
+    end
+    if (!write && data !== 32'd0) begin
+      fail($sformatf("APB read of %h with pslverr returned %h, zero expected", address, data));
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output longint value);
+    logic [31:0] data;
+    apb_read(address, data);
+    value = longint'(data);
+  endtask
+
+  // helpers: bring-up
+  task automatic configure_registers();
+    apb_write(REG_READ_TIMEOUT, 32'(read_timeout));
+    apb_write(REG_WRITE_TIMEOUT, 32'(write_timeout));
+    apb_write(REG_INIT_TIMEOUT, 32'(init_timeout));
+  endtask
+
+  task automatic wait_link_up(input string what);
+    logic [31:0] status;
+    real start_ns;
+    start_ns = $realtime;
+    forever begin
+      apb_read(REG_STATUS, status);
+      if (status[0] && status[1]) begin
+        break;
+      end
+      if ($realtime - start_ns > 30000.0) begin
+        abort($sformatf("%s: link not up after 30 us, STATUS %h", what, status));
+      end
+      #100.0;
+    end
+    if (status[14:8] != 7'(u_host.window)) begin
+      fail($sformatf("%s: STATUS window %0d, host window %0d", what, status[14:8], u_host.window));
+    end
+    note($sformatf("%s: link up, STATUS %h", what, status));
+  endtask
+
+  task automatic bring_up();
+    presetn = 1'b0;
+    rst_core_n = 1'b0;
+    rx_rst_n = '0;
+    #20.3;
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    configure_registers();
+    #1.3;
+    rx_rst_n = 4'hF;
+    #3.7;
+    rst_core_n = 1'b1;
+    u_host.start(40.0);
+    wait_link_up("bring-up");
+  endtask
+
+  // helpers: transactions
+  function automatic line_t fresh_line();
+    fresh_counter++;
+    return make_line($urandom_range(63), 24'h10_0000 + 24'(fresh_counter * 7 + seed * 65536));
+  endfunction
+
+  function automatic line_t fresh_run_start(input int length);
+    line_t line;
+    fresh_counter += length + 1;
+    line = make_line(0, 24'h20_0000 + 24'(fresh_counter + seed * 65536));
+    return line + line_t'($urandom_range(63));
+  endfunction
+
+  function automatic axi_transaction new_read(input int id, input line_t line, input int start, input int len,
+                                              input logic [1:0] burst);
+    axi_transaction transaction;
+    transaction = new();
+    transaction.write = 1'b0;
+    transaction.request.id = ID_BITS'(id);
+    transaction.request.addr = line_address(line, start) | addr_t'($urandom_range(15));
+    transaction.request.len = 8'(len);
+    transaction.request.size = 3'd4;
+    transaction.request.burst = burst;
+    return transaction;
+  endfunction
+
+  function automatic axi_transaction new_write(input int id, input line_t line, input int start, input int len,
+                                               input logic [1:0] burst, input bit full_strobes);
+    axi_transaction transaction;
+    transaction = new();
+    transaction.write = 1'b1;
+    transaction.request.id = ID_BITS'(id);
+    transaction.request.addr = line_address(line, start) | addr_t'($urandom_range(15));
+    transaction.request.len = 8'(len);
+    transaction.request.size = 3'd4;
+    transaction.request.burst = burst;
+    for (int beat = 0; beat <= len; beat++) begin
+      transaction.data.push_back(random_beat());
+      if (full_strobes) begin
+        transaction.strb.push_back('1);
+      end else begin
+        case ($urandom_range(3))
+          0: transaction.strb.push_back('0);
+          1: transaction.strb.push_back(16'h00FF << (4 * $urandom_range(2)));
+          default: transaction.strb.push_back(16'($urandom()));
+        endcase
+      end
+    end
+    return transaction;
+  endfunction
+
+  function automatic axi_transaction issue(input axi_transaction transaction);
+    if (!transaction.write) begin
+      u_host.demanded[transaction.line()] = 1'b1;
+    end
+    return u_axi.issue(transaction);
+  endfunction
+
+  function automatic axi_transaction read_line(input int id, input line_t line);
+    return issue(new_read(id, line, 0, 3, BURST_INCR));
+  endfunction
+
+  function automatic axi_transaction write_line(input int id, input line_t line);
+    return issue(new_write(id, line, 0, 3, BURST_INCR, 1'b1));
+  endfunction
+
+  // a legal burst of random kind
+  function automatic void random_legal_shape(output int start, output int len, output logic [1:0] burst);
+    case ($urandom_range(3))
+      0: begin
+        burst = BURST_WRAP;
+        len = 3;
+        start = $urandom_range(3);
+      end
+      1: begin
+        burst = BURST_WRAP;
+        len = 1;
+        start = $urandom_range(3);
+      end
+      default: begin
+        burst = BURST_INCR;
+        len = $urandom_range(3);
+        start = $urandom_range(3 - len);
+      end
+    endcase
+  endfunction
+
+  // one of the illegal kinds
+  function automatic axi_transaction illegal_transaction(input bit write, input int id, input line_t line, input int kind);
+    axi_transaction transaction;
+    int start;
+    int len;
+    logic [1:0] burst;
+    logic [2:0] size;
+    size = 3'd4;
+    case (kind)
+      0: begin
+        burst = BURST_INCR;
+        len = 1;
+        start = 0;
+        size = 3'd3;
+      end
+      1: begin
+        burst = BURST_INCR;
+        len = 0;
+        start = 1;
+        size = 3'd5;
+      end
+      2: begin
+        burst = BURST_FIXED;
+        len = $urandom_range(3);
+        start = 0;
+      end
+      3: begin
+        burst = 2'd3;
+        len = 1;
+        start = 0;
+      end
+      4: begin
+        burst = BURST_INCR;
+        len = 4 + $urandom_range(3);
+        start = 0;
+      end
+      5: begin
+        burst = BURST_INCR;
+        len = 2 + $urandom_range(1);
+        start = 2;
+      end
+      6: begin
+        burst = BURST_WRAP;
+        len = 0;
+        start = 1;
+      end
+      7: begin
+        burst = BURST_WRAP;
+        len = 2;
+        start = 0;
+      end
+      default: begin
+        burst = BURST_WRAP;
+        len = 7;
+        start = 3;
+      end
+    endcase
+    if (write) begin
+      transaction = new_write(id, line, start, len, burst, 1'b0);
+    end else begin
+      transaction = new_read(id, line, start, len, burst);
+    end
+    transaction.request.size = size;
+    return transaction;
+  endfunction
+
+  task automatic wait_done(input axi_transaction transaction, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!transaction.finished()) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        abort($sformatf("%s: transaction %0d (%s line %h) not finished after %0d cycles", what, transaction.serial,
+                        transaction.write ? "write" : "read", transaction.line(), limit));
+      end
+    end
+  endtask
+
+  task automatic wait_all(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (u_axi.open_count() > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        foreach (u_axi.open_transactions[serial]) begin
+          note($sformatf("open: %0d %s ID %0d line %h accepted %0d", serial,
+                         u_axi.open_transactions[serial].write ? "write" : "read",
+                         u_axi.open_transactions[serial].request.id, u_axi.open_transactions[serial].line(),
+                         u_axi.open_transactions[serial].accepted));
+        end
+        abort($sformatf("%s: %0d transactions still open after %0d cycles, freeze %0d", what, u_axi.open_count(),
+                        limit, freeze));
+      end
+    end
+  endtask
+
+  task automatic wait_open_below(input int count);
+    int waited;
+    waited = 0;
+    while (u_axi.open_count() >= count) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 40000) begin
+        abort($sformatf("%0d transactions open for 40000 cycles", u_axi.open_count()));
+      end
+    end
+  endtask
+
+  task automatic expect_freeze_low(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (freeze) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: freeze still high %0d cycles after the traffic ended", what, limit));
+        break;
+      end
+    end
+  endtask
+
+  // random mixed traffic over a set of lines
+  task automatic random_traffic(input int count, input line_t lines[$], input int write_percent,
+                                input int illegal_percent, input int max_open, input int max_delay);
+    axi_transaction transaction;
+    line_t line;
+    int start;
+    int len;
+    logic [1:0] burst;
+    bit write;
+    for (int n = 0; n < count; n++) begin
+      wait_open_below(max_open);
+      line = lines[$urandom_range(lines.size() - 1)];
+      write = int'($urandom_range(99)) < write_percent;
+      if (int'($urandom_range(99)) < illegal_percent) begin
+        transaction = illegal_transaction(write, $urandom_range(15), line, $urandom_range(8));
+      end else begin
+        random_legal_shape(start, len, burst);
+        if (write) begin
+          transaction = new_write($urandom_range(15), line, start, len, burst, $urandom_range(1));
+        end else begin
+          transaction = new_read($urandom_range(15), line, start, len, burst);
+        end
+      end
+      transaction.delay = $urandom_range(max_delay);
+      void'(issue(transaction));
+      if ($urandom_range(3) == 0) begin
+        wait_cycles($urandom_range(4));
+      end
+    end
+  endtask
+
+  function automatic void add_lines(ref line_t lines[$], input int sets, input int tags_per_set, input int first_set,
+                                    input int tag_base);
+    for (int set = 0; set < sets; set++) begin
+      for (int tag = 0; tag < tags_per_set; tag++) begin
+        lines.push_back(make_line(first_set + set, tag_base + tag * 97));
+      end
+    end
+  endfunction
+
+  // R and B ready in spells, some of them long
+  task automatic ready_spells();
+    while (!background_stop) begin
+      case ($urandom_range(5))
+        0: u_axi.rready_low_until = longint'(cycle) + 100 + $urandom_range(200);
+        1: u_axi.rready_percent = 30;
+        2: u_axi.rready_percent = 70;
+        3: u_axi.bready_percent = 40;
+        default: begin
+          u_axi.rready_percent = 100;
+          u_axi.bready_percent = 100;
+        end
+      endcase
+      wait_cycles(200 + $urandom_range(400));
+    end
+    u_axi.rready_percent = 100;
+    u_axi.bready_percent = 100;
+    u_axi.rready_low_until = -1;
+  endtask
+
+  // cycles per line over the window of a stream
+  function automatic real cycles_per_line(input axi_transaction stream[$], output longint lines);
+    longint first;
+    longint last;
+    first = -1;
+    last = -1;
+    foreach (stream[i]) begin
+      if (first < 0 || stream[i].first_beat_cycle < first) begin
+        first = stream[i].first_beat_cycle;
+      end
+      if (stream[i].done_cycle > last) begin
+        last = stream[i].done_cycle;
+      end
+    end
+    lines = 0;
+    foreach (u_axi.rlast_cycles[i]) begin
+      if (u_axi.rlast_cycles[i] >= first && u_axi.rlast_cycles[i] <= last) begin
+        lines++;
+      end
+    end
+    if (lines == 0) begin
+      return 1.0e9;
+    end
+    return real'(last - first + 1) / real'(lines);
+  endfunction
+
+  // end of every run
+  task automatic wait_jobs();
+    int waited;
+    waited = 0;
+    while (jobs_running > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 100000) begin
+        abort("traffic jobs still running after 100000 cycles");
+      end
+    end
+  endtask
+
+  task automatic traffic_job(input int count, input line_t lines[$], input int write_percent,
+                             input int illegal_percent, input int max_open, input int max_delay);
+    jobs_running++;
+    random_traffic(count, lines, write_percent, illegal_percent, max_open, max_delay);
+    jobs_running--;
+  endtask
+
+  task automatic finish_run();
+    background_stop = 1'b1;
+    wait_jobs();
+    wait_all(60000, "end of run");
+    expect_freeze_low(3000, "end of run");
+    if (model.open_reads() != 0 || model.open_writes() != 0) begin
+      fail($sformatf("model still has %0d reads and %0d writes open", model.open_reads(), model.open_writes()));
+    end
+    summary();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  function automatic void summary();
+    note($sformatf("AR %0d AW %0d R beats %0d B %0d, reads done %0d, writes done %0d, lost to reset %0d, freeze checks %0d",
+                   u_axi.ar_handshakes, u_axi.aw_handshakes, u_axi.r_beats, u_axi.b_responses, u_axi.reads_done,
+                   u_axi.writes_done, u_axi.lost_count, u_axi.freeze_checks));
+    note($sformatf("host: requests %0d (replaced %0d), answers %0d, flushes %0d, inits %0d, init answers %0d, acks %0d",
+                   u_host.requests_received, u_host.requests_replaced, u_host.answers_completed,
+                   u_host.flushes_completed, u_host.inits_received, u_host.init_answers_sent, u_host.acks_sent));
+    note($sformatf("host: duplicates %0d, poisoned %0d, unknown %0d, rx corrupted %0d data %0d acks, tx corrupted %0d, markers %0d, pauses %0d, pool peak %0d",
+                   u_host.duplicates_sent, u_host.poisoned_sent, u_host.unknown_sent, u_host.rx_data_corrupted,
+                   u_host.rx_acks_corrupted, u_host.tx_corrupted, u_host.markers_corrupted, u_host.pauses,
+                   u_host.pool_peak));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // workload: hit streams, link saturation, activity for power
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int ppm[4];
+    int skew[4];
+    line_t warm[$];
+    line_t misses;
+    axi_transaction stream[$];
+    axi_transaction transaction;
+    longint lines;
+    real figure;
+    real worst;
+    ppm = '{0, 0, 0, 0};
+    skew = '{0, 2, 1, 3};
+    set_lane_clocks(ppm, 0, skew);
+    u_host.window = 64;
+    u_host.answer_delay_min_ns = 1.0;
+    u_host.answer_delay_max_ns = 8.0;
+    u_host.beat_spread_ns = 2.0;
+    bring_up();
+
+    // lines of the hit streams, sets 0 to 31
+    for (int k = 0; k < 32; k++) begin
+      warm.push_back(make_line(k, 24'h00_0A00));
+      void'(read_line(k % 16, warm[k]));
+    end
+    wait_all(20000, "warm-up");
+    wait_cycles(300);
+    worst = 0.0;
+    u_axi.measuring = 1'b1;
+
+    // one ID
+    u_axi.rlast_cycles.delete();
+    stream.delete();
+    for (int n = 0; n < 200; n++) begin
+      stream.push_back(read_line(5, warm[n % 32]));
+    end
+    wait_all(20000, "hit stream, one ID");
+    figure = cycles_per_line(stream, lines);
+    note($sformatf("hit stream, one ID: %0d lines, %0.3f cycles per line", lines, figure));
+    worst = figure > worst ? figure : worst;
+
+    // many IDs
+    u_axi.rlast_cycles.delete();
+    stream.delete();
+    for (int n = 0; n < 200; n++) begin
+      stream.push_back(read_line(n % 16, warm[(n * 7) % 32]));
+    end
+    wait_all(20000, "hit stream, many IDs");
+    figure = cycles_per_line(stream, lines);
+    note($sformatf("hit stream, 16 IDs: %0d lines, %0.3f cycles per line", lines, figure));
+    worst = figure > worst ? figure : worst;
+
+    // one miss, then 200 hits of the same ID
+    u_axi.rlast_cycles.delete();
+    stream.delete();
+    stream.push_back(read_line(7, make_line(60, 24'h00_0B00)));
+    for (int n = 0; n < 200; n++) begin
+      stream.push_back(read_line(7, warm[(n * 5) % 32]));
+    end
+    wait_all(20000, "one miss and 200 hits");
+    figure = cycles_per_line(stream, lines);
+    note($sformatf("one miss then 200 hits, one ID: %0d lines, %0.3f cycles per line", lines, figure));
+    worst = figure > worst ? figure : worst;
+
+    // hits while sequential misses make the prefetcher fill
+    u_axi.rlast_cycles.delete();
+    stream.delete();
+    misses = make_line(40, 24'h00_0C00);
+    for (int n = 0; n < 200; n++) begin
+      stream.push_back(read_line(n % 8, warm[(n * 3) % 32]));
+      if (n % 16 == 0 && n < 160) begin
+        transaction = new_read(15, misses + line_t'(n / 16), 0, 3, BURST_INCR);
+        void'(issue(transaction));
+      end
+    end
+    wait_all(20000, "hits with prefetch fills");
+    figure = cycles_per_line(stream, lines);
+    note($sformatf("hits with concurrent fills, 8 IDs: %0d lines, %0.3f cycles per line", lines, figure));
+    worst = figure > worst ? figure : worst;
+    u_axi.measuring = 1'b0;
+
+    saturate_link();
+    $display("FIGURE hit_cycles_per_line %0.3f", worst);
+    $display("FIGURE link_rx_gbps %0.3f", u_host.rx_gbps);
+    $display("FIGURE link_tx_gbps %0.3f", u_host.tx_gbps);
+  endtask
+
+  // both link directions busy, then a window of whole frames
+  task automatic saturate_link();
+    int waited;
+    u_host.interleave = 1'b0;
+    u_host.shuffle_beats = 1'b0;
+    u_host.answer_delay_min_ns = 1.0;
+    u_host.answer_delay_max_ns = 4.0;
+    u_host.beat_spread_ns = 0.0;
+    u_host.ack_delay_min_ns = 1.0;
+    u_host.ack_delay_max_ns = 4.0;
+    u_host.ack_priority = 1'b1;
+    background_stop = 1'b0;
+    fork
+      saturating_reads();
+      saturating_writes();
+    join_none
+    wait_cycles(3000);
+    u_host.measure_links(2, 4);
+    waited = 0;
+    while (u_host.rx_gbps < 0.0 || u_host.tx_gbps < 0.0) begin
+      wait_cycles(100);
+      waited += 100;
+      if (waited > 20000) begin
+        fail("link window did not close within 20000 cycles");
+        break;
+      end
+    end
+    background_stop = 1'b1;
+    wait_all(40000, "link saturation");
+    note($sformatf("transmit window: %0d cycles, AW waiting %0d, W waiting %0d, AR waiting %0d, freeze high %0d, AW taken %0d",
+                   window_cycles, window_aw_stalled, window_w_stalled, window_ar_stalled, window_frozen,
+                   window_aw_taken));
+    note($sformatf("transmit window flits: idle %0d, init %0d, request %0d, write data %0d",
+                   u_host.tx_window_flits[0], u_host.tx_window_flits[1], u_host.tx_window_flits[2],
+                   u_host.tx_window_flits[3]));
+    note($sformatf("link window: receive %0.3f Gb/s over slots %0d to %0d, transmit %0.3f Gb/s over cycles %0d to %0d",
+                   u_host.rx_gbps, u_host.rx_window_first_slot, u_host.rx_window_end_slot, u_host.tx_gbps,
+                   u_host.tx_window_start, u_host.tx_window_end));
+  endtask
+
+  task automatic saturating_reads();
+    int n;
+    n = 0;
+    while (!background_stop) begin
+      if (u_axi.queued_reads() < 6) begin
+        void'(read_line(n % 16, fresh_line()));
+        n++;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic saturating_writes();
+    int n;
+    n = 0;
+    while (!background_stop) begin
+      if (u_axi.queued_writes() < 3) begin
+        void'(write_line((n * 5) % 16, fresh_line()));
+        n++;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // random: mixed traffic, lane clock offsets, host reordering
+  // ---------------------------------------------------------------------------
+
+  task automatic test_random();
+    int ppm[4];
+    int skew[4];
+    line_t hot[$];
+    line_t all[$];
+    line_t start;
+    int write_percent;
+    axi_transaction transaction;
+    int shape_start;
+    int len;
+    logic [1:0] burst;
+    case (seed % 3)
+      1: begin
+        ppm = '{300, 120, 260, 40};
+        skew = '{0, 3, 1, 2};
+        set_lane_clocks(ppm, 150, skew);
+        u_host.window = 64;
+        u_host.answer_delay_max_ns = 60.0;
+        u_host.duplicate_percent = 5;
+        write_percent = 35;
+      end
+      2: begin
+        ppm = '{-300, -120, -250, -60};
+        skew = '{2, 0, 3, 1};
+        set_lane_clocks(ppm, 0, skew);
+        u_host.window = 12;
+        u_host.answer_delay_max_ns = 150.0;
+        u_host.ack_priority = 1'b1;
+        u_host.duplicate_percent = 10;
+        write_percent = 50;
+      end
+      default: begin
+        ppm = '{-280, 290, 10, -150};
+        skew = '{3, 1, 0, 2};
+        set_lane_clocks(ppm, 100, skew);
+        u_host.window = 33;
+        u_host.answer_delay_max_ns = 400.0;
+        u_host.interleave = 1'b0;
+        u_host.shuffle_beats = 1'b0;
+        u_host.duplicate_percent = 3;
+        u_axi.wvalid_percent = 60;
+        write_percent = 25;
+      end
+    endcase
+    u_host.answer_delay_min_ns = 2.0;
+    u_host.beat_spread_ns = 8.0;
+    u_host.pause_percent = 25;
+    bring_up();
+    background_stop = 1'b0;
+    fork
+      ready_spells();
+    join_none
+
+    // hot lines: eight sets, six tags each
+    add_lines(hot, 8, 6, 8 * (seed % 7), 24'h03_0000 + seed);
+    random_traffic(900, hot, write_percent, 8, 40, 4);
+    if (seed % 3 == 0) begin
+      apb_write(REG_CONTROL, 32'd0);
+    end
+
+    // sequential runs for the prefetcher, with writes into them
+    for (int run = 0; run < 6; run++) begin
+      start = fresh_run_start(16);
+      for (int k = 0; k < 16; k++) begin
+        all.push_back(start + line_t'(k));
+        random_legal_shape(shape_start, len, burst);
+        transaction = new_read(run % 16, start + line_t'(k), shape_start, len, burst);
+        void'(issue(transaction));
+        if ($urandom_range(5) == 0) begin
+          void'(issue(new_write($urandom_range(15), start + line_t'(k + 2), 0, 3, BURST_INCR, 1'b0)));
+        end
+        wait_cycles($urandom_range(12));
+      end
+    end
+    wait_all(40000, "sequential runs");
+
+    // everything together, fewer requests open
+    foreach (hot[i]) begin
+      all.push_back(hot[i]);
+    end
+    random_traffic(600, all, write_percent + 10, 5, 20, 2);
+    background_stop = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ordering: requests that meet on one line
+  // ---------------------------------------------------------------------------
+
+  task automatic test_ordering();
+    int ppm[4];
+    int skew[4];
+    ppm = '{100, -100, 50, 0};
+    skew = '{1, 0, 0, 2};
+    set_lane_clocks(ppm, 50, skew);
+    u_host.window = 64;
+    u_host.answer_delay_min_ns = 2.0;
+    u_host.answer_delay_max_ns = 20.0;
+    bring_up();
+    read_after_write_response();
+    read_after_acknowledge();
+    acknowledge_before_read_data();
+    miss_waiting_for_credit();
+    prefetch_while_line_in_buffer();
+    write_while_fill_waits();
+    read_during_partial_write();
+    flush_against_rewrite();
+    prefetch_against_write();
+    writes_merging();
+  endtask
+
+  // O1: a read in each of the eight cycles after a write's B
+  task automatic read_after_write_response();
+    line_t line;
+    axi_transaction fill;
+    axi_transaction write;
+    axi_transaction read;
+    for (int offset = 0; offset < 8; offset++) begin
+      line = fresh_line();
+      fill = read_line(1, line);
+      wait_done(fill, 3000, "O1 fill");
+      wait_cycles(60);
+      write = write_line(2, line);
+      read = new_read(3, line, 0, 3, BURST_INCR);
+      u_host.demanded[line] = 1'b1;
+      u_axi.chain_offset = offset;
+      u_axi.chained_read = read;
+      u_axi.chain_after_serial = write.serial;
+      wait_done(write, 3000, "O1 write");
+      wait_done(read, 3000, "O1 read after B");
+      note($sformatf("O1: read of line %h accepted %0d cycles after the B", line, read.accept_cycle - write.done_cycle));
+    end
+  endtask
+
+  // O1: reads around the moment the bridge takes the flush acknowledge
+  task automatic read_after_acknowledge();
+    line_t line;
+    axi_transaction fill;
+    axi_transaction write;
+    axi_transaction read;
+    int flushes;
+    int waited;
+    u_host.hold_acks = 1'b1;
+    for (int offset = 0; offset < 32; offset++) begin
+      line = fresh_line();
+      fill = read_line(1, line);
+      wait_done(fill, 3000, "O1 fill");
+      wait_cycles(30);
+      flushes = u_host.flushes_completed;
+      write = write_line(2, line);
+      wait_done(write, 3000, "O1 write");
+      waited = 0;
+      while (u_host.flushes_completed == flushes && waited < 100) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (u_host.flushes_completed == flushes) begin
+        void'(read_line(3, line));
+      end
+      waited = 0;
+      while (u_host.flushes_completed == flushes) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 4000) begin
+          abort($sformatf("O1: line %h not flushed", line));
+        end
+      end
+      wait_cycles(4);
+      u_host.release_acks();
+      u_host.hold_acks = 1'b1;
+      read = new_read(4, line, 0, 3, BURST_WRAP);
+      read.not_before = longint'(cycle) + 1 + offset;
+      void'(issue(read));
+      wait_all(5000, "O1 read after acknowledge");
+    end
+    u_host.hold_acks = 1'b0;
+    u_host.release_acks();
+  endtask
+
+  // O1: the host acknowledges a flush ahead of older read data
+  task automatic acknowledge_before_read_data();
+    line_t line;
+    axi_transaction write;
+    int waited;
+    u_host.ack_priority = 1'b1;
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      line = fresh_line();
+      u_host.held_lines[line] = 1'b1;
+      void'(read_line(1, line));
+      waited = 0;
+      while (!u_host.line_requested(line) && waited < 1000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      write = write_line(2, line);
+      wait_done(write, 3000, "O1 write with old data held");
+      void'(read_line(3, line));
+      wait_cycles(300);
+      u_host.release_line(line);
+      wait_all(5000, "O1 acknowledge before data");
+      void'(read_line(4, line));
+      wait_all(5000, "O1 read after all");
+    end
+    u_host.ack_priority = 1'b0;
+  endtask
+
+  // L2: a miss waits for credit while a write to its line is merged
+  task automatic miss_waiting_for_credit();
+    line_t line;
+    axi_transaction write;
+    int waited;
+    u_host.hold_answers = 1'b1;
+    for (int n = 0; n < 48; n++) begin
+      void'(read_line(n % 16, fresh_line()));
+    end
+    waited = 0;
+    while (u_host.outstanding_requests() < 48 && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    note($sformatf("L2: host holds %0d requests (%0d for lines never read), %0d reads waiting for AR, %0d open, freeze %0d",
+                   u_host.outstanding_requests(), u_host.outstanding_prefetches(), u_axi.queued_reads(),
+                   u_axi.open_count(), freeze));
+    line = fresh_line();
+    void'(read_line(5, line));
+    wait_cycles(30);
+    write = write_line(6, line);
+    wait_done(write, 3000, "L2 write while a read waits for credit");
+    void'(read_line(7, line));
+    wait_cycles(100);
+    u_host.release_answers();
+    wait_all(8000, "L2");
+    wait_cycles(100);
+    void'(read_line(8, line));
+    wait_all(3000, "L2 read after all");
+  endtask
+
+  // L2: a prefetch issued while the write buffer holds its line
+  task automatic prefetch_while_line_in_buffer();
+    line_t start;
+    u_host.hold_acks = 1'b1;
+    start = fresh_run_start(8);
+    void'(write_line(1, start + 3));
+    void'(write_line(2, start + 4));
+    wait_all(3000, "L2 prefetch writes");
+    for (int k = 0; k < 3; k++) begin
+      void'(read_line(3, start + line_t'(k)));
+    end
+    wait_all(5000, "L2 prefetch reads");
+    wait_cycles(200);
+    u_host.release_acks();
+    wait_cycles(200);
+    void'(read_line(4, start + 3));
+    void'(read_line(5, start + 4));
+    wait_all(5000, "L2 reads of the written lines");
+  endtask
+
+  // case 1: a write while a fill of its line waits behind hits
+  task automatic write_while_fill_waits();
+    line_t hits[4];
+    line_t line;
+    axi_transaction write;
+    longint start;
+    int waited;
+    for (int way = 0; way < 4; way++) begin
+      hits[way] = make_line(50, 24'h05_0000 + 24'(way * 131 + seed));
+      void'(read_line(way, hits[way]));
+    end
+    wait_all(5000, "case 1 warm-up");
+    wait_cycles(100);
+    for (int way = 0; way < 4; way++) begin
+      line = make_line(52 + way, 24'h05_1000 + 24'(way * 17 + seed));
+      for (int n = 0; n < 80; n++) begin
+        void'(read_line(1, hits[way]));
+      end
+      wait_cycles(40);
+      start = longint'(cycle);
+      void'(read_line(2, line));
+      waited = 0;
+      while (!(answer_complete_cycle.exists(line) && answer_complete_cycle[line] > start) && waited < 600) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      wait_cycles(30);
+      write = write_line(3, line);
+      wait_done(write, 3000, "case 1 write");
+      wait_all(5000, "case 1 hits");
+      wait_cycles(50);
+      void'(read_line(4, line));
+      wait_all(3000, "case 1 read");
+    end
+  endtask
+
+  // case 2: a read of a line whose write burst is partly taken
+  task automatic read_during_partial_write();
+    line_t line;
+    axi_transaction write;
+    axi_transaction read;
+    for (int variant = 0; variant < 2; variant++) begin
+      line = fresh_line();
+      if (variant == 1) begin
+        read = read_line(1, line);
+        wait_done(read, 3000, "case 2 fill");
+      end
+      u_axi.w_pause_after = 2;
+      write = write_line(2, line);
+      wait_cycles(60);
+      read = read_line(3, line);
+      wait_done(read, 3000, "case 2 read while the W channel is stalled");
+      if (write.accepted) begin
+        fail("case 2: AW accepted with two of four W beats");
+      end
+      u_axi.w_pause_after = -1;
+      wait_done(write, 3000, "case 2 write");
+      void'(read_line(4, line));
+      wait_all(3000, "case 2 read after the write");
+    end
+  endtask
+
+  // a write to a line whose flush is in flight
+  task automatic flush_against_rewrite();
+    line_t line;
+    axi_transaction write;
+    int flushes;
+    int waited;
+    u_host.hold_acks = 1'b1;
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      line = fresh_line();
+      flushes = u_host.flushes_completed;
+      write = write_line(1, line);
+      wait_done(write, 3000, "re-write first write");
+      waited = 0;
+      while (u_host.flushes_completed == flushes && waited < 300) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (u_host.flushes_completed == flushes) begin
+        void'(read_line(2, line));
+      end
+      write = issue(new_write(3, line, 1, 1, BURST_INCR, 1'b0));
+      wait_done(write, 3000, "re-write second write");
+      wait_cycles(200);
+      u_host.release_acks();
+      u_host.hold_acks = 1'b1;
+      void'(read_line(4, line));
+      wait_cycles(200);
+      u_host.release_acks();
+      wait_all(5000, "re-write read");
+    end
+    u_host.hold_acks = 1'b0;
+    u_host.release_acks();
+  endtask
+
+  // a write to a line that is being prefetched
+  task automatic prefetch_against_write();
+    line_t start;
+    u_host.hold_unread_tail = 1'b1;
+    start = fresh_run_start(8);
+    void'(read_line(1, start));
+    void'(read_line(1, start + 1));
+    wait_all(3000, "prefetch against write, reads");
+    wait_cycles(100);
+    void'(write_line(2, start + 2));
+    void'(write_line(2, start + 3));
+    wait_all(3000, "prefetch against write, writes");
+    u_host.hold_unread_tail = 1'b0;
+    u_host.release_answers();
+    wait_cycles(200);
+    void'(read_line(3, start + 2));
+    void'(read_line(3, start + 3));
+    wait_all(3000, "prefetch against write, reads after");
+  endtask
+
+  // two writes to one line merging, reads between them
+  task automatic writes_merging();
+    line_t line;
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      line = fresh_line();
+      void'(issue(new_write(1, line, 0, 3, BURST_INCR, 1'b0)));
+      void'(issue(new_read(2, line, 2, 3, BURST_WRAP)));
+      void'(issue(new_write(9, line, 1, 1, BURST_WRAP, 1'b0)));
+      void'(issue(new_read(2, line, 1, 1, BURST_WRAP)));
+      void'(issue(new_write(4, line, 3, 0, BURST_INCR, 1'b0)));
+      void'(issue(new_read(12, line, 0, 3, BURST_INCR)));
+    end
+    wait_all(8000, "merging writes");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // freeze: bound, release and the cases that held it
+  // ---------------------------------------------------------------------------
+
+  task automatic test_freeze();
+    int ppm[4];
+    int skew[4];
+    ppm = '{-200, 150, 0, -50};
+    skew = '{1, 0, 2, 3};
+    set_lane_clocks(ppm, 0, skew);
+    u_host.window = 40;
+    u_host.answer_delay_min_ns = 2.0;
+    u_host.answer_delay_max_ns = 10.0;
+    bring_up();
+    back_to_back_reads();
+    hits_with_rready_low();
+    read_joining_prefetch();
+    full_rob_holds_arready();
+    full_buffer_holds_freeze();
+    reads_while_credit_used();
+  endtask
+
+  // O3: back-to-back AR, hits and misses, RREADY low for 100 cycles
+  task automatic back_to_back_reads();
+    line_t hits[$];
+    axi_transaction transaction;
+    for (int n = 0; n < 8; n++) begin
+      hits.push_back(fresh_line());
+      void'(read_line(n, hits[n]));
+    end
+    wait_all(5000, "O3 warm-up");
+    wait_cycles(100);
+    for (int round = 0; round < 3; round++) begin
+      u_axi.rready_low_until = longint'(cycle) + 100;
+      for (int n = 0; n < 32; n++) begin
+        if (n % 3 == 0) begin
+          transaction = new_read(n % 4, fresh_line(), 0, 3, BURST_INCR);
+        end else begin
+          transaction = new_read(n % 4, hits[n % 8], $urandom_range(3), 3, BURST_WRAP);
+        end
+        void'(issue(transaction));
+      end
+      wait_all(8000, "O3 back-to-back reads");
+    end
+  endtask
+
+  // case 5: cached reads with RREADY low for 200 cycles
+  task automatic hits_with_rready_low();
+    line_t hits[$];
+    int start;
+    int len;
+    logic [1:0] burst;
+    for (int n = 0; n < 16; n++) begin
+      hits.push_back(fresh_line());
+      void'(read_line(n, hits[n]));
+    end
+    wait_all(5000, "case 5 warm-up");
+    wait_cycles(100);
+    u_axi.rready_low_until = longint'(cycle) + 200;
+    for (int n = 0; n < 48; n++) begin
+      random_legal_shape(start, len, burst);
+      void'(issue(new_read($urandom_range(15), hits[$urandom_range(15)], start, len, burst)));
+    end
+    wait_all(8000, "case 5");
+  endtask
+
+  // O2: a demand read joins a prefetch whose last beats the host holds
+  task automatic read_joining_prefetch();
+    line_t start;
+    int shape_start;
+    int len;
+    logic [1:0] burst;
+    u_host.hold_unread_tail = 1'b1;
+    start = fresh_run_start(12);
+    void'(read_line(2, start));
+    void'(read_line(2, start + 1));
+    wait_all(3000, "O2 first reads");
+    wait_cycles(100);
+    void'(read_line(3, start + 2));
+    void'(read_line(3, start + 3));
+    void'(read_line(4, start + 4));
+    wait_cycles(150);
+    u_host.hold_unread_tail = 1'b0;
+    u_host.release_answers();
+    wait_all(5000, "O2 joined reads");
+    expect_freeze_low(2000, "O2");
+
+    // long sequential run
+    start = fresh_run_start(200);
+    for (int k = 0; k < 200; k++) begin
+      wait_open_below(32);
+      random_legal_shape(shape_start, len, burst);
+      void'(issue(new_read(k % 16, start + line_t'(k), shape_start, len, burst)));
+    end
+    wait_all(20000, "O2 sequential run");
+    expect_freeze_low(2000, "O2 sequential run");
+  endtask
+
+  // L3 and O2: with RREADY low, exactly 64 reads are taken and freeze falls
+  task automatic full_rob_holds_arready();
+    longint base;
+    int waited;
+    u_axi.stall_when_frozen = 1'b1;
+    u_axi.rready_forced_low = 1'b1;
+    base = u_axi.ar_handshakes;
+    for (int n = 0; n < 70; n++) begin
+      void'(read_line(n % 16, fresh_line()));
+    end
+    waited = 0;
+    while (u_axi.ar_handshakes - base < 64) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 60000) begin
+        abort($sformatf("L3: %0d of 70 reads taken with RREADY low, freeze %0d", u_axi.ar_handshakes - base, freeze));
+      end
+    end
+    wait_cycles(400);
+    if (u_axi.ar_handshakes - base != 64) begin
+      fail($sformatf("L3: %0d reads taken with RREADY low, 64 expected", u_axi.ar_handshakes - base));
+    end
+    if (freeze) begin
+      fail("L3: freeze high while every taken read has its data and AR waits");
+    end
+    u_axi.rready_forced_low = 1'b0;
+    wait_all(10000, "L3 draining");
+    u_axi.stall_when_frozen = 1'b0;
+  endtask
+
+  // L7: freeze stays high while the write buffer is full
+  task automatic full_buffer_holds_freeze();
+    longint base;
+    longint last_count;
+    int quiet;
+    int waited;
+    u_host.hold_acks = 1'b1;
+    base = u_axi.aw_handshakes;
+    for (int n = 0; n < 40; n++) begin
+      void'(write_line(n % 16, fresh_line()));
+    end
+    quiet = 0;
+    waited = 0;
+    last_count = 0;
+    while (quiet < 300) begin
+      @(posedge clk_core);
+      waited++;
+      quiet = u_axi.aw_handshakes == last_count ? quiet + 1 : 0;
+      last_count = u_axi.aw_handshakes;
+      if (waited > 30000) begin
+        break;
+      end
+    end
+    if (u_axi.aw_handshakes - base != WCB_ENTRIES) begin
+      fail($sformatf("L7: %0d writes to distinct lines taken with acknowledges held, %0d expected",
+                     u_axi.aw_handshakes - base, WCB_ENTRIES));
+    end
+    for (int n = 0; n < 300; n++) begin
+      if (!freeze) begin
+        fail("L7: freeze low while the write buffer is full");
+        break;
+      end
+      @(posedge clk_core);
+    end
+    for (int n = 0; n < 10; n++) begin
+      u_host.release_one_ack();
+      wait_cycles(60);
+    end
+    u_host.hold_acks = 1'b0;
+    u_host.release_acks();
+    wait_all(10000, "L7");
+    expect_freeze_low(2000, "L7");
+  endtask
+
+  // case 6: three misses in consecutive cycles with every credit in use
+  task automatic reads_while_credit_used();
+    axi_transaction reads[3];
+    int waited;
+    u_host.hold_answers = 1'b1;
+    for (int n = 0; n < 40; n++) begin
+      void'(read_line(n % 16, fresh_line()));
+    end
+    waited = 0;
+    while (u_host.outstanding_requests() < u_host.window && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    note($sformatf("case 6: host holds %0d requests, window %0d", u_host.outstanding_requests(), u_host.window));
+    for (int n = 0; n < 3; n++) begin
+      reads[n] = read_line(n + 1, fresh_line());
+    end
+    wait_cycles(300);
+    u_host.release_answers();
+    for (int n = 0; n < 3; n++) begin
+      wait_done(reads[n], 8000, "case 6");
+    end
+    note($sformatf("case 6: reads taken at cycles %0d %0d %0d", reads[0].accept_cycle, reads[1].accept_cycle,
+                   reads[2].accept_cycle));
+    wait_all(8000, "case 6 all");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // core reset alone
+  // ---------------------------------------------------------------------------
+
+  // A reset ends shortly before the next receive marker, so that the lanes
+  // align at once and the link comes up without waiting a whole frame.
+  task automatic wait_until_before_marker();
+    real release_ns;
+    release_ns = u_host.next_frame_ns(80.0) - 60.0;
+    #(release_ns - $realtime);
+  endtask
+
+  task automatic core_reset_pulse(input int hold_cycles);
+    @(negedge clk_core);
+    #0.2;
+    rst_core_n = 1'b0;
+    wait_cycles(hold_cycles);
+    wait_until_before_marker();
+    #0.4;
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic test_core_reset();
+    int ppm[4];
+    int skew[4];
+    ppm = '{250, -250, 100, -100};
+    skew = '{0, 1, 2, 3};
+    set_lane_clocks(ppm, 0, skew);
+    u_host.window = 64;
+    init_timeout = 300;
+    bring_up();
+    reset_with_handshakes_high();
+    reset_with_requests_outstanding();
+    reset_during_flush();
+    reset_with_init_trouble();
+    registers_during_core_reset();
+  endtask
+
+  // L6: the reset is asserted in a cycle whose handshakes are high
+  task automatic reset_with_handshakes_high();
+    line_t hot[$];
+    line_t later[$];
+    int waited;
+    for (int round = 0; round < 3; round++) begin
+      hot.delete();
+      add_lines(hot, 4, 4, 16 * round, 24'h06_0000 + round);
+      background_stop = 1'b0;
+      fork
+        traffic_job(200, hot, 40, 5, 24, 1);
+      join_none
+      wait_cycles(300);
+      waited = 0;
+      forever begin
+        @(negedge clk_core);
+        waited++;
+        if ((round == 0 && axi_arvalid && axi_arready) || (round == 1 && axi_wvalid && axi_wready)
+            || (round == 2 && axi_rvalid && axi_rready) || waited > 3000) begin
+          break;
+        end
+      end
+      #0.1;
+      rst_core_n = 1'b0;
+      note($sformatf("core reset asserted with handshakes high (round %0d, waited %0d)", round, waited));
+      wait_cycles(16);
+
+      // accesses queued for the first cycle after the release
+      later.delete();
+      add_lines(later, 2, 2, 40 + round, 24'h06_1000 + round);
+      void'(read_line(14, later[0]));
+      void'(issue(new_write(15, later[1], 0, 3, BURST_INCR, 1'b0)));
+      void'(read_line(13, later[2]));
+      wait_until_before_marker();
+      #0.3;
+      rst_core_n = 1'b1;
+      wait_link_up("core reset with handshakes high");
+      wait_jobs();
+      wait_all(20000, "core reset with handshakes high");
+    end
+  endtask
+
+  // L4: 48 reads and 8 flushes outstanding, old answers after the reset
+  task automatic reset_with_requests_outstanding();
+    line_t written[$];
+    int flushes;
+    int waited;
+    flushes = u_host.flushes_completed;
+    u_host.hold_answers = 1'b1;
+    u_host.hold_acks = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      written.push_back(fresh_line());
+      void'(write_line(n, written[n]));
+    end
+    wait_all(5000, "L4 writes");
+    waited = 0;
+    while (u_host.flushes_completed - flushes < 8 && waited < 1500) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    note($sformatf("L4: %0d flushes held at the host", u_host.flushes_completed - flushes));
+    for (int n = 0; n < 48; n++) begin
+      void'(read_line(n % 16, fresh_line()));
+    end
+    waited = 0;
+    while (u_host.outstanding_requests() < 48 && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    note($sformatf("L4: host holds %0d requests", u_host.outstanding_requests()));
+    for (int n = 0; n < 3; n++) begin
+      void'(read_line(n, fresh_line()));
+    end
+    wait_cycles(50);
+    u_host.poison_after_init = 1'b1;
+    @(negedge clk_core);
+    #0.3;
+    rst_core_n = 1'b0;
+    wait_cycles(2);
+    u_host.hold_answers = 1'b0;
+    u_host.release_acks();
+    u_host.hold_acks = 1'b0;
+    wait_cycles(20);
+    for (int n = 0; n < 4; n++) begin
+      void'(read_line(n, fresh_line()));
+    end
+    void'(write_line(4, fresh_line()));
+    wait_until_before_marker();
+    #0.6;
+    rst_core_n = 1'b1;
+    wait_link_up("L4 reset");
+    wait_all(20000, "L4 reads after the reset");
+    wait_cycles(500);
+    u_host.poison_after_init = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      void'(read_line(n, written[n]));
+    end
+    wait_all(5000, "L4 reads of the written lines");
+  endtask
+
+  // L5: a core reset during a flush, then reads of the flushed lines
+  task automatic reset_during_flush();
+    line_t lines[$];
+    int flushes;
+    int waited;
+    for (int n = 0; n < 4; n++) begin
+      lines.push_back(fresh_line());
+      void'(read_line(n, lines[n]));
+    end
+    wait_all(5000, "L5 fills");
+    wait_cycles(100);
+    u_host.hold_acks = 1'b1;
+    flushes = u_host.flushes_completed;
+    for (int n = 0; n < 4; n++) begin
+      void'(write_line(n + 4, lines[n]));
+    end
+    wait_all(5000, "L5 writes");
+    waited = 0;
+    while (u_host.flushes_completed == flushes && waited < 600) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    note($sformatf("L5: %0d flushes at the host before the reset", u_host.flushes_completed - flushes));
+    core_reset_pulse(12);
+    u_host.hold_acks = 1'b0;
+    u_host.release_acks();
+    for (int n = 0; n < 4; n++) begin
+      void'(read_line(n + 8, lines[n]));
+    end
+    wait_link_up("L5 reset");
+    wait_all(20000, "L5 reads");
+  endtask
+
+  // case 3: init answered late, init lost, init answer lost
+  task automatic reset_with_init_trouble();
+    line_t hot[$];
+    int inits;
+    add_lines(hot, 4, 3, 20, 24'h07_0000 + seed);
+    for (int variant = 0; variant < 3; variant++) begin
+      random_traffic(40, hot, 40, 0, 16, 2);
+      inits = u_host.inits_received;
+      case (variant)
+        0: u_host.init_answer_delay_once_ns = 1200.0;
+        1: u_host.lose_init = 1;
+        default: u_host.lose_init_answer = 1;
+      endcase
+      core_reset_pulse(10);
+      random_traffic(20, hot, 40, 0, 16, 2);
+      wait_link_up($sformatf("init trouble %0d", variant));
+      wait_all(20000, "init trouble");
+      if (variant != 1 && u_host.inits_received - inits < 2) begin
+        fail($sformatf("init trouble %0d: the init was not sent again", variant));
+      end
+      if (variant == 1 && (u_host.lose_init != 0 || u_host.inits_received - inits < 1)) begin
+        fail("init trouble 1: the lost init was not sent again");
+      end
+    end
+  endtask
+
+  // registers read while the core is in reset
+  task automatic registers_during_core_reset();
+    logic [31:0] data;
+    apb_write(REG_CONTROL, 32'd0);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    wait_cycles(8);
+    apb_expect(REG_CONTROL, 32'd0, "CONTROL in core reset");
+    apb_expect(REG_READ_TIMEOUT, 32'(read_timeout), "READ_TIMEOUT in core reset");
+    apb_expect(REG_HIT_COUNT, 32'd0, "HIT_COUNT in core reset");
+    apb_expect(REG_MISS_COUNT, 32'd0, "MISS_COUNT in core reset");
+    apb_expect(REG_FREEZES, 32'd0, "FREEZES in core reset");
+    apb_read(REG_ID, data);
+    if (data != 32'h4D4D_4201) begin
+      fail($sformatf("ID in core reset reads %h", data));
+    end
+    apb_write(REG_CONTROL, 32'd1);
+    wait_until_before_marker();
+    #0.7;
+    rst_core_n = 1'b1;
+    wait_link_up("after registers in core reset");
+    apb_expect(REG_CONTROL, 32'd1, "CONTROL after core reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // lane resets alone
+  // ---------------------------------------------------------------------------
+
+  task automatic test_lane_reset();
+    int ppm[4];
+    int skew[4];
+    line_t hot[$];
+    axi_transaction first;
+    ppm = '{280, -150, 60, -290};
+    skew = '{3, 0, 1, 2};
+    set_lane_clocks(ppm, 100, skew);
+    u_host.window = 64;
+    read_timeout = 600;
+    write_timeout = 600;
+    u_host.pause_percent = 30;
+    bring_up();
+    add_lines(hot, 6, 5, 30, 24'h08_0000 + seed);
+    background_stop = 1'b0;
+    fork
+      background_traffic(hot);
+    join_none
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_cycles(400 + $urandom_range(400));
+      @(negedge rx_clk[lane]);
+      #0.3;
+      rx_rst_n[lane] = 1'b0;
+      note($sformatf("lane %0d reset", lane));
+      repeat (12) @(posedge rx_clk[lane]);
+      wait_until_before_marker();
+      #0.7;
+      rx_rst_n[lane] = 1'b1;
+      first = new_read(lane, hot[lane], 0, 3, BURST_INCR);
+      first.not_before = longint'(cycle) + 1;
+      void'(issue(first));
+      wait_link_up($sformatf("lane %0d reset", lane));
+    end
+    background_stop = 1'b1;
+    wait_jobs();
+  endtask
+
+  task automatic background_traffic(input line_t lines[$]);
+    jobs_running++;
+    while (!background_stop) begin
+      random_traffic(8, lines, 35, 4, 24, 6);
+      wait_cycles($urandom_range(40));
+    end
+    jobs_running--;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // link errors: CRC, marker, duplicates, unknown flits, late answers
+  // ---------------------------------------------------------------------------
+
+  task automatic test_link_errors();
+    int ppm[4];
+    int skew[4];
+    longint crc_before;
+    longint dropped_before;
+    longint retries_before;
+    longint align_before;
+    longint value;
+    int duplicates;
+    int unknown;
+    int markers;
+    line_t hot[$];
+    ppm = '{-100, 200, -280, 150};
+    skew = '{2, 3, 0, 1};
+    set_lane_clocks(ppm, 0, skew);
+    u_host.window = 64;
+    read_timeout = 400;
+    write_timeout = 400;
+    bring_up();
+    read_register(REG_CRC_ERRORS, crc_before);
+    read_register(REG_RETRIES, retries_before);
+
+    // L1: 100 request flits and 100 data flits corrupted
+    u_host.corrupt_requests = 100;
+    u_host.corrupt_request_percent = 50;
+    u_host.corrupt_data = 100;
+    u_host.corrupt_data_percent = 25;
+    u_host.corrupt_acks = 10;
+    u_host.corrupt_writes = 10;
+    for (int n = 0; n < 300; n++) begin
+      wait_open_below(40);
+      if (n % 5 == 4) begin
+        void'(write_line(n % 16, fresh_line()));
+      end else begin
+        void'(read_line(n % 16, fresh_line()));
+      end
+    end
+    wait_all(40000, "L1 corrupted flits");
+    expect_freeze_low(2000, "L1");
+    note($sformatf("L1: %0d request flits and %0d data flits corrupted", 100 - u_host.corrupt_requests,
+                   u_host.rx_data_corrupted));
+    if (u_host.corrupt_requests != 0 || u_host.corrupt_data != 0 || u_host.corrupt_acks != 0
+        || u_host.corrupt_writes != 0) begin
+      fail("L1: the traffic did not carry 100 request, 100 data, 10 acknowledge and 10 write flits to corrupt");
+    end
+    wait_cycles(100);
+    read_register(REG_CRC_ERRORS, value);
+    if (value - crc_before != longint'(u_host.rx_data_corrupted + u_host.rx_acks_corrupted)) begin
+      fail($sformatf("CRC_ERRORS rose by %0d, %0d flits were corrupted", value - crc_before,
+                     u_host.rx_data_corrupted + u_host.rx_acks_corrupted));
+    end
+    crc_before = value;
+    read_register(REG_RETRIES, value);
+    if (value - retries_before < 120) begin
+      fail($sformatf("RETRIES rose by %0d after 100 lost requests, 10 lost write flits and 10 lost acknowledges",
+                     value - retries_before));
+    end
+
+    // L1: one marker
+    read_register(REG_ALIGN_LOSSES, align_before);
+    add_lines(hot, 4, 4, 12, 24'h09_0000 + seed);
+    markers = u_host.markers_corrupted;
+    u_host.corrupt_marker_lane = 2;
+    while (u_host.markers_corrupted == markers) begin
+      random_traffic(20, hot, 30, 0, 24, 8);
+    end
+    random_traffic(100, hot, 30, 0, 24, 8);
+    wait_all(40000, "L1 marker");
+    wait_link_up("marker corrupted");
+    read_register(REG_ALIGN_LOSSES, value);
+    if (value - align_before != 1) begin
+      fail($sformatf("ALIGN_LOSSES rose by %0d after one corrupted marker", value - align_before));
+    end
+
+    // unknown flit types, then repeated beats
+    read_register(REG_DROPPED, dropped_before);
+    unknown = u_host.unknown_sent;
+    u_host.unknown_flits = 6;
+    random_traffic(60, hot, 20, 0, 24, 2);
+    wait_all(20000, "unknown flits");
+    wait_cycles(100);
+    read_register(REG_DROPPED, value);
+    if (value - dropped_before != longint'(u_host.unknown_sent - unknown)) begin
+      fail($sformatf("DROPPED rose by %0d, %0d flits of unknown type were sent", value - dropped_before,
+                     u_host.unknown_sent - unknown));
+    end
+    dropped_before = value;
+    duplicates = u_host.duplicates_sent;
+    u_host.duplicate_percent = 30;
+    random_traffic(200, hot, 20, 0, 24, 2);
+    wait_all(20000, "duplicates");
+    u_host.duplicate_percent = 0;
+    wait_cycles(100);
+    read_register(REG_DROPPED, value);
+    if (value - dropped_before != longint'(u_host.duplicates_sent - duplicates)) begin
+      fail($sformatf("DROPPED rose by %0d, %0d repeated beats were sent", value - dropped_before,
+                     u_host.duplicates_sent - duplicates));
+    end
+
+    // L4: answers delayed past two timeouts, older generations answered poisoned
+    apb_write(REG_READ_TIMEOUT, 32'd120);
+    read_register(REG_RETRIES, retries_before);
+    u_host.late_percent = 100;
+    u_host.late_delay_ns = 400.0;
+    u_host.poison_replaced = 1'b1;
+    void'($value$plusargs("trace=%d", u_host.trace));
+    for (int n = 0; n < 24; n++) begin
+      void'(read_line(n % 16, fresh_line()));
+    end
+    wait_all(20000, "L4 late answers");
+    u_host.late_percent = 0;
+    u_host.poison_replaced = 1'b0;
+    apb_write(REG_READ_TIMEOUT, 32'(read_timeout));
+    read_register(REG_RETRIES, value);
+    note($sformatf("L4: %0d requests sent again, %0d poisoned flits", value - retries_before, u_host.poisoned_sent));
+    if (value - retries_before < 48) begin
+      fail($sformatf("L4: RETRIES rose by %0d for 24 answers held past two timeouts", value - retries_before));
+    end
+    read_register(REG_CRC_ERRORS, value);
+    if (value != crc_before) begin
+      fail($sformatf("CRC_ERRORS rose by %0d with no corrupted flit", value - crc_before));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // registers, APB reset, burst rules
+  // ---------------------------------------------------------------------------
+
+  task automatic test_registers();
+    int ppm[4];
+    int skew[4];
+    logic [11:0] unlisted[$];
+    ppm = '{50, -50, 150, -150};
+    skew = '{0, 0, 1, 1};
+    set_lane_clocks(ppm, 0, skew);
+    u_host.window = 48;
+
+    // reset values with the core in reset
+    presetn = 1'b0;
+    rst_core_n = 1'b0;
+    rx_rst_n = '0;
+    #20.3;
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    apb_expect(REG_ID, 32'h4D4D_4201, "ID");
+    apb_expect(REG_CONTROL, 32'h0000_0001, "CONTROL reset value");
+    apb_expect(REG_READ_TIMEOUT, 32'h0000_0800, "READ_TIMEOUT reset value");
+    apb_expect(REG_WRITE_TIMEOUT, 32'h0000_0800, "WRITE_TIMEOUT reset value");
+    apb_expect(REG_INIT_TIMEOUT, 32'h0000_1000, "INIT_TIMEOUT reset value");
+    apb_expect(REG_STATUS, 32'h0000_0000, "STATUS in core reset");
+    for (logic [11:0] address = REG_HIT_COUNT; address <= REG_ALIGN_LOSSES; address += 4) begin
+      apb_expect(address, 32'd0, "counter in core reset");
+    end
+
+    // writable bits
+    apb_write(REG_CONTROL, 32'hFFFF_FFFF);
+    apb_expect(REG_CONTROL, 32'h0000_0001, "CONTROL writable bits");
+    apb_write(REG_CONTROL, 32'hFFFF_FFFE);
+    apb_expect(REG_CONTROL, 32'h0000_0000, "CONTROL bit 0 clear");
+    apb_write(REG_READ_TIMEOUT, 32'hA5A5_1234);
+    apb_expect(REG_READ_TIMEOUT, 32'h0000_1234, "READ_TIMEOUT writable bits");
+    apb_write(REG_WRITE_TIMEOUT, 32'h5A5A_4321);
+    apb_expect(REG_WRITE_TIMEOUT, 32'h0000_4321, "WRITE_TIMEOUT writable bits");
+    apb_write(REG_INIT_TIMEOUT, 32'hFFFF_0155);
+    apb_expect(REG_INIT_TIMEOUT, 32'h0000_0155, "INIT_TIMEOUT writable bits");
+
+    // errors change nothing
+    unlisted = '{12'h018, 12'h01C, 12'h040, 12'h044, 12'h100, 12'h800, 12'hFFC};
+    foreach (unlisted[i]) begin
+      apb_expect_error(1'b0, unlisted[i], 32'd0);
+      apb_expect_error(1'b1, unlisted[i], 32'hFFFF_FFFF);
+    end
+    apb_expect_error(1'b1, REG_ID, 32'h0);
+    apb_expect_error(1'b1, REG_STATUS, 32'hFFFF_FFFF);
+    apb_expect_error(1'b1, REG_HIT_COUNT, 32'h1234);
+    apb_expect_error(1'b1, REG_ALIGN_LOSSES, 32'h1);
+    apb_expect_error(1'b0, REG_CONTROL + 12'd1, 32'd0);
+    apb_expect_error(1'b1, REG_CONTROL + 12'd2, 32'h1);
+    apb_expect_error(1'b1, REG_READ_TIMEOUT + 12'd3, 32'hFFFF);
+    apb_expect_error(1'b0, REG_ID + 12'd2, 32'd0);
+    apb_expect(REG_ID, 32'h4D4D_4201, "ID after errors");
+    apb_expect(REG_CONTROL, 32'h0000_0000, "CONTROL after errors");
+    apb_expect(REG_READ_TIMEOUT, 32'h0000_1234, "READ_TIMEOUT after errors");
+    apb_expect(REG_INIT_TIMEOUT, 32'h0000_0155, "INIT_TIMEOUT after errors");
+
+    // core up with prefetch off
+    read_timeout = 2048;
+    write_timeout = 2048;
+    configure_registers();
+    rx_rst_n = 4'hF;
+    #3.7;
+    rst_core_n = 1'b1;
+    u_host.start(40.0);
+    wait_link_up("registers");
+    prefetch_control();
+    counters_and_status();
+    timeout_floor();
+    burst_rules();
+    apb_reset_alone();
+  endtask
+
+  // CONTROL bit 0 switches the prefetcher
+  task automatic prefetch_control();
+    line_t start;
+    longint prefetches;
+    int requests;
+    start = fresh_run_start(24);
+    requests = u_host.requests_received;
+    for (int k = 0; k < 12; k++) begin
+      void'(read_line(1, start + line_t'(k)));
+      wait_cycles(20);
+    end
+    wait_all(8000, "prefetch off");
+    wait_cycles(200);
+    if (u_host.requests_received - requests != 12) begin
+      fail($sformatf("prefetch off: %0d line requests for 12 sequential reads", u_host.requests_received - requests));
+    end
+    read_register(REG_PREFETCHES, prefetches);
+    if (prefetches != 0) begin
+      fail($sformatf("PREFETCHES is %0d with prefetch off", prefetches));
+    end
+    apb_write(REG_CONTROL, 32'd1);
+    wait_cycles(50);
+    start = fresh_run_start(24);
+    requests = u_host.requests_received;
+    for (int k = 0; k < 12; k++) begin
+      void'(read_line(2, start + line_t'(k)));
+      wait_cycles(40);
+    end
+    wait_all(8000, "prefetch on");
+    wait_cycles(300);
+    read_register(REG_PREFETCHES, prefetches);
+    note($sformatf("prefetch on: %0d line requests for 12 sequential reads, PREFETCHES %0d",
+                   u_host.requests_received - requests, prefetches));
+    if (prefetches == 0) begin
+      fail("PREFETCHES is 0 after sequential reads with prefetch on");
+    end
+  endtask
+
+  task automatic sequential_prefetch_check(input string what);
+    line_t start;
+    longint prefetches_before;
+    longint prefetches_after;
+    read_register(REG_PREFETCHES, prefetches_before);
+    start = fresh_run_start(24);
+    for (int k = 0; k < 12; k++) begin
+      void'(read_line(2, start + line_t'(k)));
+      wait_cycles(40);
+    end
+    wait_all(8000, what);
+    wait_cycles(300);
+    read_register(REG_PREFETCHES, prefetches_after);
+    if (prefetches_after == prefetches_before) begin
+      fail($sformatf("%s: PREFETCHES unchanged by sequential reads with CONTROL at its reset value", what));
+    end
+  endtask
+
+  // HIT_COUNT, MISS_COUNT and FREEZES against the bench's own counts
+  task automatic counters_and_status();
+    longint hits;
+    longint misses;
+    longint freezes;
+    longint reads_before;
+    logic [31:0] status;
+    line_t lines[$];
+    for (int n = 0; n < 12; n++) begin
+      lines.push_back(fresh_line());
+    end
+    random_traffic(150, lines, 30, 10, 16, 3);
+    wait_all(20000, "counters traffic");
+    wait_cycles(300);
+    read_register(REG_HIT_COUNT, hits);
+    read_register(REG_MISS_COUNT, misses);
+    read_register(REG_FREEZES, freezes);
+    reads_before = legal_reads_since_release();
+    if (hits + misses != reads_before) begin
+      fail($sformatf("HIT_COUNT %0d + MISS_COUNT %0d, %0d legal reads taken", hits, misses, reads_before));
+    end
+    if (freezes != freeze_rises) begin
+      fail($sformatf("FREEZES %0d, freeze rose %0d times", freezes, freeze_rises));
+    end
+    apb_read(REG_STATUS, status);
+    if (status != {17'd0, 7'(u_host.window), 5'd0, freeze, 2'b11}) begin
+      fail($sformatf("STATUS %h when quiet", status));
+    end
+
+    // illegal bursts change no counter
+    for (int kind = 0; kind < 9; kind++) begin
+      void'(issue(illegal_transaction(1'b0, kind, lines[kind], kind)));
+    end
+    wait_all(5000, "illegal reads");
+    wait_cycles(100);
+    apb_expect(REG_HIT_COUNT, 32'(hits), "HIT_COUNT after illegal reads");
+    apb_expect(REG_MISS_COUNT, 32'(misses), "MISS_COUNT after illegal reads");
+  endtask
+
+  longint   legal_reads_taken = 0;
+  longint   legal_reads_base = 0;
+  request_t taken_request;
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      legal_reads_base = legal_reads_taken;
+    end else if (axi_arvalid && axi_arready) begin
+      taken_request.id = axi_arid;
+      taken_request.addr = axi_araddr;
+      taken_request.len = axi_arlen;
+      taken_request.size = axi_arsize;
+      taken_request.burst = axi_arburst;
+      if (burst_legal(taken_request)) begin
+        legal_reads_taken++;
+      end
+    end
+  end
+
+  function automatic longint legal_reads_since_release();
+    return legal_reads_taken - legal_reads_base;
+  endfunction
+
+  // timeouts below 64 act as 64
+  task automatic timeout_floor();
+    line_t line;
+    longint first_cycle;
+    longint interval;
+    int requests;
+    int waited;
+    int timeouts[2];
+    timeouts = '{1, 200};
+    foreach (timeouts[t]) begin
+      apb_write(REG_READ_TIMEOUT, 32'(timeouts[t]));
+      wait_cycles(20);
+      line = fresh_line();
+      u_host.held_lines[line] = 1'b1;
+      requests = u_host.requests_replaced;
+      void'(read_line(3, line));
+      waited = 0;
+      while (!u_host.line_requested(line) && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      first_cycle = longint'(cycle);
+      while (u_host.requests_replaced == requests && waited < 4000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      interval = longint'(cycle) - first_cycle;
+      note($sformatf("READ_TIMEOUT %0d: request sent again after %0d cycles", timeouts[t], interval));
+      if (interval < (timeouts[t] < 64 ? 64 : timeouts[t]) - 4 || interval > 3 * (timeouts[t] < 64 ? 64 : timeouts[t]) + 64) begin
+        fail($sformatf("READ_TIMEOUT %0d: request sent again after %0d cycles", timeouts[t], interval));
+      end
+      u_host.release_line(line);
+      wait_all(5000, "timeout floor");
+    end
+    apb_write(REG_READ_TIMEOUT, 32'(read_timeout));
+  endtask
+
+  // every legal shape, and every illegal kind for reads and writes
+  task automatic burst_rules();
+    line_t line;
+    logic [1:0] bursts[2];
+    int lens[2];
+    line = fresh_line();
+    for (int start = 0; start < 4; start++) begin
+      for (int len = 0; len <= 3 - start; len++) begin
+        void'(issue(new_write(start, line, start, len, BURST_INCR, 1'b0)));
+        void'(issue(new_read(start + 4, line, start, len, BURST_INCR)));
+      end
+      bursts = '{BURST_WRAP, BURST_WRAP};
+      lens = '{1, 3};
+      foreach (lens[i]) begin
+        void'(issue(new_write(8 + start, line, start, lens[i], bursts[i], 1'b0)));
+        void'(issue(new_read(12 + start, line, start, lens[i], bursts[i])));
+      end
+    end
+    wait_all(8000, "legal shapes");
+    for (int kind = 0; kind < 9; kind++) begin
+      void'(issue(illegal_transaction(1'b1, kind, line, kind)));
+      void'(issue(illegal_transaction(1'b0, kind + 1, line, kind)));
+    end
+    void'(read_line(0, line));
+    wait_all(8000, "illegal bursts");
+  endtask
+
+  // presetn alone in mid-traffic, with an access in its first cycle
+  task automatic apb_reset_alone();
+    longint hits_before;
+    longint hits_after;
+    logic [31:0] data;
+    bit error;
+    line_t hot[$];
+    read_register(REG_HIT_COUNT, hits_before);
+    apb_write(REG_CONTROL, 32'd0);
+    apb_write(REG_WRITE_TIMEOUT, 32'h0000_0200);
+    add_lines(hot, 4, 4, 44, 24'h0A_0000 + seed);
+    background_stop = 1'b0;
+    fork
+      background_traffic(hot);
+    join_none
+    wait_cycles(400);
+    fork
+      u_apb.transfer(1'b0, REG_HIT_COUNT, 32'd0, data, error);
+    join_none
+    @(posedge pclk);
+    @(posedge pclk);
+    #2.1;
+    presetn = 1'b0;
+    repeat (6) @(posedge pclk);
+    #3.3;
+    presetn = 1'b1;
+    while (u_apb.busy) begin
+      @(posedge pclk);
+    end
+    apb_read(REG_CONTROL, data);
+    if (data != 32'h0000_0001) begin
+      fail($sformatf("CONTROL reads %h after presetn", data));
+    end
+    apb_expect(REG_WRITE_TIMEOUT, 32'h0000_0800, "WRITE_TIMEOUT after presetn");
+    apb_expect(REG_READ_TIMEOUT, 32'h0000_0800, "READ_TIMEOUT after presetn");
+    read_register(REG_HIT_COUNT, hits_after);
+    if (hits_after < hits_before) begin
+      fail($sformatf("HIT_COUNT fell from %0d to %0d across presetn", hits_before, hits_after));
+    end
+    wait_cycles(400);
+    background_stop = 1'b1;
+    wait_jobs();
+    wait_all(20000, "presetn traffic");
+    sequential_prefetch_check("after presetn");
+  endtask
+
+endmodule
