@@ -8,7 +8,6 @@ Maia-MMB
    interface
    core
    link
-   registers
    integration
    design_review
    model_checking

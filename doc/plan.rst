@@ -12,9 +12,9 @@ and the sizes and margins behind them. What is seen at the ports and registers i
 in the interface chapter, and the inner rules of the core and the link side are in
 their own chapters.
 
-The block is hardened flat in ASAP7 as one level, ``maia_mmb``. At about 50,000
-cells a hierarchy would add a second clock tree and a flat timing step and would
-buy nothing.
+The block is hardened flat in ASAP7 as one level, ``maia_mmb``. At about 113,000
+synthesized cells (see Size below) a hierarchy would add a second clock tree and a
+flat timing step and would buy nothing.
 
 Data flow
 ---------
@@ -84,13 +84,14 @@ words in 1,024 and a 256-bit flit carries one 128-bit beat, so line data moves a
 102.4 x 1022/1024 / 2 = 51.1 Gb/s, one 64-byte line every 8.02 core cycles.
 
 Tracker. Sustained miss bandwidth is the number of entries over the host round
-trip. To keep the link busy with line reads alone, 48 entries cover a round trip of
-48 x 8.02 = 385 core cycles (481 ns). The requirements allow 32 to 64 entries,
-which cover 257 to 513 cycles. The count is set from the first synthesis to bring
-the placed design near 50,000 cells, at about 110 cells an entry.
+trip. With line reads alone, 32 entries keep the link busy over a round trip of up
+to 32 x 8.02 = 257 core cycles (321 ns), and 64 entries over 513 cycles. The
+count was to be set from the first synthesis to bring the placed design near
+50,000 cells. It is 32, the smallest allowed, because the design is far larger
+than planned whatever the tracker size (see Size).
 
 ROB and tickets. 64 slots of one line hold the demand misses of 64 reads at once,
-which covers the 48 tracker entries with room for reads that share an entry. Every
+which covers the 32 tracker entries with room for reads that share an entry. Every
 accepted read holds one of 64 tickets until its last R beat, so the ticket queues,
 pin counts and reader counts never overflow, and a master that stops taking R is
 held off at the AR channel.
@@ -111,6 +112,30 @@ earliest lane leads by at most seven words. A word is queued in the cycle after
 its strobe and taken at the next strobe, so that lane holds at most eight words,
 the full depth. It never overflows, because a pop always comes before the push of
 the same strobe, but there is no spare word.
+
+Size. The plan counted about 9,400 um2 and 50,000 cells of logic. The first
+synthesis of the full RTL with 48 tracker entries gave 133,168 cells and 24,687
+flops, and after clock gating and with 32 entries it gives 113,133 cells, 23,734
+flops and 15,503 um2 (run s2 in the run table). The estimate missed for three
+reasons:
+
+- The state is mostly flops. The WCB's byte masks and entry tables (4,627 flops),
+  the ROB's tickets and per-ID queues (3,630), the four elastic buffers
+  (16 x 64 bits and pointers, 4,916) and the deskew FIFOs (2,433) alone hold
+  15,606 flops, which the plan counted at one cell each.
+- ASAP7's only scannable flop, SDFH, has an inverted output, and synthesis maps to
+  DFFHQN, so most flops bring an inverter with them. The 23,734 flops stand for
+  about 45,000 cells before any logic.
+- A tracker entry costs about 320 cells (line address, tag and generation, timer,
+  beat mask and match logic), not 110, so 16 entries fewer save only about 5,000
+  cells.
+
+None of this state can go without breaking a requirement (the ticket count, the
+WCB size, the elastic buffer depth and the deskew margin are derived above), so
+we correct the planned size instead: about 113,000 cells at synthesis and, with
+15 to 25% added by placement, repair and hold buffers, 130,000 to 140,000 placed.
+The specification's cell budget of 100,000 allows 1.5 times that at synthesis,
+which 113,133 meets. The core grows to match, as the floorplan below states.
 
 Freeze latency. The lookup pipeline takes the request in A0, reads the tags in A1,
 decides in A2 and sets the freeze register in A3. The output changes at A4, four
@@ -168,8 +193,11 @@ Floorplan
 
 The core is about 1.4:1, with its long side east to west along the data flow, and
 is sized at 52% utilization (cells and macros over the core). The first estimate
-was about 9,400 um2 of cells and 7,935 um2 of macros, which gives about
-216 x 154 um. The outline is fixed at RTL freeze from the synthesized area.
+was about 9,400 um2 of cells and 7,935 um2 of macros, which gave about
+216 x 154 um. The synthesized area is 15,503 um2 of cells and 7,935 um2 of
+macros, so the core needs (15,503 + 7,935) / 0.52 = 45,074 um2, about
+251 x 179 um at 1.4:1. The flow chapter gives the exact outline on the row grid.
+The outline is fixed at RTL freeze from the synthesized area.
 
 - The four data macros stand along the south edge in the eastern half as two
   mirrored pairs, each pair's pins facing a shared channel of about 14 um, with
@@ -224,8 +252,8 @@ registered at both ends:
 - The A2 decision. Tag macro clock-to-output (about 240 ps with derate), a 24-bit
   compare and a four-way OR are merged with the registered match vectors and the
   credit check into the decision flop.
-- The tracker match in A1, a 48 x 30-bit compare from the registered address and a
-  48-input OR.
+- The tracker match in A1, a 32 x 30-bit compare from the registered address and a
+  32-input OR.
 - The 128-bit beat paths from link decode in the west to the ROB and data macros in
   the south, with a register stage at the macro channel mouths.
 - CRC-32 over 224 bits in two stages, on receive and transmit.

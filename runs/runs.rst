@@ -1,0 +1,17 @@
+Runs
+====
+
+One row a run of the flow, newest last. Figures are at the slow corner (SS)
+unless a column says otherwise, and a dash means that the run did not reach the
+stage that gives the figure. Runs that decided something have a record beside
+this table.
+
+=====  =========  ===============  ============  ==========  ========  ============  ========  =====  ============  ===================================
+Run    Commit     Stage reached    WNS (ns)      TNS (ns)    Hold      Overflow      DRC       Cells  Area (um2)    Decision
+=====  =========  ===============  ============  ==========  ========  ============  ========  =====  ============  ===================================
+s1     before     synthesis        \-            \-          \-        \-            \-        133k   17,617        gate the link units, 32 entries,
+       f81dad4                                                                                                      correct the planned size (s1 record)
+p1     before     3_4 repair       -3.65         \-          \-        \-            \-        \-     \-            stopped; path into ``apb_pready``
+       f81dad4    (stopped)                                                                                         (p1 record)
+s2     57b4028    synthesis        \-            \-          \-        \-            \-        113k   15,503        outline from this area
+=====  =========  ===============  ============  ==========  ========  ============  ========  =====  ============  ===================================
