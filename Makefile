@@ -23,6 +23,9 @@ EARLY_OUT = build/signoff_early
 
 synth:
 	$(ORFS) synth
+	$(MAKE) --no-print-directory $(REPORTS)/synth_cells.txt
+
+$(REPORTS)/synth_cells.txt: $(RESULTS)/1_synth.odb flow/cell_count.tcl
 	$(ORFS) run RUN_SCRIPT=flow/cell_count.tcl RUN_LOG_NAME_STEM=1_3_cell_count
 
 floorplan: synth
@@ -86,3 +89,55 @@ bench: $(BENCH_DIR)/Vmaia_mmb_tb
 		echo "$$run: $${last:-no verdict}"; \
 		[ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log || status=1; \
 	done; exit $$status
+
+# ---------------------------------------------------------------------------
+# CI: sign-off's source checks with mutants, the flow through global placement
+# with its gate, sign-off's early check and the floorplan check, and the bad
+# cases that each own check must reject.
+SIGNOFF_CI_OUT = build/signoff_ci
+
+.PHONY: ci signoff-source
+signoff-source:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_OUT)
+
+ci: signoff-source fourstate fourstate-cases ci-flow check-cases
+
+# ---------------------------------------------------------------------------
+# Four-state reset check in Icarus: no control output is unknown from the third
+# edge of a reset on, with a read taken in the first cycle after it ends.
+FOURSTATE_DIR = build/fourstate
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+$(FOURSTATE_DIR)/macros.stamp: design.json
+	mkdir -p $(FOURSTATE_DIR)/macros
+	for ram in $(KIT_RAMS); do \
+		sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' -e '/specify/,/endspecify/d' \
+			$(FLOW_HOME)/platforms/asap7/verilog/$$ram.v > $(FOURSTATE_DIR)/macros/$$ram.v; \
+		grep -q 'mem\[addr_in\] <= wd_in;' $(FOURSTATE_DIR)/macros/$$ram.v || { echo "fourstate: cannot correct $$ram"; exit 1; }; \
+	done
+	touch $@
+
+# FOURSTATE_RTL names the RTL to simulate, so that a bad case can swap one file.
+FOURSTATE_RTL ?= $(DESIGN_FILES)
+FOURSTATE_RUN ?= good
+
+.PHONY: fourstate fourstate-cases
+fourstate: $(FOURSTATE_DIR)/macros.stamp
+	iverilog -g2012 -o $(FOURSTATE_DIR)/$(FOURSTATE_RUN).vvp -s fourstate_tb \
+		$(FOURSTATE_DIR)/macros/*.v model/macros/*.sv tb/models/icg_cell.sv \
+		$(FOURSTATE_RTL) tests/fourstate/fourstate_tb.sv > $(FOURSTATE_DIR)/$(FOURSTATE_RUN).build.log 2>&1 \
+		|| { grep -v 'sorry: constant selects' $(FOURSTATE_DIR)/$(FOURSTATE_RUN).build.log; exit 1; }
+	timeout 300 vvp -n $(FOURSTATE_DIR)/$(FOURSTATE_RUN).vvp > $(FOURSTATE_DIR)/$(FOURSTATE_RUN).log 2>&1 || true
+	grep 'FOURSTATE' $(FOURSTATE_DIR)/$(FOURSTATE_RUN).log | tail -3
+	test "$$(grep -c '^FOURSTATE PASS' $(FOURSTATE_DIR)/$(FOURSTATE_RUN).log)" = 1
+	! grep -q '^FOURSTATE FAIL' $(FOURSTATE_DIR)/$(FOURSTATE_RUN).log
+
+fourstate-cases: $(FOURSTATE_DIR)/macros.stamp
+	sed -f tests/cases/fourstate_freeze_unreset.sed rtl/mmb_freeze.sv > $(FOURSTATE_DIR)/mmb_freeze_unreset.sv
+	! cmp -s rtl/mmb_freeze.sv $(FOURSTATE_DIR)/mmb_freeze_unreset.sv
+	if $(MAKE) --no-print-directory fourstate FOURSTATE_RUN=freeze_unreset \
+		FOURSTATE_RTL="$(subst rtl/mmb_freeze.sv,$(FOURSTATE_DIR)/mmb_freeze_unreset.sv,$(DESIGN_FILES))"; then \
+		echo "fourstate-cases: the check passed a design whose freeze register has no reset"; exit 1; \
+	else \
+		echo "fourstate-cases: the check failed the bad case, as it must"; \
+	fi

@@ -18,7 +18,7 @@ module mmb_crc_check
 
   localparam int HALF_BITS = FLIT_BODY_BITS / 2;
 
-  localparam logic [31:0][FLIT_BODY_BITS-1:0] CRC_ROWS = crc32_rows();
+  localparam logic [32*FLIT_BODY_BITS-1:0] CRC_ROWS = crc32_rows();
 
   logic [31:0]          low_part;
   logic [31:0]          high_part;
@@ -36,8 +36,8 @@ module mmb_crc_check
   // stage 1, half sums
   always_comb begin
     for (int crc_bit = 0; crc_bit < 32; crc_bit++) begin
-      low_part[crc_bit] = ^(flit[HALF_BITS-1:0] & CRC_ROWS[crc_bit][HALF_BITS-1:0]);
-      high_part[crc_bit] = ^(flit[FLIT_BODY_BITS-1:HALF_BITS] & CRC_ROWS[crc_bit][FLIT_BODY_BITS-1:HALF_BITS]);
+      low_part[crc_bit] = ^(flit[HALF_BITS-1:0] & CRC_ROWS[crc_bit*FLIT_BODY_BITS +: HALF_BITS]);
+      high_part[crc_bit] = ^(flit[FLIT_BODY_BITS-1:HALF_BITS] & CRC_ROWS[crc_bit*FLIT_BODY_BITS + HALF_BITS +: HALF_BITS]);
     end
   end
 

@@ -133,7 +133,11 @@ module mmb_deskew
           end
           default: begin
             if (expect_marker) begin
-              state <= marker_missing ? LANE_SEARCH : LANE_SKIPS;
+              if (marker_missing) begin
+                state <= LANE_SEARCH;
+              end else begin
+                state <= LANE_SKIPS;
+              end
               expect_marker <= 1'b0;
             end else begin
               flit_count <= flit_count + 10'd1;

@@ -37,7 +37,7 @@ module mmb_link_tx
 
   localparam int HALF_BITS = FLIT_BODY_BITS / 2;
 
-  localparam logic [31:0][FLIT_BODY_BITS-1:0] CRC_ROWS = crc32_rows();
+  localparam logic [32*FLIT_BODY_BITS-1:0] CRC_ROWS = crc32_rows();
 
   logic                      prefer_read;
   logic                      can_accept;
@@ -159,8 +159,8 @@ module mmb_link_tx
   // CRC halves
   always_comb begin
     for (int crc_bit = 0; crc_bit < 32; crc_bit++) begin
-      low_part[crc_bit] = ^(build_body[HALF_BITS-1:0] & CRC_ROWS[crc_bit][HALF_BITS-1:0]);
-      high_part[crc_bit] = ^(build_body[FLIT_BODY_BITS-1:HALF_BITS] & CRC_ROWS[crc_bit][FLIT_BODY_BITS-1:HALF_BITS]);
+      low_part[crc_bit] = ^(build_body[HALF_BITS-1:0] & CRC_ROWS[crc_bit*FLIT_BODY_BITS +: HALF_BITS]);
+      high_part[crc_bit] = ^(build_body[FLIT_BODY_BITS-1:HALF_BITS] & CRC_ROWS[crc_bit*FLIT_BODY_BITS + HALF_BITS +: HALF_BITS]);
     end
   end
 

@@ -62,14 +62,14 @@ package mmb_pkg;
 
   // Row n of the CRC matrix selects the body bits whose sum is CRC bit n. Body bit
   // i alone gives x^(32+i) mod the polynomial, built up one shift at a time.
-  function automatic logic [31:0][FLIT_BODY_BITS-1:0] crc32_rows();
+  function automatic logic [32*FLIT_BODY_BITS-1:0] crc32_rows();
     logic [31:0] column;
-    logic [31:0][FLIT_BODY_BITS-1:0] rows;
+    logic [32*FLIT_BODY_BITS-1:0] rows;
     rows = '0;
     column = CRC_POLY;
     for (int body_bit = 0; body_bit < FLIT_BODY_BITS; body_bit++) begin
       for (int crc_bit = 0; crc_bit < 32; crc_bit++) begin
-        rows[crc_bit][body_bit] = column[crc_bit];
+        rows[crc_bit*FLIT_BODY_BITS + body_bit] = column[crc_bit];
       end
       column = {column[30:0], 1'b0} ^ (column[31] ? CRC_POLY : 32'd0);
     end
