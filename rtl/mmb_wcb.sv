@@ -229,7 +229,13 @@ module mmb_wcb
       if (load) begin
         mask_field <= '0;
       end else begin
-        mask_field[merge_position*16 +: 16] <= mask_field[merge_position*16 +: 16] | merge_strb;
+        // Constant part-selects only. Yosys writes a variable one on the left
+        // as a negative-index select, which Verilator reads as index zero.
+        for (int position = 0; position < 4; position++) begin
+          if (merge_position == 2'(position)) begin
+            mask_field[position*16 +: 16] <= mask_field[position*16 +: 16] | merge_strb;
+          end
+        end
       end
     end
 

@@ -1258,6 +1258,38 @@ module maia_mmb_tb;
       void'(read_line(4, line));
       wait_all(3000, "case 2 read after the write");
     end
+
+    // 40 write addresses with no W beat: none may be taken, and reads of
+    // their lines and of others go on
+    begin
+      line_t lines[$];
+      longint base;
+      u_axi.write_data_enable = 1'b0;
+      base = u_axi.aw_handshakes;
+      for (int n = 0; n < 40; n++) begin
+        lines.push_back(fresh_line());
+        void'(write_line(n % 16, lines[n]));
+      end
+      wait_cycles(100);
+      for (int n = 0; n < 4; n++) begin
+        read = read_line(n, lines[n]);
+      end
+      void'(read_line(5, fresh_line()));
+      wait_cycles(400);
+      if (u_axi.aw_handshakes != base) begin
+        fail($sformatf("case 2: %0d write addresses taken with no W beat sent", u_axi.aw_handshakes - base));
+      end
+      if (u_axi.open_count() != 40) begin
+        fail($sformatf("case 2: %0d requests open with the W channel stopped, only the 40 writes expected",
+                       u_axi.open_count()));
+      end
+      u_axi.write_data_enable = 1'b1;
+      wait_all(8000, "case 2 writes after the W channel restarts");
+      for (int n = 0; n < 4; n++) begin
+        void'(read_line(n, lines[n]));
+      end
+      wait_all(3000, "case 2 reads after the writes");
+    end
   endtask
 
   // a write to a line whose flush is in flight
@@ -1375,24 +1407,70 @@ module maia_mmb_tb;
     end
   endtask
 
-  // case 5: cached reads with RREADY low for 200 cycles
+  // case 5: cached reads hold their tickets until their last R beat. With
+  // RREADY low exactly 64 are taken, half of them of one line. The prefetcher
+  // is off and the lines sit in sets of their own, so every read must hit.
   task automatic hits_with_rready_low();
     line_t hits[$];
+    longint base;
+    longint last_count;
+    longint hits_before;
+    longint misses_before;
+    longint value;
+    int quiet;
+    int waited;
+    int frozen;
     int start;
     int len;
     logic [1:0] burst;
+    apb_write(REG_CONTROL, 32'd0);
     for (int n = 0; n < 16; n++) begin
-      hits.push_back(fresh_line());
+      hits.push_back(make_line(4 * n + 2, 24'h0B_0000 + 24'(n * 3 + seed)));
       void'(read_line(n, hits[n]));
     end
     wait_all(5000, "case 5 warm-up");
     wait_cycles(100);
-    u_axi.rready_low_until = longint'(cycle) + 200;
-    for (int n = 0; n < 48; n++) begin
+    read_register(REG_HIT_COUNT, hits_before);
+    read_register(REG_MISS_COUNT, misses_before);
+    u_axi.rready_forced_low = 1'b1;
+    base = u_axi.ar_handshakes;
+    for (int n = 0; n < 90; n++) begin
       random_legal_shape(start, len, burst);
-      void'(issue(new_read($urandom_range(15), hits[$urandom_range(15)], start, len, burst)));
+      void'(issue(new_read($urandom_range(15), hits[n % 2 == 0 ? 0 : $urandom_range(15)], start, len, burst)));
     end
-    wait_all(8000, "case 5");
+    quiet = 0;
+    waited = 0;
+    frozen = 0;
+    last_count = base;
+    while (quiet < 300 && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+      quiet = u_axi.ar_handshakes == last_count ? quiet + 1 : 0;
+      last_count = u_axi.ar_handshakes;
+      frozen += int'(freeze);
+    end
+    if (u_axi.ar_handshakes - base != 64) begin
+      fail($sformatf("case 5: %0d cached reads taken with RREADY low, 64 expected", u_axi.ar_handshakes - base));
+    end
+    if (frozen != 0) begin
+      fail($sformatf("case 5: freeze high for %0d cycles while only cached lines are read", frozen));
+    end
+    u_axi.rready_forced_low = 1'b0;
+    wait_all(8000, "case 5 with RREADY low");
+
+    // one line, a read in every cycle, RREADY high
+    for (int n = 0; n < 160; n++) begin
+      void'(read_line($urandom_range(15), hits[3]));
+    end
+    wait_all(8000, "case 5 one line");
+    wait_cycles(50);
+    read_register(REG_HIT_COUNT, value);
+    note($sformatf("case 5: %0d hits of 250 reads", value - hits_before));
+    read_register(REG_MISS_COUNT, value);
+    if (value != misses_before) begin
+      fail($sformatf("case 5: %0d reads of cached lines missed", value - misses_before));
+    end
+    apb_write(REG_CONTROL, 32'd1);
   endtask
 
   // O2: a demand read joins a prefetch whose last beats the host holds
@@ -1501,31 +1579,110 @@ module maia_mmb_tb;
     expect_freeze_low(2000, "L7");
   endtask
 
-  // case 6: three misses in consecutive cycles with every credit in use
+  // case 6: three misses in consecutive cycles with every credit in use. With
+  // the prefetcher off, reads are added one at a time until one finds no
+  // credit. The answers of the first line then free one entry for that read,
+  // so the credit is used up and the retry queue is empty when the next three
+  // reads are taken back to back.
   task automatic reads_while_credit_used();
     axi_transaction reads[3];
+    axi_transaction first;
+    line_t lines[$];
+    int requests_before;
     int waited;
+    bit starved;
+    apb_write(REG_CONTROL, 32'd0);
     u_host.hold_answers = 1'b1;
-    for (int n = 0; n < 40; n++) begin
-      void'(read_line(n % 16, fresh_line()));
+    starved = 1'b0;
+    while (!starved && lines.size() < 80) begin
+      requests_before = u_host.outstanding_requests();
+      lines.push_back(fresh_line());
+      void'(read_line(lines.size() % 16, lines[lines.size() - 1]));
+      waited = 0;
+      while (u_host.outstanding_requests() == requests_before && waited < 200) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      starved = u_host.outstanding_requests() == requests_before;
     end
+    requests_before = u_host.outstanding_requests();
+    u_host.release_line(lines[0]);
     waited = 0;
-    while (u_host.outstanding_requests() < u_host.window && waited < 5000) begin
+    while (!u_host.line_requested(lines[lines.size() - 1]) && waited < 2000) begin
       @(posedge clk_core);
       waited++;
     end
-    note($sformatf("case 6: host holds %0d requests, window %0d", u_host.outstanding_requests(), u_host.window));
+    wait_cycles(100);
+    note($sformatf("case 6: host holds %0d requests, window %0d, read %0d waited for credit",
+                   u_host.outstanding_requests(), u_host.window, lines.size()));
     for (int n = 0; n < 3; n++) begin
       reads[n] = read_line(n + 1, fresh_line());
     end
     wait_cycles(300);
+    if (!freeze) begin
+      fail("case 6: freeze low while reads wait for credit");
+    end
+    for (int n = 0; n < 3; n++) begin
+      if (reads[n].finished()) begin
+        fail("case 6: a read was answered while every credit was in use");
+      end
+    end
     u_host.release_answers();
+    u_host.hold_answers = 1'b0;
     for (int n = 0; n < 3; n++) begin
       wait_done(reads[n], 8000, "case 6");
     end
     note($sformatf("case 6: reads taken at cycles %0d %0d %0d", reads[0].accept_cycle, reads[1].accept_cycle,
                    reads[2].accept_cycle));
+    if (reads[2].accept_cycle - reads[0].accept_cycle != 2) begin
+      fail("case 6 not exercised: the three reads were not taken in consecutive cycles");
+    end
     wait_all(8000, "case 6 all");
+    apb_write(REG_CONTROL, 32'd1);
+    reads_waiting_for_acknowledges();
+  endtask
+
+  // case 6: six reads of lines held in the write buffer, back to back, wait
+  // for acknowledges that the host holds
+  task automatic reads_waiting_for_acknowledges();
+    line_t lines[$];
+    axi_transaction reads[$];
+    int flushes;
+    int waited;
+    u_host.hold_acks = 1'b1;
+    flushes = u_host.flushes_completed;
+    for (int n = 0; n < 6; n++) begin
+      lines.push_back(fresh_line());
+      void'(write_line(n, lines[n]));
+    end
+    wait_all(3000, "case 6 writes");
+    waited = 0;
+    while (u_host.flushes_completed - flushes < 6 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    for (int n = 0; n < 6; n++) begin
+      reads.push_back(read_line(8 + n, lines[n]));
+    end
+    wait_cycles(300);
+    if (!freeze) begin
+      fail("case 6: freeze low while six reads wait for acknowledges");
+    end
+    foreach (reads[n]) begin
+      if (reads[n].finished()) begin
+        fail($sformatf("case 6: read of line %h answered before its flush was acknowledged", lines[n]));
+      end
+    end
+    u_host.hold_acks = 1'b0;
+    u_host.release_acks();
+    foreach (reads[n]) begin
+      wait_done(reads[n], 5000, "case 6 reads after the acknowledges");
+    end
+    note($sformatf("case 6: reads of held lines taken at cycles %0d %0d %0d %0d %0d %0d", reads[0].accept_cycle,
+                   reads[1].accept_cycle, reads[2].accept_cycle, reads[3].accept_cycle, reads[4].accept_cycle,
+                   reads[5].accept_cycle));
+    wait_all(5000, "case 6 acknowledges");
+    expect_freeze_low(2000, "case 6 acknowledges");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1722,6 +1879,36 @@ module maia_mmb_tb;
       if (variant == 1 && (u_host.lose_init != 0 || u_host.inits_received - inits < 1)) begin
         fail("init trouble 1: the lost init was not sent again");
       end
+    end
+    init_answer_before_alignment();
+  endtask
+
+  // case 3: the reset ends just after a receive marker and the host answers
+  // the first init at once, so the answer arrives before the lanes align and
+  // only a repeated init can bring the link up
+  task automatic init_answer_before_alignment();
+    line_t hot[$];
+    int inits;
+    real release_ns;
+    real up_ns;
+    add_lines(hot, 2, 3, 36, 24'h07_8000 + seed);
+    random_traffic(30, hot, 40, 0, 16, 2);
+    inits = u_host.inits_received;
+    @(negedge clk_core);
+    #0.2;
+    rst_core_n = 1'b0;
+    wait_cycles(10);
+    release_ns = u_host.next_frame_ns(0.0) + 12.0;
+    #(release_ns - $realtime);
+    rst_core_n = 1'b1;
+    random_traffic(20, hot, 40, 0, 16, 2);
+    wait_link_up("init answered before alignment");
+    up_ns = $realtime;
+    wait_all(20000, "init answered before alignment");
+    note($sformatf("case 3: link up %0.1f ns after the release, %0d inits", up_ns - release_ns,
+                   u_host.inits_received - inits));
+    if (u_host.inits_received - inits < 2) begin
+      fail("case 3: the link came up from an init answer sent before the lanes aligned");
     end
   endtask
 

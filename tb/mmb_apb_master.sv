@@ -64,13 +64,16 @@ module mmb_apb_master
     busy = 1'b0;
   endtask
 
-  // no transfer completes at an edge with presetn low
+  // The register bank enters reset at the third pclk edge after presetn
+  // falls, and apb_pready must be low from that edge until presetn rises.
   int edges = 0;
+  int reset_edges = 0;
 
   always @(posedge pclk) begin
     edges++;
-    if (edges > 4 && !presetn && apb_pready) begin
-      fail("apb_pready high at an edge with presetn low");
+    reset_edges = presetn ? 0 : reset_edges + 1;
+    if (edges > 4 && reset_edges >= 3 && apb_pready) begin
+      fail("apb_pready high at an edge with presetn low past the third edge");
     end
   end
 
