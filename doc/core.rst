@@ -48,7 +48,8 @@ match vectors were taken in A1 is merged into the A2 decision:
 ==============================  ==================================================
 Change after A1                 Effect in A2
 ==============================  ==================================================
-tracker allocation in A3 or A4  the read matches the new entry
+tracker allocation in A3 or A4  the request matches the new entry, and a write
+                                marks it stale too
 write in A3 or A4               the line is held in the WCB, the read waits
 tag write in this cycle         the line hits in the way being written
 victim chosen in this cycle     a hit in that set and way is dropped
@@ -202,7 +203,9 @@ head is handled as follows:
    of the set are registered, and then the victim is chosen, preferring an
    invalid way and then the pseudo-LRU way. The victim's valid bit is cleared
    before any of its data is overwritten. If every way is pinned or held, the
-   fill is dropped.
+   fill is dropped. A hit at A3 in the pin-register cycle or in the choice
+   cycle also blocks its way, because its ticket is not yet in the ticket table
+   that the pins are taken from.
 #. Other beats move to the fill register and are written to their way in a cycle
    in which no hit reads that way. Hits always have priority.
 
@@ -252,6 +255,12 @@ generation      2     advanced at allocation and at each re-send
 age, re-send    4     write timeout ticks, re-send pending
 ==============  ====  ============================================================
 
+A write takes the open or sending state of its line's entry from the state
+seen in A2, so a flush that started after its A1 makes it allocate a new entry
+behind that one. It waits behind the older entry only while that entry is still
+live at A3 and is not acknowledged in that cycle. Otherwise the new entry could
+take the same entry number and wait behind itself for good.
+
 Entries flush in allocation order. The head of the order starts when its last
 beat has been merged, no write in A2 or A3 is about to merge into it, and its
 older entry, if any, has been acknowledged. The engine reads the four beats from
@@ -279,7 +288,10 @@ register hold five beats, and the scheduler issues a read only while fewer than
 five beats are between the read and the R handshake. That loop is five cycles
 long, so one ID's hit stream keeps a beat every cycle and a line every four
 cycles. The last beat of a ROB burst decrements its slot's readers, and a slot is
-freed when its tracker entry has retired and no reader is left.
+freed when its tracker entry has retired and no reader is left. A join or ROB hit
+decided at A2 keeps the entry's slot number even when the entry retires in that
+cycle, and a slot that a read joins at A3 is not freed in that cycle, even when
+its entry has retired and it has no reader yet.
 
 Prefetcher
 ----------

@@ -293,7 +293,10 @@ init, and then answer with an init answer that carries the sequence number and
 the request window, the number of read tags that it can hold at once. The bridge
 drops every received flit until an init answer with the sequence of its latest
 init arrives. Until then no read request is sent, and reads that miss wait for
-credit.
+credit. Each direction of the link delivers flits in the order in which they
+were sent, so an init answer reaches the bridge after every flit that the host
+sent before it. This is why the sequence number may restart at zero after every
+core reset.
 
 A read request may be sent only while fewer than the window's number of read tags
 are outstanding. The host holds at most one request per tag: a request with a
