@@ -39,8 +39,8 @@ Unit               Clock        Job
 ``mmb_rob``        clk_core     64 line slots, 64 read tickets in per-ID queues, R scheduler
 ``mmb_wcb``        clk_core     32 line entries with byte masks, flush engine, B responses
 ``mmb_freeze``     clk_core     freeze register and its release
-``mmb_lane_rx``    rx_clk_i     elastic buffer per lane, Gray pointers, skip add and drop
-                   and clk_core
+``mmb_lane_rx``    rx_clk_i,    elastic buffer per lane, Gray pointers, skip add and drop
+                   clk_core
 ``mmb_deskew``     clk_core     per-lane deskew FIFOs, marker alignment, 256-bit flits
 ``mmb_crc_check``  clk_core     CRC-32 of received flits in two stages
 ``mmb_link_rx``    clk_core     flit decode, initialisation exchange, beat writes, acks

@@ -36,13 +36,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 #
-# 262.332 x 187.380 um of core (4,858 sites by 694 rows), from the first
-# synthesis at 52% utilization and 1.4:1. The core sits 2.16 um inside the die
-# edge, which keeps its origin on the row and M4 track grids both.
-# doc/flow.rst derives it.
+# Sized from the synthesis with TRACKER_ENTRIES = 32: 15,503.2 um2 of cells
+# and 7,935.3 um2 of macros. At 52% utilization the core needs
+# (15,503.2 + 7,935.3) / 0.52 = 45,074 um2, or 251.2 x 179.4 um at 1.4:1.
+# On the grid that is 664 rows of 0.270 um (179.280 um, also 83 macro steps
+# of 2.160 um) by 4,648 sites of 0.054 um (250.992 um = 1.4 x 179.280), so
+# 44,997.8 um2 and 52.1%. The core sits 2.16 um inside the die edge, which
+# keeps its origin on the row and M4 track grids both.
 
-export DIE_AREA = 0 0 266.652 191.700
-export CORE_AREA = 2.16 2.16 264.492 189.540
+export DIE_AREA = 0 0 255.312 183.600
+export CORE_AREA = 2.16 2.16 253.152 181.440
 
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
@@ -63,6 +66,10 @@ export POST_RESIZE_TCL = flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_report.tcl
 export TNS_END_PERCENT = 100
 
+# The stock metrics take minutes a stage at this size; the placement report
+# hook gives the figures that the runs need.
+export SKIP_REPORT_METRICS = 1
+
 # Routing layers
 
 export MIN_ROUTING_LAYER = M2
@@ -76,3 +83,6 @@ $(STAGE_RESULTS)/3_2_place_iop.odb: flow/pins.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: flow/supply_connect.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: flow/place_repair.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: flow/place_report.tcl
+
+# Clock trees, routing and the final stages
+-include flow/route.mk

@@ -1,0 +1,152 @@
+Implementation flow
+===================
+
+Maia-MMB is built with OpenROAD-flow-scripts (ORFS) on the ASAP7 platform,
+flat, from ``flow/config.mk`` and our own hooks in ``flow/``. The top-level
+Makefile calls the ORFS Makefile from the project root with that configuration,
+and every stage writes its database under ``build/flow``, so a change restarts
+the flow at the first stage whose inputs changed. Each hook that a stage sources
+is also a dependency of that stage's database.
+
+Stages and hooks
+----------------
+
+==================  ===========================  =============================================
+Stage               Hook                         Work
+==================  ===========================  =============================================
+synthesis           ``cell_count.tcl``           Yosys with the slang front end, cells and
+                                                 flops counted per unit afterwards
+floorplan           ``scan_swap.tcl``            every plain flop becomes its SDFH twin, SE on
+                                                 ``scan_en``, SI looped until the chains are
+                                                 stitched
+macro placement     ``macro_place.tcl``          the twelve macros at fixed places and
+                                                 orientations, soft blockages in the channels
+taps                ``tapcell.tcl``              taps 25 um apart, end caps on every row
+power grid          ``pdn.tcl``                  rails, straps and the M7 supply pins
+pin placement       ``pins.tcl``                 pins by interface and edge
+global placement    ``supply_connect.tcl``       supplies of the new cells connected
+repair              ``place_repair.tcl``         timing repair at both corners after the
+                                                 stock design repair
+detailed placement  ``place_report.tcl``         placed cells, utilization, SLVT share and the
+                                                 worst paths of each clock and corner
+CI gate             ``gate.tcl``                 fails on an unconstrained endpoint, a
+                                                 constraint that matches nothing, an illegal
+                                                 macro or an unconnected supply
+picture             ``layout_image.tcl``         the layout as a PNG
+==================  ===========================  =============================================
+
+Synthesis
+---------
+
+Synthesis maps for the slow corner (``CORNER = WC``) with LVT first, so flops and
+clock buffers are LVT, and with RVT and SLVT for logic. ``SYNTH_ARGS = -noabc``
+and an empty adder map keep Yosys's own fast adders, which ABC and the stock
+FAx1 map would turn into slow chains. Synthesis is hierarchical, so cells keep
+their unit's name in the reports. DFFHQx4 is in ``DONT_USE_CELLS`` (given on the
+make command line, because the platform overwrites the variable), since it has no
+scan twin. The clock gates are instantiated in the RTL as ``ICGx2_ASAP7_75t_L``
+behind ``mmb_clock_gate`` and are kept as they are.
+
+The flop swap runs after the floorplan rather than in synthesis, because ASAP7
+has no scan flop with an asynchronous clear and the ORFS scan insertion does not
+work on this platform. ASAP7's SDFH has only an inverted output, like the DFFHQN
+that synthesis maps to, so D, CLK and QN carry over unchanged and the chains
+invert. The twenty reset synchronizer flops with an asynchronous clear stay plain.
+
+Floorplan
+---------
+
+The core is sized at 52% utilization (cells and macros over the core) and 1.4:1
+from the synthesized area of run s2, 15,503.2 um2 of cells and 7,935.3 um2 of
+macros:
+
+- Core area (15,503.2 + 7,935.3) / 0.52 = 45,074 um2, which is 251.2 x 179.4 um
+  at 1.4:1.
+- On the grid that gives 664 rows of 0.270 um (179.280 um, also 83 macro steps of
+  2.160 um) by 4,648 sites of 0.054 um (250.992 um), so 44,997.8 um2 and 52.1%.
+- The core sits 2.16 um inside the die on every side, which keeps its origin on
+  the row and M4 track grids. The die is 255.312 x 183.600 um.
+
+Macro origins step by sites in x and by eight rows (2.16 um) in y, which is also a
+multiple of the M4 track pitch, so the macros' M4 pins land on tracks. Pairs face
+each other across a 14 um pin channel, the west macro mirrored (MY) and the east
+one in R0. The AXI read front end keeps a 16 um strip between the data ways and
+the east edge.
+
+==========================  ====================  ===========  ===============================
+Macros                      Master                Orientation  Place
+==========================  ====================  ===========  ===============================
+``u_data0``, ``u_data2``    fakeram_256x128       MY           south edge, eastern half, two
+``u_data1``, ``u_data3``    fakeram_256x128       R0           pairs with a channel each
+``u_rob_lo``                fakeram_256x64        MY           south edge, middle, one pair
+``u_rob_hi``                fakeram_256x64        R0
+``u_tag0``, ``u_tag1``      fakeram7_64x28        MY           2 x 2 block over the data ways,
+``u_tag2``, ``u_tag3``      fakeram7_64x28        R0           14 um above them
+``u_wcb_lo``                fakeregfile_128x64    MY           north edge, middle, its channel
+``u_wcb_hi``                fakeregfile_128x64    R0           under the ``clk_core`` pin
+==========================  ====================  ===========  ===============================
+
+Rows stop 2 um from every macro. The five pin channels carry soft blockages so
+that global placement does not pack them, and repair can still put buffers there.
+
+Pins sit on the west, north and east edges as the plan describes, none on the
+south edge. Bus bits are kept in order within their group.
+
+Power grid
+----------
+
+==========  =========  ==========  ===========  ==============================
+Layer       Width      Pitch       Direction    Use
+==========  =========  ==========  ===========  ==============================
+M1, M2      0.018 um   0.54 um     east-west    rails along the rows
+M5          0.12 um    5.4 um      north-south  straps, also over the macros
+M6          0.288 um   5.4 um      east-west    straps
+M7          0.544 um   10.8 um     north-south  straps, the block's supply pins
+==========  =========  ==========  ===========  ==============================
+
+The macros bring their supply pins up on M4, and the M5 straps drop vias onto
+them. The V6 cuts between M6 and M7 use a cut pitch of 0.078 um, because
+pdngen's default arrays break the kit's V6 spacing. Nothing goes above M7.
+
+Placement
+---------
+
+Global placement is timing-driven and routability-driven at a target density of
+0.62. After it, the stock design repair fixes slew, capacitance and fanout, and
+our repair hook runs ``repair_timing`` at both corners with every violating
+endpoint in scope (``TNS_END_PERCENT = 100``). The stock metrics reports take
+several minutes a stage at this size and are skipped. The detailed placement hook
+writes our own report instead.
+
+The flow reads ``constraints/maia_mmb.sdc`` alone, as the functional mode with
+``scan_en`` free, so that the chains' SI paths are timed and get hold repair.
+Two settings differ from the sign-off modes, and each has its reason in the SDC:
+``scan_mode`` is held at 0, and the paths from ``scan_en`` are false, since both
+sign-off modes hold it constant.
+
+Results
+-------
+
+Run p3 (placement on the outline above, RTL of commit efc0beb) gives, at SS with
+scan flops, clock gates, 5% OCV and the specification's uncertainty, and with
+ideal clocks:
+
+=============================  ===========================
+Figure                         Value
+=============================  ===========================
+placed cells (no taps)         108,189
+flops                          23,697
+cell area                      16,893.3 um2
+utilization                    55.2%
+SLVT share                     15.4%
+clk_core WNS / TNS (SS)        -3.7 ps / -3.8 ps
+rx_clk_0..3 WNS (SS)           660.7 ps or more
+pclk WNS (SS)                  769.6 ps
+clk_core hold WNS (FF)         -11.7 ps, before hold repair
+=============================  ===========================
+
+The worst clk_core path ran from the tracker join register through the ROB's
+scan of its 64 slots into the lookup's slot counter. The counter now forms both
+results ahead of the late ``slot_freed`` and only selects between them, which
+keeps its cycle behaviour. Clock trees, routing and the final checks are not
+part of these figures.
