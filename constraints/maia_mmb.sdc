@@ -2,9 +2,10 @@
 #
 # func.sdc and shift.sdc set sdc_mode and hold the scan ports before they
 # source this file. The flow reads it alone, as the functional mode with
-# scan_en and scan_mode left free, so that shift paths are repaired too.
+# scan_en left free, so that shift paths are repaired too.
 
-if {![info exists sdc_mode]} {
+set flow_sdc [expr {![info exists sdc_mode]}]
+if {$flow_sdc} {
   set sdc_mode func
 }
 
@@ -99,10 +100,26 @@ set_output_delay {*}$core_clock -min 0 [get_ports freeze]
 
 # clk_core: test controls, north edge
 
+if {$flow_sdc} {
+  # The flow holds scan_mode functional. It is static in test and only
+  # selects the reset bypass, and with it free the bypass would join the
+  # crossings' bounds to the APB output budget (scan_mode to apb_pready).
+  # The shift mode times the bypass at its own period.
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
 set test_controls [get_ports {scan_en scan_mode}]
 set test_control_budget [port_budget $sdc_mode "" $core_period]
 set_input_delay {*}$core_clock -max $test_control_budget $test_controls
 set_input_delay {*}$core_clock -min 0 $test_controls
+
+if {$flow_sdc} {
+  # The flow leaves scan_en free only so that the chains' SI paths are timed
+  # and hold-repaired. Its own paths are false in both modes, which hold it
+  # at 0 and at 1, so they are not timed at the functional period and into
+  # every domain. Its tree is still buffered for slew, load and fanout.
+  set_false_path -from [get_ports scan_en]
+}
 
 # rx_clk_0..3: PHY receive, west edge
 
@@ -126,16 +143,16 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # Scan chains, north edge
 #
-# Chains never mix clocks. Chains 0 to 14 shift on clk_core, each lane shifts
-# two chains on its receive clock (15 and 16 on lane 0, up to 21 and 22 on
-# lane 3), and chain 23 shifts on pclk.
+# Chains never mix clocks. Chains 0 to 22 shift on clk_core, each lane shifts
+# two chains on its receive clock (23 and 24 on lane 0, up to 29 and 30 on
+# lane 3), and chain 31 shifts on pclk.
 
-for {set chain 0} {$chain < 24} {incr chain} {
-  if {$chain < 15} {
+for {set chain 0} {$chain < 32} {incr chain} {
+  if {$chain < 23} {
     set chain_clock $core_clock
     set chain_period $core_period
-  } elseif {$chain < 23} {
-    set chain_clock $lane_clock([expr {($chain - 15) / 2}])
+  } elseif {$chain < 31} {
+    set chain_clock $lane_clock([expr {($chain - 23) / 2}])
     set chain_period $lane_period
   } else {
     set chain_clock $apb_clock
@@ -150,10 +167,10 @@ for {set chain 0} {$chain < 24} {incr chain} {
 
 # Crossings
 #
-# Every crossing goes through mmb_sync: the Gray pointers of the elastic
-# buffers, the words that those pointers qualify, and the register bank's
-# handshakes. Each keeps a bound of one core period's worth of wire, and no
-# hold check, since the clocks are unrelated.
+# The crossings are the elastic buffers' Gray pointers, which pass mmb_sync,
+# with the buffer words they qualify, and the register bank's handshake
+# toggles, with the held bundles they qualify. Each keeps a bound of 1,000 ps
+# and no hold check, since the clocks are unrelated.
 
 set crossing_delay 1000
 
@@ -179,11 +196,11 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # Resets
 #
-# The reset ports are asynchronous to every clock. Each is bounded from the
-# port to the registers instead: at the synchronizers' clears, and in test,
-# where scan_mode hands it straight to its domains, at every flop. Its input
-# delay, on the clock of its own domain, then only times the gated ready
-# outputs in test.
+# The reset ports are asynchronous to every clock. In the functional mode
+# they reach only the synchronizers' clears, and in shift scan_mode hands
+# them straight to their domains through the synchronizers' bypass. Each is
+# bounded from the port to the registers. Its input delay on its own
+# domain's clock only times the ready outputs that the bypass gates in shift.
 
 set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
 set_input_delay {*}$apb_clock 0 [get_ports presetn]
@@ -198,3 +215,10 @@ set registers [all_registers]
 set_max_delay $crossing_delay -ignore_clock_latency -from $reset_ports -to $registers
 # reset release is synchronized, so no hold check from the ports
 set_false_path -hold -from $reset_ports -to $registers
+
+if {$sdc_mode eq "shift"} {
+  set bypass_outputs [get_pins -of_objects [get_nets {core_rst_n apb_rst_n}] -filter "direction == output"]
+  # In shift the core and APB resets also pass the bypass to the ready
+  # outputs, so their asynchronous part is bounded up to the bypass too.
+  set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports {rst_core_n presetn}] -to $bypass_outputs
+}

@@ -99,8 +99,8 @@ Port                     Dir   Width  Description
 ``apb_pslverr``          out   1      APB error
 ``scan_en``              in    1      scan shift enable; opens every clock gate
 ``scan_mode``            in    1      test mode; hands the reset ports through to the flops
-``scan_in``              in    24     scan chain inputs
-``scan_out``             out   24     scan chain outputs
+``scan_in``              in    32     scan chain inputs
+``scan_out``             out   32     scan chain outputs
 =======================  ====  =====  ===================================================
 
 ``scan_en`` and ``scan_mode`` are held low in functional operation.

@@ -179,7 +179,12 @@ In the shift mode every clock runs at 100 MHz from its own port. ``scan_en`` ope
 every clock gate and selects the chain muxes, and ``scan_mode`` hands each reset
 port straight to its domain so that resets are controllable in test. Scan is full
 scan with SDFH flops in chains that never mix clocks, so no lockup latches are
-needed, and no chain is longer than about 1,000 flops. The reset synchronizers'
+needed, and no chain is longer than about 1,000 flops. There are 32 chains: 23 on
+``clk_core`` (19,044 scan flops, at most 829 a chain), two on each receive clock
+(1,120 flops a lane) and one on ``pclk`` (153 flops). We first fixed 24 chains
+from the planned size. At the placed flop counts of run p3 that would have put
+about 1,270 flops in every ``clk_core`` chain, and one clock a chain with at most
+about 1,000 flops needs at least 29, so the count went to 32. The reset synchronizers'
 first two flops have an asynchronous clear and stay out of the chains.
 
 Clock gates (``ICGx2_ASAP7_75t_L`` behind ``mmb_clock_gate``) sit on register banks

@@ -15,7 +15,7 @@ package mmb_pkg;
   localparam int TICKETS = 64;
   localparam int WCB_ENTRIES = 32;
   localparam int LANES = 4;
-  localparam int SCAN_CHAINS = 24;
+  localparam int SCAN_CHAINS = 32;
 
   // flit layout
   localparam int FLIT_BITS = 256;

@@ -285,7 +285,11 @@ foreach name $async {
 check unscanned_flops [expr {[llength $stray] == 0}] "[llength $async] flops with an asynchronous clear, [llength $stray] of them outside the reset synchronizers"
 
 set chains 0
+set chain_ports 0
 foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]]} {
+    incr chain_ports
+  }
   if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
     foreach iterm [[$bterm getNet] getITerms] {
       if {[[$iterm getMTerm] getName] eq "SI"} {
@@ -294,7 +298,8 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-check scan_chains [expr {$chains <= 24}] "$chains of 24 chains stitched so far"
+check scan_ports [expr {$chain_ports == 32}] "$chain_ports scan inputs, 32 wanted"
+check scan_chains [expr {$chains <= $chain_ports}] "$chains of $chain_ports chains stitched so far"
 
 # Routing layers
 #

@@ -34,7 +34,7 @@ module fourstate_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
-  logic [23:0]  scan_out;
+  logic [31:0]  scan_out;
 
   int cycles_after_fall = -1000;
   int unknown_edges = 0;
@@ -105,7 +105,7 @@ module fourstate_tb;
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
     .scan_mode   (1'b0),
-    .scan_in     (24'd0),
+    .scan_in     (32'd0),
     .scan_out    (scan_out)
   );
 
