@@ -18,8 +18,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 PLACED ?= $(RESULTS)/3_place.odb
 GLOBAL_PLACED = $(RESULTS)/3_3_place_gp.odb
 EARLY_OUT = build/signoff_early
+NUM_CORES ?= 8
 
-.PHONY: synth floorplan place early check-floorplan ci-flow clean
+.PHONY: synth floorplan place early check-floorplan ci-flow check-cases clean
 
 synth:
 	$(ORFS) synth
@@ -34,23 +35,57 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=flow/layout_image.tcl RUN_LOG_NAME_STEM=3_6_layout_image \
-		IMAGE_ODB=$(PLACED) IMAGE_FILE=$(REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen OR_ARGS=-gui
+		IMAGE_ODB=$(PLACED) IMAGE_FILE=$(abspath $(REPORTS))/3_place.png QT_QPA_PLATFORM=offscreen
 
 early:
-	signoff run signoff/$(DESIGN).toml --early $(PLACED) --out $(EARLY_OUT)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED) --out $(EARLY_OUT) -j $(NUM_CORES)
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(PLACED)
 
-# CI: the flow through global placement, its own gate on that database,
-# signoff's early check and the floorplan check, each failing the target
-ci-flow: floorplan
+# CI: the flow through global placement, its own gate on that database in
+# each mode, signoff's early check and the floorplan check, each failing the
+# target. Every step prints its start time for the budget.
+ci-flow:
+	@date +"ci-flow: synthesis and floorplan from %T"
+	$(MAKE) --no-print-directory floorplan
+	@date +"ci-flow: global placement from %T"
 	$(ORFS) 3_3_place_gp
+	@date +"ci-flow: gate from %T"
 	for sdc in constraints/maia_mmb.sdc constraints/func.sdc constraints/shift.sdc; do \
-		$(ORFS) run RUN_SCRIPT=flow/gate.tcl RUN_LOG_NAME_STEM=gate GATE_ODB=$(GLOBAL_PLACED) GATE_SDC=$$sdc || exit 1; \
+		$(ORFS) run RUN_SCRIPT=flow/gate.tcl RUN_LOG_NAME_STEM=gate_$$(basename $$sdc .sdc) \
+			GATE_ODB=$(GLOBAL_PLACED) GATE_SDC=$$sdc || exit 1; \
 	done
-	signoff run signoff/$(DESIGN).toml --early $(GLOBAL_PLACED) --out $(EARLY_OUT)
+	@date +"ci-flow: early sign-off from %T"
+	signoff run signoff/$(DESIGN).toml --early $(GLOBAL_PLACED) --out $(EARLY_OUT) -j $(NUM_CORES)
+	@date +"ci-flow: floorplan check from %T"
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(GLOBAL_PLACED)
+	@date +"ci-flow: done at %T"
+
+# Bad inputs from tests/cases. Each must make its check fail with the line
+# given, or the target fails.
+CASES = build/flow/cases
+GOOD_ODB ?= $(GLOBAL_PLACED)
+GATE = $(ORFS) run RUN_SCRIPT=flow/gate.tcl
+
+define expect_failure
+	@echo "case $(1): expecting '$(3)'"
+	@if $(2) > $(CASES)/$(1).log 2>&1; then echo "case $(1): the check passed a bad input"; exit 1; fi
+	@grep -q -e "$(3)" $(CASES)/$(1).log || { echo "case $(1): the check failed without '$(3)'"; exit 1; }
+	@echo "case $(1): failed as expected with: $$(grep -m1 -e "$(3)" $(CASES)/$(1).log)"
+endef
+
+check-cases:
+	mkdir -p $(CASES)
+	$(call expect_failure,clocks_only,$(GATE) RUN_LOG_NAME_STEM=case_clocks_only GATE_ODB=$(GOOD_ODB) GATE_SDC=tests/cases/clocks_only.sdc,GATE FAIL: check_setup reports problems)
+	$(call expect_failure,unmatched_query,$(GATE) RUN_LOG_NAME_STEM=case_unmatched_query GATE_ODB=$(GOOD_ODB) GATE_SDC=tests/cases/unmatched_query.sdc,GATE FAIL: SDC: get_pins u_no_such_unit/no_such_flop/D matches nothing)
+	$(ORFS) run RUN_SCRIPT=tests/cases/macro_overlap.tcl RUN_LOG_NAME_STEM=case_macro_overlap_odb GOOD_ODB=$(GOOD_ODB) BAD_ODB=$(abspath $(CASES))/macro_overlap.odb > $(CASES)/macro_overlap_odb.log 2>&1
+	$(call expect_failure,macro_overlap,$(GATE) RUN_LOG_NAME_STEM=case_macro_overlap GATE_ODB=$(CASES)/macro_overlap.odb GATE_SDC=constraints/maia_mmb.sdc,GATE FAIL: macros .* overlap)
+	$(ORFS) run RUN_SCRIPT=tests/cases/supply_open.tcl RUN_LOG_NAME_STEM=case_supply_open_odb GOOD_ODB=$(GOOD_ODB) BAD_ODB=$(abspath $(CASES))/supply_open.odb > $(CASES)/supply_open_odb.log 2>&1
+	$(call expect_failure,supply_open,$(GATE) RUN_LOG_NAME_STEM=case_supply_open GATE_ODB=$(CASES)/supply_open.odb GATE_SDC=constraints/maia_mmb.sdc,GATE FAIL: supply pin u_cache/u_tag3/u_macro/VDD is not on a POWER net)
+	$(ORFS) run RUN_SCRIPT=tests/cases/macro_turned.tcl RUN_LOG_NAME_STEM=case_macro_turned_odb GOOD_ODB=$(GOOD_ODB) BAD_ODB=$(abspath $(CASES))/macro_turned.odb > $(CASES)/macro_turned_odb.log 2>&1
+	$(call expect_failure,macro_turned,$(MAKE) --no-print-directory check-floorplan PLACED=$(CASES)/macro_turned.odb,CHECK FAIL pair_wcb_lo)
+	@echo "check-cases: every bad input failed as expected"
 
 clean:
 	rm -rf build/flow/logs/asap7/$(DESIGN) build/flow/objects/asap7/$(DESIGN) \
@@ -141,3 +176,9 @@ fourstate-cases: $(FOURSTATE_DIR)/macros.stamp
 	else \
 		echo "fourstate-cases: the check failed the bad case, as it must"; \
 	fi
+
+# ---------------------------------------------------------------------------
+# The committed pictures, scaled down from the flow's layout images
+.PHONY: doc-images
+doc-images:
+	convert $(REPORTS)/3_place.png -resize 800x -colors 32 -strip doc/images/maia_mmb_placed.png

@@ -6,12 +6,19 @@ unless a column says otherwise, and a dash means that the run did not reach the
 stage that gives the figure. Runs that decided something have a record beside
 this table.
 
-=====  =========  ===============  ============  ==========  ========  ============  ========  =====  ============  ===================================
-Run    Commit     Stage reached    WNS (ns)      TNS (ns)    Hold      Overflow      DRC       Cells  Area (um2)    Decision
-=====  =========  ===============  ============  ==========  ========  ============  ========  =====  ============  ===================================
-s1     before     synthesis        \-            \-          \-        \-            \-        133k   17,617        gate the link units, 32 entries,
-       f81dad4                                                                                                      correct the planned size (s1 record)
-p1     before     3_4 repair       -3.65         \-          \-        \-            \-        \-     \-            stopped; path into ``apb_pready``
-       f81dad4    (stopped)                                                                                         (p1 record)
-s2     57b4028    synthesis        \-            \-          \-        \-            \-        113k   15,503        outline from this area
-=====  =========  ===============  ============  ==========  ========  ============  ========  =====  ============  ===================================
+=====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================
+Run    Commit     Stage reached    WNS (ns)   TNS (ns)   Hold (ns)     Overflow   DRC    Cells  Area (um2)  Decision
+=====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================
+s1     before     synthesis        \-         \-         \-            \-         \-     133k   17,617      gate the link units, 32 entries,
+       f81dad4                                                                                              correct the planned size (s1 record)
+p1     before     3_4 repair       -3.65      \-         \-            \-         \-     \-     \-          stopped; path into ``apb_pready``
+       f81dad4    (stopped)                                                                                 (p1 record)
+s2     57b4028    synthesis        \-         \-         \-            \-         \-     113k   15,503      outline from this area
+p2     57b4028    3_4 repair       -0.031     \-         \-            \-         \-     \-     \-          stopped; ``scan_en`` paths false
+                  (stopped)                                                                                 in the flow (p2 record)
+p3     efc0beb    3_5 detailed     -0.004     -0.004     -0.012        \-         \-     108k   16,893      placed target met; slot counter
+                  placement                              (FF, ideal)                                        retimed (p3 record)
+e1     57b4028    early check      \-         \-         \-            \-         \-     \-     \-          shift reset budgets (e record)
+e2     efc0beb    early check      \-         \-         \-            \-         \-     \-     \-          reset bounds kept in shift
+e3     efc0beb    early check      \-         \-         \-            \-         \-     \-     \-          PARTIAL, no failing item
+=====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================
