@@ -97,6 +97,7 @@ clean:
 # The project's own bench runs (sign-off builds the bench itself; these are
 # for work between sign-off runs). The plusargs come from design.json.
 BENCH_DIR = build/tb
+BENCH_JOBS ?= 4
 BENCH_FILES = $(shell python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"] + (d["bench"] or {}).get("files", [])))')
 BENCH_RUNS = $(shell python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(a.replace(" ", ",") for a in (d["bench"] or {}).get("plusargs", [])))')
 
@@ -110,7 +111,7 @@ $(BENCH_DIR)/Vmaia_mmb_tb: $(BENCH_FILES) model/macros/*.sv tb/models/icg_cell.s
 		sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(FLOW_HOME)/platforms/asap7/verilog/$$ram.v > $(BENCH_DIR)/macros/$$ram.v; \
 		grep -q 'mem\[addr_in\] <= wd_in;' $(BENCH_DIR)/macros/$$ram.v || { echo "bench: cannot correct $$ram"; exit 1; }; \
 	done
-	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 		--top-module maia_mmb_tb -Mdir $(BENCH_DIR) -o Vmaia_mmb_tb \
 		$(BENCH_DIR)/macros/*.v model/macros/*.sv tb/models/icg_cell.sv \
 		$(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; exit 1)

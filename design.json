@@ -107,6 +107,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=ordering",
       "+test=freeze",
       "+test=core_reset",

@@ -116,14 +116,18 @@ AW taken only after all its W beats, no W beat    Writes
 taken while an earlier burst waits for its AW
 no AR and AW handshake in one cycle               Requests that meet
 R and B valid held and payload stable             Reads
-ready and valid outputs low at every edge with    Clocks and resets
-``rst_core_n`` low, ``apb_pready`` likewise
+ready and valid outputs low from the third edge   Clocks and resets
+after ``rst_core_n`` falls until it rises,
+``apb_pready`` likewise after ``presetn``
 freeze high five cycles after every read that     Freeze
 cannot hit (see below)
 freeze low when nothing is open at the end        Freeze
 transmit framing, CRC and unused fields           Host link
 one request per tag, no more than the window      Initialisation and credits
-outstanding, no request before the init answer
+outstanding, no request before the init answer,
+each repeated init with the next sequence number
+read and flush sent again after one to 1.25       Registers (``READ_TIMEOUT``,
+timeouts                                          ``WRITE_TIMEOUT``)
 flushes of one line in order                      Requests that meet (flush against re-write)
 register values, errors, counters, STATUS         Registers
 every open request finished at the end            (watchdog and end of run)
@@ -187,43 +191,55 @@ Runs
 =========================  ====================================  ====================================  ================
 Run (plusargs)             Drives                                Checks                                Covers
 =========================  ====================================  ====================================  ================
-``+test=workload``         hit phases, then both link            scoreboard, freeze check, prints the  O4, O5, O6, B1
-                           directions saturated, nominal         three figures
-                           clocks
-``+test=random +seed=1``   900 + 600 random transactions on      scoreboard, order-free cases, freeze  L6 (minor parts)
-                           hot lines and sequential runs, 16     check, R and B stability
-                           IDs, INCR/WRAP and 8% illegal
-                           bursts, RREADY and BREADY spells,
-                           lanes slower than nominal (skip add),
+``+test=workload``         hit phases, then both link            scoreboard, freeze check, prints the  O4, O5, O6, B1,
+                           directions saturated, nominal clocks  three figures                         R5
+``+test=random +seed=1``   900 + 600 random transactions on hot  scoreboard, order-free cases, freeze  L6 (minor parts)
+                           lines and sequential runs, 16 IDs,    check, R and B stability
+                           INCR/WRAP and 8% illegal bursts,
+                           RREADY and BREADY spells, lanes
+                           slower than nominal (skip add),
                            skew, pauses, repeated beats
 ``+test=random +seed=2``   as seed 1, lanes faster (skip drop),  as seed 1, credit stalls              L2 (random)
                            window 12, acknowledges first
 ``+test=random +seed=3``   as seed 1, window 33, in-order host   as seed 1, prefetch switched off      registers
                            with 400 ns delays, W gaps            midway
-``+test=ordering``         O1 reads in each of the 8 cycles      scoreboard after each case            O1, L2, cases 1
-                           after B and at 32 offsets from the                                          and 2, flush
-                           acknowledge, acknowledge ahead of                                           against
-                           older read data, L2 credit wait and                                         re-write,
-                           prefetch while in the WCB, write                                            prefetch against
-                           while a fill waits behind hits,                                             write, merging
-                           read during a half-sent W burst,
-                           re-write during a flush, merging
+``+test=ordering``         O1 reads in each of the 8 cycles      scoreboard after each case, no AW     O1, L2, R1, R2,
+                           after B and at 32 offsets from the    before its W beats, flushes of a      flush against
+                           acknowledge, acknowledge ahead of     line in order                         re-write,
+                           older read data, L2 credit wait and                                         prefetch against
+                           prefetch while in the WCB, write                                            write, merging
+                           while a fill waits behind hits, read
+                           during a half-sent W burst and 40 AW
+                           with the W channel stopped, re-write
+                           during a flush, merging, one-beat
+                           writes in all 32 WCB entries,
+                           re-writes that wait for the
+                           acknowledge of their line with 1 to
+                           31 entries in flight
 ``+test=freeze``           back-to-back AR with RREADY low 100   freeze check, exactly 64 reads taken  O2, O3, L3, L7,
-                           cycles, hits with RREADY low 200,     with RREADY low, freeze low while AR  cases 5 and 6
-                           demand read joining a held prefetch,  waits, freeze high while the WCB is
-                           200-line sequential run, 70 reads     full
+                           cycles, 90 cached reads with RREADY   with RREADY low (hits and misses),    R5, R6
+                           low, 160 reads of one line, demand    freeze low while AR waits, freeze
+                           read joining a held prefetch,         high while the WCB is full or reads
+                           200-line sequential run, second       wait
+                           reads joining demand misses on ROB
+                           slots 0 to 61, reads of one ID held
+                           in the ROB behind a held line while
+                           other IDs hit and miss, 70 reads
                            with RREADY held while frozen, WCB
                            full with acknowledges held, three
                            misses in consecutive cycles with
-                           every credit used
-``+test=core_reset``       core reset in cycles with AR, W or    no handshake in reset, first-cycle    L4, L5, L6,
-                           R handshakes high, with 48 reads and  accesses, poisoned old answers        case 3, case 4
-                           8 flushes held, during a flush, with  dropped, reads of flushed lines,
-                           the init answered late, the init      APB values in core reset
-                           lost and its answer lost, APB
-                           access in core reset
-``+test=lane_reset``       each ``rx_rst_n_i`` alone in          recovery by timeouts, AXI access in   L8
-                           mid-traffic                           the first cycle after each reset
+                           every credit used, six reads of
+                           lines in the WCB
+``+test=core_reset``       core reset in cycles with AR, W or R  no handshake from the third edge of   L4, L5, L6, R3,
+                           handshakes high, with 32 reads and 8  reset, first-cycle accesses,          R4
+                           flushes held, during a flush, with    poisoned old answers dropped, reads
+                           the init answered late, the init      of flushed lines, repeated inits,
+                           lost and its answer lost, with the    APB values in core reset, every
+                           release just after a marker, APB      filled line hits, exactly 64 misses
+                           access in core reset, then four fill  taken with RREADY low
+                           sweeps of the empty cache
+``+test=lane_reset``       each ``rx_rst_n_i`` alone in mid-     recovery by timeouts, AXI access in   L8
+                           traffic                               the first cycle after each reset
 ``+test=link_errors``      100 request, 100 data, 10 write and   every read completes, freeze low,     L1, L4
                            10 acknowledge flits corrupted, one   CRC_ERRORS, RETRIES, ALIGN_LOSSES,
                            marker of the wrong lane, unknown     DROPPED exact
@@ -231,50 +247,95 @@ Run (plusargs)             Drives                                Checks         
                            held past two read timeouts with
                            poisoned older generations
 ``+test=registers``        APB reset values, writable bits,      register values and errors, counter   registers,
-                           errors, prefetch on and off,          relations, SLVERR bursts, presetn     SLVERR bursts,
-                           counters, STATUS, timeout floor,      alone                                 L6 (APB)
-                           every legal and illegal burst
-                           shape, ``presetn`` in mid-access
+                           errors, prefetch on and off,          relations, timeout intervals, SLVERR  SLVERR bursts,
+                           counters, STATUS, read timeouts of 1  bursts, presetn alone                 L6 (APB)
+                           and 200, write timeout of 256, every
+                           legal and illegal burst shape,
+                           ``presetn`` in mid-access
 =========================  ====================================  ====================================  ================
 
-Every run has a watchdog (60 us of simulated time by default, ``+watchdog_us``
+Every run has a watchdog (80 us of simulated time by default, ``+watchdog_us``
 to change it) and ends by waiting until every request has finished and
 ``freeze`` is low.
 
 Results
 -------
 
-All ten runs were built with Verilator 5.046 (``--binary --timing``,
-timescale 1ns/1ps) against the RTL as it stood at hand-over, with the kit's
-fakeram models with their write corrected and a behavioural clock gate, and run
-with ``+period_ns=1.25``. Together they take about 7 s of wall time. Nine pass.
-``+test=core_reset`` fails: the AXI ready and valid outputs stay high for the
-first two ``clk_core`` edges after ``rst_core_n`` falls, which the interface
-specification (Clocks and resets) forbids. The run is listed in ``tb/pending``.
+All ten runs were built with Verilator 5.046 (``--binary --timing``, timescale
+1ns/1ps), with the kit's fakeram models with their write corrected and a
+behavioural clock gate, and run with ``+period_ns=1.25``. Sign-off's bench
+check (``signoff run --only lock,design,bench``) passes all ten, and they take
+about 12 s of simulation together.
 
-The workload run (``+test=workload``) printed ``hit_cycles_per_line`` 4.000,
-``link_rx_gbps`` 102.400 and ``link_tx_gbps`` 102.400.
+==========================  ============  =====  ==================
+Figure                      Run           Value  Goal
+==========================  ============  =====  ==================
+``hit_cycles_per_line``     ``workload``  4.000  4.0 at most
+``link_rx_gbps``            ``workload``  102.4  102.4 at least
+``link_tx_gbps``            ``workload``  102.4  102.4 at least
+==========================  ============  =====  ==================
 
-Each check of the bench was seen to fail on a bad input: a freeze input held
-low fails the freeze check, one flipped R data bit fails the scoreboard, and
-one flipped transmit bit fails the host's CRC check. The reset check fails on
-the RTL as it stands.
+The directed cases were each run once on a copy of the RTL from which the fix
+they aim at had been taken out again, selected by a plusarg. The design itself
+was not changed for this.
+
+=========================================  ===========  ====================================
+Fix taken out                              Run          Result
+=========================================  ===========  ====================================
+stale mark once all beats are in (R1)      ordering     old data returned, freeze check
+AW only with all its W beats (R2)          ordering     AW taken after one of four W beats
+init sent again on timeout (R3)            core_reset   init not sent again, watchdog
+AR only with a free ticket (R5)            freeze       90 cached reads taken with RREADY low
+room in both queues before AR (R6)         freeze       reads lost, watchdog
+freeze held while the WCB is full (L7)     freeze       freeze low while the WCB is full
+=========================================  ===========  ====================================
+
+Sign-off's mutant check (``signoff run --only mutants``) catches 27 of the 30
+mutants drawn over all modules (26 needed) and 19 of the 20 drawn in control
+logic (14 needed), in 11 to 14 minutes of wall time. The survivors are listed under
+Limits. The first mutant run found that the RTL as Yosys writes it did not pass
+the bench: the byte-valid merge in ``mmb_wcb`` used a variable part-select on
+the left of an assignment, which Yosys writes as a select with a negative index
+that Verilator reads as index zero, so only beat 0 of a write was marked valid.
+The merge now uses constant part-selects, with the same function.
+
+Sign-off's coverage check (``signoff run --only coverage``) gives 98.2% of lines
+(1,540 of 1,568) and 98.5% of branches (609 of 618). The lines and branches not
+reached are the register bank's read while the core is not running, the deskew's
+relock, a lane read strobe with an empty buffer, init answers with a window of
+0 or above 64, and the ``scan_mode`` arm of the reset synchronizer.
 
 Limits of the bench
 -------------------
 
 - The freeze check covers only reads that certainly cannot hit (see above).
-  Hits are never checked for a low ``freeze``.
+  Only the cached-read case of the freeze run also checks that hits leave
+  ``freeze`` low.
 - A host answer is checked only through the data that reaches the AXI port.
   The bench cannot see whether the bridge took or dropped a given beat, so a
   "used" flit in the link figures is the host's view.
+- A fill may be dropped when the fill queue is full, which the specification
+  allows. With 32 answers released at once, two of 32 lines were not cached
+  afterwards, so the fill sweeps release one set at a time.
 - The host model learns of a core reset from the bench and drops partial
   flushes then, instead of detecting it on the link.
 - Lane skew at the pins stays below four words (three words plus less than one
   word of clock phase). A skew of exactly four words is not driven.
 - The tracker size is not visible at the ports. With every answer held, the
   RTL keeps 32 read requests outstanding, so the case of 48 outstanding reads
-  in L4 ran with 32 at the host and 4 more taken and waiting.
+  in L4 ran with 32 at the host. The fill sweeps require the same number in
+  every sweep, not a number from the specification.
+- R4 is checked only where it shows at the ports: no handshake from the third
+  edge of a reset. Metastability and a reset edge inside the setup window do
+  not exist in RTL simulation, and the synchronizer structure is a matter for
+  sign-off's crossing check.
+- The mutants that survive are a lookup re-entry flag cleared at every A3
+  (``place_inflight``), a WCB-wait place marked done in every cycle
+  (``place_done``), and two faults in one ROB slot's reader count
+  (``slot_readers``). The first two only make a waiting read look itself up
+  again more often, which shows at the ports only as lost bubbles. The slot
+  count faults were aimed at with joins on every slot and with reads held in
+  the ROB behind a blocked read, and neither showed them.
 - ``scan_en`` and ``scan_mode`` are held low, and no run uses scan.
 - Counter wrap-around, and ``axi_arready`` not depending on ``axi_arvalid``,
   are not checked.

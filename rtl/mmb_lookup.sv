@@ -815,9 +815,18 @@ module mmb_lookup
   logic [6:0] slots_available;
   logic [6:0] tickets_next;
   logic [6:0] slots_next;
+  logic [6:0] slots_kept;
+  logic [6:0] slots_kept_freed;
+  logic       slots_left;
 
   assign tickets_next = tickets_available + {6'd0, ticket_release} - {6'd0, read_accept};
-  assign slots_next = slots_available + {6'd0, a3_release} + {6'd0, slot_freed} - {6'd0, read_accept};
+
+  // slot_freed comes late, from the ROB's scan of all 64 slots, so the count
+  // is formed both ways ahead of it and slot_freed only selects.
+  assign slots_kept = slots_available + {6'd0, a3_release} - {6'd0, read_accept};
+  assign slots_kept_freed = slots_kept + 7'd1;
+  assign slots_next = slot_freed ? slots_kept_freed : slots_kept;
+  assign slots_left = slot_freed ? (slots_kept_freed != 7'd0) : (slots_kept != 7'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -860,7 +869,7 @@ module mmb_lookup
     end
   end
 
-  assign read_ready_next = rst_n & ~bubble_request & (tickets_next != 7'd0) & (slots_next != 7'd0) & queues_ok;
+  assign read_ready_next = rst_n & ~bubble_request & (tickets_next != 7'd0) & slots_left & queues_ok;
   assign write_ready_next = rst_n & ~bubble_request & burst_complete_next & ~write_accept & (~write_busy | write_done) & (wcb_free_count != 6'd0) & b_room_next;
 
 endmodule

@@ -283,7 +283,7 @@ module maia_mmb_tb;
   int     read_timeout = 16'h0800;
   int     write_timeout = 16'h0800;
   int     init_timeout = 400;
-  real    watchdog_us = 60.0;
+  real    watchdog_us = 80.0;
   int     fresh_counter = 0;
   bit     background_stop = 1'b0;
   int     jobs_running = 0;
@@ -1050,6 +1050,14 @@ module maia_mmb_tb;
     flush_against_rewrite();
     prefetch_against_write();
     writes_merging();
+    apb_write(REG_WRITE_TIMEOUT, 32'h0000_4000);
+    wait_cycles(100);
+    buffer_sweep_partial();
+    buffer_sweep_rewrite();
+    for (int entries = 1; entries < WCB_ENTRIES; entries++) begin
+      rewrite_waits_for_its_line(entries);
+    end
+    apb_write(REG_WRITE_TIMEOUT, 32'(write_timeout));
   endtask
 
   // O1: a read in each of the eight cycles after a write's B
@@ -1361,6 +1369,101 @@ module maia_mmb_tb;
     wait_all(8000, "merging writes");
   endtask
 
+  // every write buffer entry holds a one-beat write with random strobes while
+  // the acknowledges are held, then every line is read back
+  task automatic buffer_sweep_partial();
+    line_t lines[$];
+    int quiet;
+    longint last_count;
+    u_host.hold_acks = 1'b1;
+    for (int n = 0; n < WCB_ENTRIES; n++) begin
+      lines.push_back(fresh_line());
+      void'(issue(new_write(n % 16, lines[n], n % 4, 0, BURST_INCR, 1'b0)));
+    end
+    quiet = 0;
+    last_count = -1;
+    while (quiet < 200) begin
+      @(posedge clk_core);
+      quiet = u_host.flushes_completed == last_count ? quiet + 1 : 0;
+      last_count = u_host.flushes_completed;
+    end
+    u_host.hold_acks = 1'b0;
+    u_host.release_acks();
+    wait_all(5000, "buffer sweep, partial writes");
+    foreach (lines[n]) begin
+      void'(read_line(n % 16, lines[n]));
+    end
+    wait_all(8000, "buffer sweep, reads");
+  endtask
+
+  // sixteen lines are written and flushed with the acknowledges held, then
+  // written again, so each second entry waits for the first one of its line.
+  // The acknowledges come back newest first.
+  task automatic buffer_sweep_rewrite();
+    line_t lines[$];
+    int flushes;
+    int waited;
+    u_host.hold_acks = 1'b1;
+    flushes = u_host.flushes_completed;
+    for (int n = 0; n < 16; n++) begin
+      lines.push_back(fresh_line());
+      void'(write_line(n, lines[n]));
+    end
+    waited = 0;
+    while (u_host.flushes_completed - flushes < 16 && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_all(3000, "buffer sweep, first writes");
+    foreach (lines[n]) begin
+      void'(issue(new_write(n, lines[n], n % 4, 0, BURST_INCR, 1'b0)));
+    end
+    wait_all(3000, "buffer sweep, second writes");
+    wait_cycles(200);
+    while (u_host.held_acks() > 0) begin
+      u_host.release_last_ack();
+      wait_cycles(40);
+    end
+    u_host.hold_acks = 1'b0;
+    u_host.release_acks();
+    wait_cycles(400);
+    foreach (lines[n]) begin
+      void'(read_line(n, lines[n]));
+    end
+    wait_all(8000, "buffer sweep, reads after the second writes");
+  endtask
+
+  // A given number of lines is written and flushed with the acknowledges
+  // held, so the next entry is the first one that can flush. It takes a second
+  // write to one of these lines and must wait for that line's acknowledge
+  // alone, which the host gives last.
+  task automatic rewrite_waits_for_its_line(input int entries);
+    line_t lines[$];
+    int flushes;
+    int waited;
+    int chosen;
+    u_host.hold_acks = 1'b1;
+    flushes = u_host.flushes_completed;
+    for (int n = 0; n < entries; n++) begin
+      lines.push_back(fresh_line());
+      void'(write_line(n % 16, lines[n]));
+    end
+    waited = 0;
+    while (u_host.flushes_completed - flushes < entries && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    chosen = entries / 2;
+    void'(issue(new_write(3, lines[chosen], entries % 4, 0, BURST_INCR, 1'b0)));
+    wait_all(2000, "second write of a flushed line");
+    u_host.release_acks_except(lines[chosen]);
+    wait_cycles(120);
+    u_host.hold_acks = 1'b0;
+    u_host.release_acks();
+    void'(read_line(5, lines[chosen]));
+    wait_all(3000, "read after the second write");
+  endtask
+
   // ---------------------------------------------------------------------------
   // freeze: bound, release and the cases that held it
   // ---------------------------------------------------------------------------
@@ -1378,6 +1481,9 @@ module maia_mmb_tb;
     back_to_back_reads();
     hits_with_rready_low();
     read_joining_prefetch();
+    reads_joining_demand();
+    slots_behind_a_blocked_head(0, 40);
+    slots_behind_a_blocked_head(20, 30);
     full_rob_holds_arready();
     full_buffer_holds_freeze();
     reads_while_credit_used();
@@ -1503,6 +1609,90 @@ module maia_mmb_tb;
     end
     wait_all(20000, "O2 sequential run");
     expect_freeze_low(2000, "O2 sequential run");
+  endtask
+
+  // Second reads that join a demand miss, on ROB slots from low to high: with
+  // RREADY low, single misses take the lower slots first. The L3 check below
+  // then finds every slot free again.
+  task automatic reads_joining_demand();
+    int singles[5];
+    int pairs[5];
+    line_t joined[$];
+    singles = '{0, 20, 42, 53, 58};
+    pairs = '{20, 22, 11, 5, 3};
+    for (int round = 0; round < 5; round++) begin
+      u_axi.rready_forced_low = 1'b1;
+      for (int n = 0; n < singles[round]; n++) begin
+        void'(read_line(n % 16, fresh_line()));
+      end
+      wait_cycles(40 + 12 * singles[round]);
+      joined.delete();
+      for (int n = 0; n < pairs[round]; n++) begin
+        joined.push_back(fresh_line());
+        u_host.held_lines[joined[n]] = 1'b1;
+        void'(read_line(n % 16, joined[n]));
+        void'(issue(new_read((n + 5) % 16, joined[n], n % 4, 3, BURST_WRAP)));
+      end
+      wait_cycles(150);
+      foreach (joined[n]) begin
+        u_host.release_line(joined[n]);
+      end
+      wait_cycles(100);
+      u_axi.rready_forced_low = 1'b0;
+      wait_all(8000, "reads joining a demand miss");
+    end
+  endtask
+
+  // Reads of one ID wait in the ROB behind an older read whose line the host
+  // holds, while other IDs hit on every set and miss on fresh lines. No slot
+  // of a waiting read may be given to another read before it is sent. Reads of
+  // a second held ID first take the lowest slots, so the waiting reads sit on
+  // higher ones.
+  task automatic slots_behind_a_blocked_head(input int low_slots, input int waiting);
+    line_t cached[$];
+    line_t held[2];
+    int start;
+    int len;
+    logic [1:0] burst;
+    apb_write(REG_CONTROL, 32'd0);
+    for (int set = 0; set < 64; set++) begin
+      cached.push_back(make_line(set, 24'h0E_0000 + 24'(low_slots * 3 + seed)));
+      void'(read_line(set % 16, cached[set]));
+    end
+    wait_all(8000, "slots behind a blocked head, warm-up");
+    for (int n = 0; n < 2; n++) begin
+      held[n] = fresh_line();
+      u_host.held_lines[held[n]] = 1'b1;
+    end
+    if (low_slots > 0) begin
+      void'(read_line(1, held[1]));
+      for (int n = 0; n < low_slots; n++) begin
+        void'(read_line(1, fresh_line()));
+      end
+      wait_cycles(20 * low_slots);
+    end
+    void'(read_line(0, held[0]));
+    for (int n = 0; n < waiting; n++) begin
+      void'(read_line(0, fresh_line()));
+    end
+    wait_cycles(12 * waiting + 200);
+    background_stop = 1'b0;
+    for (int n = 0; n < 240; n++) begin
+      wait_open_below(low_slots + waiting + 14);
+      if (n % 3 == 0) begin
+        void'(read_line(2 + n % 14, fresh_line()));
+      end else begin
+        random_legal_shape(start, len, burst);
+        void'(issue(new_read(2 + n % 14, cached[(n * 7) % 64], start, len, burst)));
+      end
+    end
+    wait_cycles(300);
+    u_host.release_line(held[0]);
+    if (low_slots > 0) begin
+      u_host.release_line(held[1]);
+    end
+    wait_all(10000, "slots behind a blocked head");
+    apb_write(REG_CONTROL, 32'd1);
   endtask
 
   // L3 and O2: with RREADY low, exactly 64 reads are taken and freeze falls
@@ -1721,6 +1911,43 @@ module maia_mmb_tb;
     reset_during_flush();
     reset_with_init_trouble();
     registers_during_core_reset();
+    cache_after_reset();
+  endtask
+
+  // After the last reset the cache is empty. With the prefetcher off, four
+  // lines of one set take the four ways, then the fill sweeps below, and
+  // every one of these lines must hit.
+  task automatic cache_after_reset();
+    line_t ways[$];
+    axi_transaction read;
+    longint misses_before;
+    longint value;
+    apb_write(REG_CONTROL, 32'd0);
+    for (int way = 0; way < 4; way++) begin
+      ways.push_back(make_line(57, 24'h0C_0000 + 24'(way * 5 + seed)));
+      read = read_line(way, ways[way]);
+      wait_done(read, 3000, "set fill");
+      wait_cycles(20);
+    end
+    wait_cycles(100);
+    read_register(REG_MISS_COUNT, misses_before);
+    for (int round = 0; round < 2; round++) begin
+      foreach (ways[way]) begin
+        void'(read_line(4 + way, ways[way]));
+      end
+    end
+    wait_all(3000, "set hits");
+    wait_cycles(50);
+    read_register(REG_MISS_COUNT, value);
+    if (value != misses_before) begin
+      fail($sformatf("four lines of one set after a reset: %0d of 8 reads missed", value - misses_before));
+    end
+
+    for (int pass = 0; pass < 4; pass++) begin
+      fill_sweep(pass);
+    end
+    slot_capacity("after the fill sweeps");
+    apb_write(REG_CONTROL, 32'd1);
   endtask
 
   // L6: the reset is asserted in a cycle whose handshakes are high
@@ -1910,6 +2137,88 @@ module maia_mmb_tb;
     if (u_host.inits_received - inits < 2) begin
       fail("case 3: the link came up from an init answer sent before the lanes aligned");
     end
+  endtask
+
+  int sweep_capacity = 0;
+
+  // 32 misses held at the host use every tracker entry, four lines in each of
+  // eight empty sets. The host answers one set at a time, so the four fills of
+  // a set choose their ways together, led by a different line in each pass.
+  task automatic fill_sweep(input int pass);
+    line_t lines[$];
+    longint misses_before;
+    longint value;
+    int waited;
+    u_host.hold_answers = 1'b1;
+    for (int set = 0; set < 8; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        lines.push_back(make_line(8 * pass + set, 24'h0D_0000 + 24'(pass * 64 + way * 13 + seed)));
+        void'(read_line(lines.size() % 16, lines[lines.size() - 1]));
+      end
+    end
+    waited = 0;
+    while (u_host.outstanding_requests() < 32 && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    // The bridge's capacity is not visible at the ports, but it must not
+    // shrink from one sweep to the next.
+    if (pass == 0) begin
+      sweep_capacity = u_host.outstanding_requests();
+      note($sformatf("fill sweep: host holds %0d requests", sweep_capacity));
+    end else if (u_host.outstanding_requests() != sweep_capacity) begin
+      fail($sformatf("fill sweep %0d: host holds %0d requests, %0d in the first sweep", pass,
+                     u_host.outstanding_requests(), sweep_capacity));
+    end
+    u_host.hold_answers = 1'b0;
+    for (int set = 0; set < 8; set++) begin
+      u_host.release_line(lines[4 * set + pass]);
+      wait_cycles(6);
+      for (int way = 1; way < 4; way++) begin
+        u_host.release_line(lines[4 * set + (pass + way) % 4]);
+      end
+      wait_cycles(80);
+    end
+    wait_all(8000, "fill sweep misses");
+    wait_cycles(200);
+    read_register(REG_MISS_COUNT, misses_before);
+    foreach (lines[n]) begin
+      void'(read_line(n % 16, lines[n]));
+    end
+    wait_all(5000, "fill sweep hits");
+    wait_cycles(50);
+    read_register(REG_MISS_COUNT, value);
+    if (value != misses_before) begin
+      fail($sformatf("fill sweep %0d: %0d of 32 reads of filled lines missed", pass, value - misses_before));
+    end
+  endtask
+
+  // With RREADY low, 70 misses: every ROB slot is free again, so exactly 64 are
+  // taken, as in the L3 case
+  task automatic slot_capacity(input string what);
+    longint base;
+    longint last_count;
+    int quiet;
+    int waited;
+    u_axi.rready_forced_low = 1'b1;
+    base = u_axi.ar_handshakes;
+    for (int n = 0; n < 70; n++) begin
+      void'(read_line(n % 16, fresh_line()));
+    end
+    quiet = 0;
+    waited = 0;
+    last_count = base;
+    while (quiet < 400 && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+      quiet = u_axi.ar_handshakes == last_count ? quiet + 1 : 0;
+      last_count = u_axi.ar_handshakes;
+    end
+    if (u_axi.ar_handshakes - base != 64) begin
+      fail($sformatf("%s: %0d reads taken with RREADY low, 64 expected", what, u_axi.ar_handshakes - base));
+    end
+    u_axi.rready_forced_low = 1'b0;
+    wait_all(10000, what);
   endtask
 
   // registers read while the core is in reset
@@ -2187,6 +2496,7 @@ module maia_mmb_tb;
     prefetch_control();
     counters_and_status();
     timeout_floor();
+    write_timeout_interval();
     burst_rules();
     apb_reset_alone();
   endtask
@@ -2336,13 +2646,50 @@ module maia_mmb_tb;
       end
       interval = longint'(cycle) - first_cycle;
       note($sformatf("READ_TIMEOUT %0d: request sent again after %0d cycles", timeouts[t], interval));
-      if (interval < (timeouts[t] < 64 ? 64 : timeouts[t]) - 4 || interval > 3 * (timeouts[t] < 64 ? 64 : timeouts[t]) + 64) begin
+      if (interval < (timeouts[t] < 64 ? 64 : timeouts[t]) - 4 || interval > 5 * (timeouts[t] < 64 ? 64 : timeouts[t]) / 4 + 40) begin
         fail($sformatf("READ_TIMEOUT %0d: request sent again after %0d cycles", timeouts[t], interval));
       end
       u_host.release_line(line);
       wait_all(5000, "timeout floor");
     end
     apb_write(REG_READ_TIMEOUT, 32'(read_timeout));
+  endtask
+
+  // a flush with its acknowledge held is sent again after one to 1.25 write
+  // timeouts, measured between the flushes that the host completes
+  task automatic write_timeout_interval();
+    line_t line;
+    longint seen[$];
+    int flushes;
+    int waited;
+    apb_write(REG_WRITE_TIMEOUT, 32'd256);
+    wait_cycles(20);
+    u_host.hold_acks = 1'b1;
+    line = fresh_line();
+    flushes = u_host.flushes_completed;
+    void'(issue(new_write(2, line, 1, 0, BURST_INCR, 1'b0)));
+    waited = 0;
+    while (seen.size() < 4 && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+      if (u_host.flushes_completed != flushes) begin
+        flushes = u_host.flushes_completed;
+        seen.push_back(longint'(cycle));
+      end
+    end
+    if (seen.size() < 4) begin
+      fail($sformatf("WRITE_TIMEOUT 256: %0d flushes in 3000 cycles with the acknowledges held", seen.size()));
+    end
+    for (int n = 1; n < seen.size(); n++) begin
+      note($sformatf("WRITE_TIMEOUT 256: flush sent again after %0d cycles", seen[n] - seen[n - 1]));
+      if (seen[n] - seen[n - 1] < 256 - 4 || seen[n] - seen[n - 1] > 5 * 256 / 4 + 40) begin
+        fail($sformatf("WRITE_TIMEOUT 256: flush sent again after %0d cycles", seen[n] - seen[n - 1]));
+      end
+    end
+    u_host.hold_acks = 1'b0;
+    u_host.release_acks();
+    wait_all(3000, "write timeout");
+    apb_write(REG_WRITE_TIMEOUT, 32'(write_timeout));
   endtask
 
   // every legal shape, and every illegal kind for reads and writes

@@ -127,6 +127,7 @@ module mmb_host_link
 
   host_flit   pool[$];
   logic [7:0] init_sequence;
+  int         init_last = -1;
   bit         init_pending = 1'b0;
   bit         init_answered = 1'b0;
 
@@ -225,6 +226,25 @@ module mmb_host_link
 
   function automatic void release_one_ack();
     foreach (pool[i]) begin
+      if (pool[i].kind == KIND_ACK && pool[i].held) begin
+        pool[i].held = 1'b0;
+        pool[i].ready_ns = $realtime;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void release_acks_except(input line_t line);
+    foreach (pool[i]) begin
+      if (pool[i].kind == KIND_ACK && pool[i].held && pool[i].line != line) begin
+        pool[i].held = 1'b0;
+        pool[i].ready_ns = $realtime;
+      end
+    end
+  endfunction
+
+  function automatic void release_last_ack();
+    for (int i = pool.size() - 1; i >= 0; i--) begin
       if (pool[i].kind == KIND_ACK && pool[i].held) begin
         pool[i].held = 1'b0;
         pool[i].ready_ns = $realtime;
@@ -458,9 +478,18 @@ module mmb_host_link
   endfunction
 
   // init from the bridge: forget everything from before it
+  // every init after the first since a core reset carries the next sequence
+  function automatic void check_init_sequence(input logic [7:0] sequence_number);
+    if (init_last >= 0 && sequence_number != 8'(init_last + 1)) begin
+      fail($sformatf("init with sequence %0d after an init with sequence %0d", sequence_number, init_last));
+    end
+    init_last = int'(sequence_number);
+  endfunction
+
   function automatic void take_init(input logic [7:0] sequence_number);
     host_flit entry;
     host_flit kept[$];
+    check_init_sequence(sequence_number);
     inits_received++;
     init_sequence = sequence_number;
     init_answered = 1'b0;
@@ -498,6 +527,7 @@ module mmb_host_link
   // core reset seen: the receiver searches again and partial flushes are dropped
   function automatic void core_reset_seen();
     tx_aligned = 1'b0;
+    init_last = -1;
     for (int tag = 0; tag < 64; tag++) begin
       flush_valid[tag] = 1'b0;
     end
@@ -614,6 +644,7 @@ module mmb_host_link
     if (kind == FLIT_INIT && lose_init > 0) begin
       lose_init--;
       injected = 1'b1;
+      check_init_sequence(flit_sequence(flit));
     end
     if (injected) begin
       flip = $urandom_range(FLIT_BITS - 1);
