@@ -115,10 +115,13 @@ set_input_delay {*}$core_clock -min 0 $test_controls
 
 if {$flow_sdc} {
   # The flow leaves scan_en free only so that the chains' SI paths are timed
-  # and hold-repaired. Its own paths are false in both modes, which hold it
-  # at 0 and at 1, so they are not timed at the functional period and into
-  # every domain. Its tree is still buffered for slew, load and fanout.
-  set_false_path -from [get_ports scan_en]
+  # and hold-repaired. Both modes hold it constant, so in place of the
+  # functional period its paths into every domain get a bound of 1,000 ps
+  # from the pin, which keeps its endpoints constrained and its tree short.
+  set_input_delay {*}$core_clock 0 [get_ports scan_en]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
+  # scan_en is constant in both modes, so it has no hold relation
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # rx_clk_0..3: PHY receive, west edge
@@ -197,28 +200,28 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # Resets
 #
 # The reset ports are asynchronous to every clock. In the functional mode
-# they reach only the synchronizers' clears, and in shift scan_mode hands
-# them straight to their domains through the synchronizers' bypass. Each is
-# bounded from the port to the registers. Its input delay on its own
-# domain's clock only times the ready outputs that the bypass gates in shift.
+# they reach only the synchronizers' clears, and each is bounded from the
+# port to the registers. In shift, scan_mode hands them straight to their
+# domains through the synchronizers' bypass, and the tester drives the core
+# and APB resets like any other input of their clocks, with the 40% budget.
 
+set reset_ports [get_ports {rst_core_n presetn rx_rst_n_0 rx_rst_n_1 rx_rst_n_2 rx_rst_n_3}]
 set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
 set_input_delay {*}$apb_clock 0 [get_ports presetn]
 foreach lane $lanes {
   set_input_delay {*}$lane_clock($lane) 0 [get_ports rx_rst_n_$lane]
 }
 
-set reset_ports [get_ports {rst_core_n presetn rx_rst_n_0 rx_rst_n_1 rx_rst_n_2 rx_rst_n_3}]
+if {$sdc_mode eq "shift"} {
+  set reset_budget [port_budget $sdc_mode "" $core_period]
+  set_input_delay {*}$core_clock -max $reset_budget [get_ports rst_core_n]
+  set_input_delay {*}$apb_clock -max $reset_budget [get_ports presetn]
+  set reset_ports [get_ports {rx_rst_n_0 rx_rst_n_1 rx_rst_n_2 rx_rst_n_3}]
+}
+
 set registers [all_registers]
 
 # reset ports, asynchronous to every clock
 set_max_delay $crossing_delay -ignore_clock_latency -from $reset_ports -to $registers
 # reset release is synchronized, so no hold check from the ports
 set_false_path -hold -from $reset_ports -to $registers
-
-if {$sdc_mode eq "shift"} {
-  set bypass_outputs [get_pins -of_objects [get_nets {core_rst_n apb_rst_n}] -filter "direction == output"]
-  # In shift the core and APB resets also pass the bypass to the ready
-  # outputs, so their asynchronous part is bounded up to the bypass too.
-  set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports {rst_core_n presetn}] -to $bypass_outputs
-}

@@ -10,8 +10,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_x [expr {[$core xMin] / double($dbu)}]
-set core_y [expr {[$core yMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 
@@ -59,9 +57,14 @@ proc on_grid {value pitch rounding} {
   return [format %.3f [expr {$steps * $pitch}]]
 }
 
+# Offsets count from the core origin. FIRM keeps the macro placer, which
+# runs after this script, and the cell placers off the macros.
 proc place_at {inst x y orientation} {
-  global core_x core_y
-  place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] -orientation $orientation -exact
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set location [list [expr {[$core xMin] / double($dbu) + $x}] [expr {[$core yMin] / double($dbu) + $y}]]
+  place_macro -macro_name [$inst getName] -location $location -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
 

@@ -17,15 +17,21 @@ proc say {channel text} {
 # and with buffers and inverters
 proc logic_depth {path_end} {
   set pins [[$path_end path] pins]
-  set ends [list [get_full_name [[lindex $pins 0] instance]] [get_full_name [[lindex $pins end] instance]]]
+  set ends {}
+  foreach pin [list [lindex $pins 0] [lindex $pins end]] {
+    if {[$pin instance] ne "NULL"} {
+      lappend ends [get_full_name [$pin instance]]
+    }
+  }
   set logic {}
   set all {}
   foreach pin $pins {
+    # ports have no instance
     set inst [$pin instance]
-    set cell [$inst liberty_cell]
-    if {$cell eq "NULL" || [get_full_name $inst] in $ends} {
+    if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL" || [get_full_name $inst] in $ends} {
       continue
     }
+    set cell [$inst liberty_cell]
     lappend all [get_full_name $inst]
     if {![$cell is_buffer] && ![$cell is_inverter]} {
       lappend logic [get_full_name $inst]
@@ -34,8 +40,39 @@ proc logic_depth {path_end} {
   return [list [llength [lsort -unique $logic]] [llength [lsort -unique $all]]]
 }
 
-set area_text [report_design_area]
-say $report "Placed design: [sta::network_leaf_instance_count] instances"
+# Cells without taps and end caps, flops, SLVT share and utilization
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set flops 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    incr flops
+  }
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
+say $report [format "Placed design: %d cells (no taps or end caps), %d flops, %d SLVT (%.1f%%)" \
+  $cells $flops $slvt [expr {100.0 * $slvt / $cells}]]
+say $report [format "Cell area %.1f um2, macro area %.1f um2, utilization %.1f%% of %.1f um2" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $core_area]
 
 foreach {check scene} {max slow min fast} {
   say $report ""
@@ -73,10 +110,18 @@ foreach clock [all_clocks] {
     -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
   foreach path_end $ends {
     lassign [logic_depth $path_end] depth cells
-    set start [lindex [[$path_end path] pins] end]
+    set start [lindex [[[$path_end path] start_path] pins] 0]
     say $report [format "%-9s %8.1f ps  depth %2d (%2d with buffers)  %s -> %s" [get_name $clock] \
       [sta::time_sta_ui [$path_end slack]] $depth $cells [get_full_name $start] [get_full_name [$path_end pin]]]
   }
 }
 
 close $report
+
+# The worst setup path of each clock in full, for the run records
+set paths_file $::env(REPORTS_DIR)/3_place_paths.rpt
+file delete -force $paths_file
+foreach clock [all_clocks] {
+  report_checks -path_delay max -scenes slow -to $clock -group_path_count 1 \
+    -format full_clock -fields {fanout cap slew} -digits 1 >> $paths_file
+}
