@@ -2,10 +2,14 @@
 include = "signoff/maia_mmb.limits.toml"
 design = "design.json"
 
+# The flow variant whose results are judged (-D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/maia_mmb/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/maia_mmb/base/6_final.odb"
-gds = "build/flow/results/asap7/maia_mmb/base/6_final.gds"
+synth = "build/flow/results/asap7/maia_mmb/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/maia_mmb/$variant/6_final.odb"
+gds = "build/flow/results/asap7/maia_mmb/$variant/6_final.gds"
 
 # Modes
 [[mode]]
@@ -103,3 +107,22 @@ reason = "register bank request toggles, pclk into clk_core"
 scheme = "synchroniser"
 from = ["u_csr.config_seen", "u_csr.core_loaded", "u_csr.read_done", "u_csr.core_running"]
 reason = "register bank acknowledge toggles and core status, clk_core into pclk"
+
+# Power and drop at the bench's workload. The grid is fed only where the chip's
+# M8 straps would cross our M7 straps: VDD and VSS pairs every 50 um running
+# east to west, centred on the core (VDD at y = 16.8, 66.8, 116.8 and 166.8 um,
+# VSS 5.4 um above each), on every M7 strap of the same net.
+[power]
+workload = "test=workload"
+sources.VDD = [
+  ["M7", 9.560, 16.8], ["M7", 20.360, 16.8], ["M7", 31.160, 16.8], ["M7", 41.960, 16.8], ["M7", 52.760, 16.8], ["M7", 63.560, 16.8], ["M7", 74.360, 16.8], ["M7", 85.160, 16.8], ["M7", 95.960, 16.8], ["M7", 106.760, 16.8], ["M7", 117.560, 16.8], ["M7", 128.360, 16.8], ["M7", 139.160, 16.8], ["M7", 149.960, 16.8], ["M7", 160.760, 16.8], ["M7", 171.560, 16.8], ["M7", 182.360, 16.8], ["M7", 193.160, 16.8], ["M7", 203.960, 16.8], ["M7", 214.760, 16.8], ["M7", 225.560, 16.8], ["M7", 236.360, 16.8], ["M7", 247.160, 16.8],
+  ["M7", 9.560, 66.8], ["M7", 20.360, 66.8], ["M7", 31.160, 66.8], ["M7", 41.960, 66.8], ["M7", 52.760, 66.8], ["M7", 63.560, 66.8], ["M7", 74.360, 66.8], ["M7", 85.160, 66.8], ["M7", 95.960, 66.8], ["M7", 106.760, 66.8], ["M7", 117.560, 66.8], ["M7", 128.360, 66.8], ["M7", 139.160, 66.8], ["M7", 149.960, 66.8], ["M7", 160.760, 66.8], ["M7", 171.560, 66.8], ["M7", 182.360, 66.8], ["M7", 193.160, 66.8], ["M7", 203.960, 66.8], ["M7", 214.760, 66.8], ["M7", 225.560, 66.8], ["M7", 236.360, 66.8], ["M7", 247.160, 66.8],
+  ["M7", 9.560, 116.8], ["M7", 20.360, 116.8], ["M7", 31.160, 116.8], ["M7", 41.960, 116.8], ["M7", 52.760, 116.8], ["M7", 63.560, 116.8], ["M7", 74.360, 116.8], ["M7", 85.160, 116.8], ["M7", 95.960, 116.8], ["M7", 106.760, 116.8], ["M7", 117.560, 116.8], ["M7", 128.360, 116.8], ["M7", 139.160, 116.8], ["M7", 149.960, 116.8], ["M7", 160.760, 116.8], ["M7", 171.560, 116.8], ["M7", 182.360, 116.8], ["M7", 193.160, 116.8], ["M7", 203.960, 116.8], ["M7", 214.760, 116.8], ["M7", 225.560, 116.8], ["M7", 236.360, 116.8], ["M7", 247.160, 116.8],
+  ["M7", 9.560, 166.8], ["M7", 20.360, 166.8], ["M7", 31.160, 166.8], ["M7", 41.960, 166.8], ["M7", 52.760, 166.8], ["M7", 63.560, 166.8], ["M7", 74.360, 166.8], ["M7", 85.160, 166.8], ["M7", 95.960, 166.8], ["M7", 106.760, 166.8], ["M7", 117.560, 166.8], ["M7", 128.360, 166.8], ["M7", 139.160, 166.8], ["M7", 149.960, 166.8], ["M7", 160.760, 166.8], ["M7", 171.560, 166.8], ["M7", 182.360, 166.8], ["M7", 193.160, 166.8], ["M7", 203.960, 166.8], ["M7", 214.760, 166.8], ["M7", 225.560, 166.8], ["M7", 236.360, 166.8], ["M7", 247.160, 166.8],
+]
+sources.VSS = [
+  ["M7", 4.160, 22.2], ["M7", 14.960, 22.2], ["M7", 25.760, 22.2], ["M7", 36.560, 22.2], ["M7", 47.360, 22.2], ["M7", 58.160, 22.2], ["M7", 68.960, 22.2], ["M7", 79.760, 22.2], ["M7", 90.560, 22.2], ["M7", 101.360, 22.2], ["M7", 112.160, 22.2], ["M7", 122.960, 22.2], ["M7", 133.760, 22.2], ["M7", 144.560, 22.2], ["M7", 155.360, 22.2], ["M7", 166.160, 22.2], ["M7", 176.960, 22.2], ["M7", 187.760, 22.2], ["M7", 198.560, 22.2], ["M7", 209.360, 22.2], ["M7", 220.160, 22.2], ["M7", 230.960, 22.2], ["M7", 241.760, 22.2], ["M7", 252.560, 22.2],
+  ["M7", 4.160, 72.2], ["M7", 14.960, 72.2], ["M7", 25.760, 72.2], ["M7", 36.560, 72.2], ["M7", 47.360, 72.2], ["M7", 58.160, 72.2], ["M7", 68.960, 72.2], ["M7", 79.760, 72.2], ["M7", 90.560, 72.2], ["M7", 101.360, 72.2], ["M7", 112.160, 72.2], ["M7", 122.960, 72.2], ["M7", 133.760, 72.2], ["M7", 144.560, 72.2], ["M7", 155.360, 72.2], ["M7", 166.160, 72.2], ["M7", 176.960, 72.2], ["M7", 187.760, 72.2], ["M7", 198.560, 72.2], ["M7", 209.360, 72.2], ["M7", 220.160, 72.2], ["M7", 230.960, 72.2], ["M7", 241.760, 72.2], ["M7", 252.560, 72.2],
+  ["M7", 4.160, 122.2], ["M7", 14.960, 122.2], ["M7", 25.760, 122.2], ["M7", 36.560, 122.2], ["M7", 47.360, 122.2], ["M7", 58.160, 122.2], ["M7", 68.960, 122.2], ["M7", 79.760, 122.2], ["M7", 90.560, 122.2], ["M7", 101.360, 122.2], ["M7", 112.160, 122.2], ["M7", 122.960, 122.2], ["M7", 133.760, 122.2], ["M7", 144.560, 122.2], ["M7", 155.360, 122.2], ["M7", 166.160, 122.2], ["M7", 176.960, 122.2], ["M7", 187.760, 122.2], ["M7", 198.560, 122.2], ["M7", 209.360, 122.2], ["M7", 220.160, 122.2], ["M7", 230.960, 122.2], ["M7", 241.760, 122.2], ["M7", 252.560, 122.2],
+  ["M7", 4.160, 172.2], ["M7", 14.960, 172.2], ["M7", 25.760, 172.2], ["M7", 36.560, 172.2], ["M7", 47.360, 172.2], ["M7", 58.160, 172.2], ["M7", 68.960, 172.2], ["M7", 79.760, 172.2], ["M7", 90.560, 172.2], ["M7", 101.360, 172.2], ["M7", 112.160, 172.2], ["M7", 122.960, 172.2], ["M7", 133.760, 172.2], ["M7", 144.560, 172.2], ["M7", 155.360, 172.2], ["M7", 166.160, 172.2], ["M7", 176.960, 172.2], ["M7", 187.760, 172.2], ["M7", 198.560, 172.2], ["M7", 209.360, 172.2], ["M7", 220.160, 172.2], ["M7", 230.960, 172.2], ["M7", 241.760, 172.2], ["M7", 252.560, 172.2],
+]

@@ -1,0 +1,25 @@
+# Final figures with the extracted parasitics read at each corner
+#
+# The stock report reads the SPEF once, which leaves fast-corner hold a few
+# ps off sign-off's. Each corner reads it on its own here.
+
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {![file exists $spef]} {
+  error "final report: no parasitics in $spef"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+source flow/route_figures.tcl
+report_all_figures $::env(REPORTS_DIR)/6_final_figures.rpt
+
+# Worst setup path of each clock at the slow corner and hold at the fast one
+set paths_file $::env(REPORTS_DIR)/6_final_paths.rpt
+file delete -force $paths_file
+foreach clock [all_clocks] {
+  report_checks -path_delay max -scenes slow -to $clock -group_path_count 1 \
+    -format full_clock -fields {fanout cap slew} -digits 1 >> $paths_file
+  report_checks -path_delay min -scenes fast -to $clock -group_path_count 1 \
+    -format full_clock -fields {fanout cap slew} -digits 1 >> $paths_file
+}

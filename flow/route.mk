@@ -1,0 +1,26 @@
+# Clock trees, routing and the final stages of Maia-MMB
+#
+# Included at the end of flow/config.mk.
+
+# Clock tree synthesis
+#
+# The trees are built from SLVT BUFx12 with M5 wire parasitics, and clock
+# gates are balanced as one level of the tree. Timing repair waits for the
+# POST_CTS hook, which reads the constraints again once the tree exists, so
+# that the port budgets count from the built tree.
+
+export PRE_CTS_TCL = flow/cts_pre.tcl
+export POST_CTS_TCL = flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
+export TREE_SDC_FILE = $(SDC_FILE)
+
+# Both corners; hold is repaired with a little margin for extraction
+export HOLD_SLACK_MARGIN = 10
+
+# Final report: parasitics per corner, timing, trees and area
+export POST_FINAL_REPORT_TCL = flow/final_report.tcl
+
+# Stages start again when their own hooks change
+$(STAGE_RESULTS)/4_1_cts.odb: flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl
