@@ -127,26 +127,29 @@ sign-off modes hold it constant.
 Results
 -------
 
-Run p3 (placement on the outline above, RTL of commit efc0beb) gives, at SS with
-scan flops, clock gates, 5% OCV and the specification's uncertainty, and with
-ideal clocks:
+Run p4 (placement of the 32-chain netlist, RTL of commit 57d9af4) gives, at SS
+with scan flops, clock gates, 5% OCV and the specification's uncertainty, and
+with ideal clocks:
 
 =============================  ===========================
 Figure                         Value
 =============================  ===========================
-placed cells (no taps)         108,189
-flops                          23,697
-cell area                      16,893.3 um2
+synthesized cells              113,831
+placed cells (no taps)         108,895
+flops                          23,697 scan, 20 plain
+cell area                      16,904.1 um2
 utilization                    55.2%
-SLVT share                     15.4%
-clk_core WNS / TNS (SS)        -3.7 ps / -3.8 ps
-rx_clk_0..3 WNS (SS)           660.7 ps or more
-pclk WNS (SS)                  769.6 ps
-clk_core hold WNS (FF)         -11.7 ps, before hold repair
+SLVT share                     14.8%
+clk_core WNS / TNS (SS)        +9.6 ps / 0
+rx_clk_0..3 WNS (SS)           +311.0 ps or more
+pclk WNS (SS)                  +395.0 ps
+clk_core hold WNS (FF)         -12.1 ps, before hold repair
 =============================  ===========================
 
-The worst clk_core path ran from the tracker join register through the ROB's
-scan of its 64 slots into the lookup's slot counter. The counter now forms both
-results ahead of the late ``slot_freed`` and only selects between them, which
-keeps its cycle behaviour. Clock trees, routing and the final checks are not
-part of these figures.
+The first placement (run p3) missed by 3.7 ps on a path from the tracker join
+register through the ROB's scan of its 64 slots into the lookup's slot counter.
+The counter now forms both results ahead of the late ``slot_freed`` and only
+selects between them, which keeps its cycle behaviour. The worst path of run p4
+is the WCB's search for its first free entry, 20 cells from
+``u_wcb/entry_live[30]`` to an entry's byte mask, with 9.6 ps to spare. Clock
+trees, routing and the final checks are not part of these figures.

@@ -35,4 +35,4 @@ lookup's slot counter, 21 cells deep. The counter now forms both sums ahead of
 ``slot_freed``, which only selects between them, with the same cycle behaviour,
 and all nine bench runs still pass.
 
-The picture of this run is ``doc/images/maia_mmb_placed.png``.
+The committed picture is of run p4, which followed.

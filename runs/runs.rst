@@ -21,4 +21,9 @@ p3     efc0beb    3_5 detailed     -0.004     -0.004     -0.012        \-       
 e1     57b4028    early check      \-         \-         \-            \-         \-     \-     \-          shift reset budgets (e record)
 e2     efc0beb    early check      \-         \-         \-            \-         \-     \-     \-          reset bounds kept in shift
 e3     efc0beb    early check      \-         \-         \-            \-         \-     \-     \-          PARTIAL, no failing item
+c1     efc0beb    gate             \-         \-         \-            \-         \-     \-     \-          stale netlist, unconstrained SE pins
+c2     57d9af4    early check      \-         \-         \-            \-         \-     \-     \-          shift reset budgets (c record)
+c3     57d9af4    gate (shift)     \-         \-         \-            \-         \-     \-     \-          no bound may end on an inner pin
+p4     57d9af4    3_5 detailed     +0.0096    0          -0.012        \-         \-     109k   16,904      placed result of record
+                  placement                              (FF, ideal)                                        (p4 record)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================

@@ -1,0 +1,93 @@
+# Maia-MMB
+
+Maia-MMB is the emulated-memory bridge of an emulator interface chip. A design
+running in the emulator issues DRAM reads and writes on an AXI4 port, and the
+bridge answers them from a small read-ahead cache (four ways of 4 KB) or from host
+memory over a four-lane host link, raising `freeze` to stop the target clocks
+whenever a read cannot be answered in time. It is hardened flat in ASAP7 with
+OpenROAD-flow-scripts and our own Tcl hooks, with twelve SRAM macros, a 1.25 ns
+core clock, four 400 MHz receive clocks and an APB register bank.
+
+![Placed Maia-MMB, run p4](doc/images/maia_mmb_placed.png)
+
+*The placed design of run p4 (255 x 184 um): the data ways and the ROB pair
+along the south edge, the tag block above them, the WCB pair at the north edge
+and the lane logic at the west edge. Drawn by `make place` (`flow/layout_image.tcl`)
+and scaled by `make doc-images`.*
+
+**Status: not signed off.** The design has been placed but not yet routed, so no
+whole sign-off run exists. Every open item is listed with its figure in
+`signoff/pending`.
+
+## Targets and results
+
+Each figure names the run that gave it (see `runs/`) and the commit of its
+sources. Runs on the RTL before the last timing edit are marked with the commit
+whose RTL they used.
+
+| Target (the specification's) | Limit | Measured | Run, commit |
+|---|---|---|---|
+| clk_core period at SS, placed (WNS) | 1.25 ns, WNS -62 ps or better | +9.6 ps | p4, 57d9af4 |
+| rx_clk_0..3 at SS, placed (WNS) | 2.49925 ns, met | +311.0 ps or more | p4, 57d9af4 |
+| pclk at SS, placed (WNS) | 10 ns, met | +395.0 ps | p4, 57d9af4 |
+| hit_cycles_per_line | 4.0 at most | 4.000 | bench workload, 57d9af4 |
+| link_rx_gbps | 102.4 at least | 102.400 | bench workload, 57d9af4 |
+| link_tx_gbps | 102.4 at least | 102.400 | bench workload, 57d9af4 |
+| freeze within five cycles of a read that does not hit | every read | held in every run | bench assertion, 57d9af4 |
+| synthesized cells | 150,000 at most (1.5 x 100,000) | 113,831 | p4, 57d9af4 |
+| placed cells (no taps) | planned 130,000 to 140,000 | 108,895 before hold repair | p4, 57d9af4 |
+| utilization (cells and macros over the core) | 52% at synthesis | 52.1% synthesized (s2), 55.2% placed (p4) | s2 57b4028, p4 57d9af4 |
+| aspect ratio | 1.4:1 | 1.400 | floorplan of p4 |
+| SLVT share | 25% of cells at most | 14.8% placed | p4, 57d9af4 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, 57d9af4 |
+| line and branch coverage | 90% each | 98.2%, 98.5% | sign-off coverage, 57d9af4 |
+| clock insertion and skew, IR drop, DRC, LVS, routed timing | see `signoff/maia_mmb.limits.toml` | not measured: no routed database yet | none |
+
+## Using the repository
+
+The test command, which CI runs on every landing:
+
+    make ci
+
+It runs `signoff run signoff/maia_mmb.toml --only lock,design,bench,mutants`,
+the four-state reset check in Icarus with its bad case, and the flow from
+synthesis through global placement. On that database it runs the flow's own
+gate (unconstrained endpoints, constraints that match nothing, illegal macros,
+unconnected supplies), `signoff run --early` and the floorplan and scan target
+check, each with the bad cases in `tests/cases` that it must reject.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bench` | builds the testbench with Verilator and runs every run of `design.json` |
+| `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/flow` |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | the floorplan and scan target check on the placed database |
+| `make model` | the two Murphi models (outside CI) |
+
+`build/` is where every run writes. It may be a link to a cache folder.
+
+## Tools
+
+The project needs these installed tools: `signoff` (the project's sign-off;
+only its SIGNOFF PASS signs the design off), OpenROAD-flow-scripts at
+`$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus
+Verilog and KLayout. `make model` also needs Debian's `rumur` and a C compiler.
+`.ci/run` installs the Debian packages that the checks use and stops if a tool
+is missing.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the SystemVerilog of every unit, one module a file, and the macro wrappers |
+| `model/` | the transaction-level reference model, own models of two macros, the Murphi models |
+| `tb/` | the self-checking testbench |
+| `tests/` | the four-state check and the bad cases of the project's own checks |
+| `constraints/` | the flow's SDC and the two sign-off modes, func and shift |
+| `flow/` | the ORFS configuration and the hooks of each stage |
+| `scripts/` | the floorplan and scan target check |
+| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `doc/` | the specification and the other chapters, in reStructuredText |
+| `runs/` | the table of runs and a record of each run that decided something |
