@@ -237,6 +237,15 @@ stated rule.
        as the core chapter states.
      - 9,003
 
+Each counterexample is also a directed case of the testbench, which sweeps its
+critical cycle (Maia-MMB verification, Model counterexamples):
+
+- ``AFTER_CHECKS_LIVE``: ``acknowledge_during_rewrite`` in the ordering run, passed.
+- ``VICTIM_SEES_A3_HIT``: ``victim_against_hit`` in the freeze run, passed, but
+  its sweep is not shown to reach the choice cycle.
+- ``JOIN_KEEPS_SLOT``: ``join_on_retiring_slot`` in the freeze run, passed.
+- ``ENTRY_HOLDS_SLOT``: ``slot_held_until_retirement`` in the ordering run, passed.
+
 Two changes to the lookup model show how far its checks reach. Without the
 invalidation of a hit at A3 by a write, the ownership check stops after
 449,745 states (one thread). Without the stale check at allocation, the model

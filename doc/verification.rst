@@ -160,6 +160,56 @@ reads around a core reset. It never checks that a hit leaves freeze low, and it
 checks the release of freeze only where a run waits for freeze to fall (the L3
 case, O2, L7 and the end of every run).
 
+Model counterexamples
+---------------------
+
+The four counterexamples of the Murphi models (Maia-MMB model checking,
+Findings) are repeated as directed cases M1 to M4. The bench cannot see the
+receive latency or the pipeline stages, so each case sweeps the cycle that its
+counterexample needs over a window, timed from an event that the bench does
+see: the cycle in which the host sends a flit on its first lane, or the last R
+beat of a read. A receive latency of 4 to 40 cycles from the host's first lane
+to the flit check is assumed for the windows of M1 and M2 (lane buffers near six
+words, up to three words of skew, the deskew and CRC stages). The prefetcher is
+off in M2 to M4, and M2 to M4 run first in their runs, while the cache is empty,
+so that a line read into an empty set is the first fill of that set and takes
+the same way as every other first fill.
+
+M3 and M4 need a fill that waits in the fill queue. A hit stream of one ID reads
+one line in every cycle, so a fill into the way of that line waits until the R
+channel carries a burst of another read. A blocker line, the first fill of
+another empty set, is read just ahead of the line of the case, and its R burst
+waits behind a held miss of its ID. The case line's own R burst then lets the
+blocker's beats through, and its own beats stay behind.
+
+====  ====================  ========  =============================  ================================  ====================================
+Case  Counterexample        Run       Task                           Sweep                             Checks
+====  ====================  ========  =============================  ================================  ====================================
+M1    AFTER_CHECKS_LIVE     ordering  acknowledge_during_rewrite     AW of the re-write 2 to 45        both B OKAY, both flushes at the
+                                                                     cycles after the host sends the   host, the read after the re-write
+                                                                     held acknowledge of the first     returns its data, freeze falls,
+                                                                     flush, then a read of the line    32 writes taken with acknowledges
+                                                                                                       held after the sweep
+M2    VICTIM_SEES_A3_HIT    freeze    victim_against_hit             read of A 2 to 33 cycles after    A, E and then B to D return their
+                                                                     the host sends E's first beat,    data, freeze falls, MISS_COUNT
+                                                                     with B to D pinned behind a held  shows whether A hit
+                                                                     miss
+M3    JOIN_KEEPS_SLOT       freeze    join_on_retiring_slot          second read of Y 1 to 16 cycles   Y's data twice, no unknown R bit,
+                                                                     after Y's last R beat, all ways   freeze falls, MISS_COUNT shows ROB
+                                                                     of Y's set pinned, Y's beats      hit or miss, 64 reads taken with
+                                                                     behind a blocker, then a miss of  RREADY low after the sweep
+                                                                     another line
+M4    ENTRY_HOLDS_SLOT      ordering  slot_held_until_retirement     second read of X 1 to 12 cycles   X's data, the other line's data, 64
+                                                                     after X's last R beat, X's fill   reads taken with RREADY low after
+                                                                     waiting behind a blocker, the     the sweep
+                                                                     read behind a held miss of its
+                                                                     ID, then a miss of another line
+====  ====================  ========  =============================  ================================  ====================================
+
+In M4 the miss of another line would take X's ROB slot if the slot were freed
+before X's entry retires, and its data would then reach the held second read of
+X. The results of the four cases are listed under Results.
+
 Figures
 -------
 
@@ -203,11 +253,16 @@ Run (plusargs)             Drives                                Checks         
                            window 12, acknowledges first
 ``+test=random +seed=3``   as seed 1, window 33, in-order host   as seed 1, prefetch switched off      registers
                            with 400 ns delays, W gaps            midway
-``+test=ordering``         O1 reads in each of the 8 cycles      scoreboard after each case, no AW     O1, L2, R1, R2,
-                           after B and at 32 offsets from the    before its W beats, flushes of a      flush against
-                           acknowledge, acknowledge ahead of     line in order                         re-write,
-                           older read data, L2 credit wait and                                         prefetch against
-                           prefetch while in the WCB, write                                            write, merging
+``+test=ordering``         AW of a re-write at 44 offsets after  scoreboard after each case, no AW     O1, L2, R1, R2,
+                           its line's held acknowledge is sent,  before its W beats, flushes of a      flush against
+                           a second read of a line at 12         line in order, both flushes of a      re-write,
+                           offsets after its last R beat while   re-written line at the host, exactly  prefetch against
+                           its fill waits behind a hit stream,   32 writes and 64 reads taken with     write, merging,
+                           O1 reads in each of the 8 cycles      acknowledges or RREADY held after     M1, M4
+                           after B and at 32 offsets from the    the sweeps
+                           acknowledge, acknowledge ahead of
+                           older read data, L2 credit wait and
+                           prefetch while in the WCB, write
                            while a fill waits behind hits, read
                            during a half-sent W burst and 40 AW
                            with the W channel stopped, re-write
@@ -216,20 +271,25 @@ Run (plusargs)             Drives                                Checks         
                            re-writes that wait for the
                            acknowledge of their line with 1 to
                            31 entries in flight
-``+test=freeze``           back-to-back AR with RREADY low 100   freeze check, exactly 64 reads taken  O2, O3, L3, L7,
-                           cycles, 90 cached reads with RREADY   with RREADY low (hits and misses),    R5, R6
-                           low, 160 reads of one line, demand    freeze low while AR waits, freeze
-                           read joining a held prefetch,         high while the WCB is full or reads
-                           200-line sequential run, second       wait
-                           reads joining demand misses on ROB
-                           slots 0 to 61, reads of one ID held
-                           in the ROB behind a held line while
-                           other IDs hit and miss, 70 reads
-                           with RREADY held while frozen, WCB
-                           full with acknowledges held, three
-                           misses in consecutive cycles with
-                           every credit used, six reads of
-                           lines in the WCB
+``+test=freeze``           a second read of a line whose fill    freeze check, exactly 64 reads taken  O2, O3, L3, L7,
+                           is dropped at 16 offsets after its    with RREADY low (hits and misses),    R5, R6, M2, M3
+                           last R beat, a read of the only       freeze low while AR waits, freeze
+                           unpinned line of a set at 32 offsets  high while the WCB is full or reads
+                           after the host sends the first beat   wait, MISS_COUNT of each sweep step
+                           of a miss to that set, back-to-back
+                           AR with RREADY low 100 cycles, 90
+                           cached reads with RREADY low, 160
+                           reads of one line, demand read
+                           joining a held prefetch, 200-line
+                           sequential run, second reads joining
+                           demand misses on ROB slots 0 to 61,
+                           reads of one ID held in the ROB
+                           behind a held line while other IDs
+                           hit and miss, 70 reads with RREADY
+                           held while frozen, WCB full with
+                           acknowledges held, three misses in
+                           consecutive cycles with every credit
+                           used, six reads of lines in the WCB
 ``+test=core_reset``       core reset in cycles with AR, W or R  no handshake from the third edge of   L4, L5, L6, R3,
                            handshakes high, with 32 reads and 8  reset, first-cycle accesses,          R4
                            flushes held, during a flush, with    poisoned old answers dropped, reads
@@ -254,8 +314,8 @@ Run (plusargs)             Drives                                Checks         
                            ``presetn`` in mid-access
 =========================  ====================================  ====================================  ================
 
-Every run has a watchdog (80 us of simulated time by default, ``+watchdog_us``
-to change it) and ends by waiting until every request has finished and
+Every run has a watchdog (80 us of simulated time, 150 us in the ordering and
+freeze runs, ``+watchdog_us`` to change it) and ends by waiting until every request has finished and
 ``freeze`` is low.
 
 Results
@@ -264,8 +324,10 @@ Results
 All ten runs were built with Verilator 5.046 (``--binary --timing``, timescale
 1ns/1ps), with the kit's fakeram models with their write corrected and a
 behavioural clock gate, and run with ``+period_ns=1.25``. Sign-off's bench
-check (``signoff run --only lock,design,bench``) passes all ten, and they take
-about 12 s of simulation together.
+check (``signoff run --only lock,design,bench``) passes all ten, and they took
+14.3 s of simulation together in that check (252 us of simulated time). That
+check ran before M2 was moved ahead of M3 in the freeze run. The final bench
+was run with ``make bench`` only, and all ten runs pass there in 11.9 s.
 
 ==========================  ============  =====  ==================
 Figure                      Run           Value  Goal
@@ -274,6 +336,28 @@ Figure                      Run           Value  Goal
 ``link_rx_gbps``            ``workload``  102.4  102.4 at least
 ``link_tx_gbps``            ``workload``  102.4  102.4 at least
 ==========================  ============  =====  ==================
+
+The four model counterexamples pass on the RTL. Their sweeps reach the
+following points in the final ``make bench`` run, as far as the ports show
+them:
+
+====  ==================================================================
+Case  Result
+====  ==================================================================
+M1    every one of the 44 re-writes took its AW in the planned cycle,
+      both flushes of each line reached the host, 32 writes were taken
+      with acknowledges held afterwards
+M2    A hit at offsets 2 to 27 and missed from 28 cycles on, where E's
+      victim choice had taken A's way. E's first R beat came 34 to 37
+      cycles after the host sent its last beat.
+M3    the second read of Y was a ROB hit at 1 and 2 cycles after Y's
+      last R beat and a miss from 3 cycles on, so the sweep crosses the
+      retirement of Y's entry. 64 reads were taken with RREADY low
+      afterwards.
+M4    all 12 second reads of X returned X's data from behind the held
+      miss, after the miss of another line, and 64 reads were taken
+      with RREADY low afterwards
+====  ==================================================================
 
 The directed cases were each run once on a copy of the RTL from which the fix
 they aim at had been taken out again, selected by a plusarg. The design itself
@@ -316,7 +400,9 @@ Limits of the bench
   "used" flit in the link figures is the host's view.
 - A fill may be dropped when the fill queue is full, which the specification
   allows. With 32 answers released at once, two of 32 lines were not cached
-  afterwards, so the fill sweeps release one set at a time.
+  afterwards, so the fill sweeps release one set at a time and the cached-read
+  case of the freeze run reads its 16 lines one at a time. Read all at once,
+  they left 2 to 6 of its 250 reads missing with some seeds.
 - The host model learns of a core reset from the bench and drops partial
   flushes then, instead of detecting it on the link.
 - Lane skew at the pins stays below four words (three words plus less than one
@@ -336,6 +422,28 @@ Limits of the bench
   again more often, which shows at the ports only as lost bubbles. The slot
   count faults were aimed at with joins on every slot and with reads held in
   the ROB behind a blocked read, and neither showed them.
+- The model counterexamples M1 to M4 are swept around their critical cycles,
+  but the bench cannot see that a step met the cycle. M2 and M3 show from
+  MISS_COUNT on which side of the victim choice or of the retirement a step
+  fell. M1 and M4 show nothing of the kind, and their windows rest on the
+  assumed receive latency of 4 to 40 cycles (M1) and on the fill of X waiting
+  behind the blocker (M4). Each case runs with one seed and one set of lane
+  clocks.
+- M3 and M4 hold a fill back only if every first fill of an empty set takes
+  the same way as the hit-stream line, because the victim choice depends only
+  on the set's own valid and pseudo-LRU bits. If it did not, the fill would not
+  wait and the case would still check data but not the slot rule.
+- M2 may not reach its critical cycle. A debug build with a probe on the
+  victim choice (not part of the bench, run on the freeze run before M2 was
+  moved ahead of M3) showed 28 to 30 cycles from the host sending E's first
+  beat to the choice. At one offset A's ticket was pinned a cycle before the
+  pin register, and at the next A's lookup met the choice and missed, so no
+  step put A's A3 hit on the pin-register or choice cycle. The same run also
+  showed that the ROB check of M3 had put lines into six of M2's sets, so D
+  evicted A there. M2 now runs first, and its hits and misses now change over
+  once, between offsets 27 and 28, but the probe was not run again.
+- M1 to M4 were not run on a copy of the RTL with their rule taken out, so it
+  is not shown that they fail without it.
 - ``scan_en`` and ``scan_mode`` are held low, and no run uses scan.
 - Counter wrap-around, and ``axi_arready`` not depending on ``axi_arvalid``,
   are not checked.

@@ -317,6 +317,9 @@ module maia_mmb_tb;
   // watchdog
   initial begin
     #1.0;
+    if (test_name == "ordering" || test_name == "freeze") begin
+      watchdog_us = 150.0;
+    end
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_us));
@@ -1040,6 +1043,8 @@ module maia_mmb_tb;
     u_host.answer_delay_min_ns = 2.0;
     u_host.answer_delay_max_ns = 20.0;
     bring_up();
+    slot_held_until_retirement();
+    acknowledge_during_rewrite();
     read_after_write_response();
     read_after_acknowledge();
     acknowledge_before_read_data();
@@ -1058,6 +1063,174 @@ module maia_mmb_tb;
       rewrite_waits_for_its_line(entries);
     end
     apb_write(REG_WRITE_TIMEOUT, 32'(write_timeout));
+  endtask
+
+  // Writes of fresh lines with the acknowledges held: exactly the 32 entries
+  // of the write buffer are taken, so none was lost on the way
+  task automatic buffer_capacity(input string what);
+    longint base;
+    longint last_count;
+    int quiet;
+    int waited;
+    u_host.hold_acks = 1'b1;
+    base = u_axi.aw_handshakes;
+    for (int n = 0; n <= WCB_ENTRIES; n++) begin
+      void'(write_line(n % 16, fresh_line()));
+    end
+    quiet = 0;
+    waited = 0;
+    last_count = base;
+    while (quiet < 200 && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+      quiet = u_axi.aw_handshakes == last_count ? quiet + 1 : 0;
+      last_count = u_axi.aw_handshakes;
+    end
+    if (u_axi.aw_handshakes - base != WCB_ENTRIES) begin
+      fail($sformatf("%s: %0d writes of fresh lines taken with acknowledges held, %0d expected", what,
+                     u_axi.aw_handshakes - base, WCB_ENTRIES));
+    end
+    u_host.hold_acks = 1'b0;
+    u_host.release_acks();
+    wait_all(10000, what);
+    expect_freeze_low(2000, what);
+  endtask
+
+  // Murphi case ENTRY_HOLDS_SLOT. A hit stream on line H keeps the way that a
+  // first fill of an empty set takes busy, so the fill of a blocker line and
+  // then the fill of X wait in the fill queue. X's R burst is taken at once,
+  // which lets the blocker's beats through but not X's. A second read of X is
+  // swept over the 12 cycles after X's last R beat and waits behind a held
+  // miss, and a miss of another line follows it, which would take X's slot if
+  // that slot were freed before X's entry retires.
+  task automatic slot_held_until_retirement();
+    line_t stream_line;
+    line_t held;
+    line_t blocker;
+    line_t line;
+    line_t other;
+    axi_transaction first;
+    axi_transaction again;
+    axi_transaction next;
+    real delay_min;
+    real delay_max;
+    real spread;
+    apb_write(REG_CONTROL, 32'd0);
+    delay_min = u_host.answer_delay_min_ns;
+    delay_max = u_host.answer_delay_max_ns;
+    spread = u_host.beat_spread_ns;
+    u_host.answer_delay_min_ns = 10.0;
+    u_host.answer_delay_max_ns = 10.0;
+    u_host.beat_spread_ns = 0.0;
+    u_host.interleave = 1'b0;
+    stream_line = make_line(0, 24'h0F_0000 + 24'(seed));
+    first = read_line(4, stream_line);
+    wait_done(first, 3000, "ENTRY_HOLDS_SLOT stream line");
+    wait_cycles(50);
+    for (int offset = 0; offset < 12; offset++) begin
+      held = make_line(62, 24'h0F_1000 + 24'(offset));
+      blocker = make_line(1 + offset, 24'h0F_2000 + 24'(offset));
+      line = make_line(13 + offset, 24'h0F_3000 + 24'(offset));
+      other = make_line(63, 24'h0F_4000 + 24'(offset));
+      u_host.held_lines[held] = 1'b1;
+      void'(read_line(1, held));
+      void'(read_line(1, blocker));
+      first = read_line(0, line);
+      for (int n = 0; n < 56; n++) begin
+        void'(read_line(4, stream_line));
+      end
+      again = new_read(1, line, 0, 3, BURST_INCR);
+      u_host.demanded[line] = 1'b1;
+      u_axi.chain_offset = offset;
+      u_axi.chained_read = again;
+      u_axi.chain_after_serial = first.serial;
+      wait_done(first, 3000, "ENTRY_HOLDS_SLOT first read");
+      next = new_read(2, other, 0, 3, BURST_INCR);
+      next.not_before = first.done_cycle + 3 + offset;
+      void'(issue(next));
+      wait_done(next, 3000, "ENTRY_HOLDS_SLOT miss after the second read");
+      wait_cycles(20);
+      if (again.finished()) begin
+        fail("ENTRY_HOLDS_SLOT: second read answered ahead of the held miss of its ID");
+      end
+      u_host.release_line(held);
+      wait_all(5000, "ENTRY_HOLDS_SLOT");
+      note($sformatf("ENTRY_HOLDS_SLOT: second read of %h taken %0d cycles after the last R beat", line,
+                     again.accept_cycle - first.done_cycle));
+    end
+    u_host.answer_delay_min_ns = delay_min;
+    u_host.answer_delay_max_ns = delay_max;
+    u_host.beat_spread_ns = spread;
+    u_host.interleave = 1'b1;
+    slot_capacity("ENTRY_HOLDS_SLOT");
+    apb_write(REG_CONTROL, 32'd1);
+  endtask
+
+  // Murphi case AFTER_CHECKS_LIVE. A line is written, its flush reaches the
+  // host and the acknowledge is held. The line is written again and read. The
+  // acknowledge is released first, and the re-write's AW is swept over the 44
+  // cycles after the host sends it, which puts the acknowledge into the
+  // re-write's A2 for any receive latency from 4 to 40 cycles.
+  task automatic acknowledge_during_rewrite();
+    line_t line;
+    axi_transaction first;
+    axi_transaction second;
+    axi_transaction read;
+    int flushes;
+    int decided;
+    int waited;
+    int on_time;
+    on_time = 0;
+    for (int offset = 2; offset < 46; offset++) begin
+      line = fresh_line();
+      u_host.hold_acks = 1'b1;
+      flushes = u_host.flushes_completed;
+      first = write_line(0, line);
+      wait_done(first, 3000, "AFTER_CHECKS_LIVE first write");
+      waited = 0;
+      while (u_host.flushes_completed == flushes) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 3000) begin
+          abort($sformatf("AFTER_CHECKS_LIVE: line %h not flushed", line));
+        end
+      end
+
+      // the re-write's W beats go now, its AW waits for its cycle
+      second = new_write(0, line, 0, 3, BURST_INCR, 1'b1);
+      second.not_before = longint'(cycle) + 1000000;
+      void'(issue(second));
+      wait_cycles(16);
+      decided = u_host.acks_decided;
+      u_host.hold_acks = 1'b0;
+      u_host.release_acks();
+      waited = 0;
+      while (u_host.acks_decided == decided) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 200) begin
+          abort("AFTER_CHECKS_LIVE: the held acknowledge was not sent");
+        end
+      end
+      second.not_before = u_host.ack_decided_cycle + offset;
+      read = new_read(0, line, 0, 3, BURST_INCR);
+      read.not_before = second.not_before + 1;
+      void'(issue(read));
+      wait_all(5000, "AFTER_CHECKS_LIVE");
+      expect_freeze_low(500, "AFTER_CHECKS_LIVE");
+      if (u_host.flushes_completed - flushes < 2) begin
+        fail($sformatf("AFTER_CHECKS_LIVE: %0d flushes of line %h reached the host, 2 expected",
+                       u_host.flushes_completed - flushes, line));
+      end
+      if (second.accept_cycle == second.not_before && read.accept_cycle > second.accept_cycle) begin
+        on_time++;
+      end else begin
+        note($sformatf("AFTER_CHECKS_LIVE: AW at cycle %0d, planned %0d, read at %0d", second.accept_cycle,
+                       second.not_before, read.accept_cycle));
+      end
+    end
+    note($sformatf("AFTER_CHECKS_LIVE: %0d of 44 re-writes taken in their planned cycle", on_time));
+    buffer_capacity("AFTER_CHECKS_LIVE");
   endtask
 
   // O1: a read in each of the eight cycles after a write's B
@@ -1478,6 +1651,8 @@ module maia_mmb_tb;
     u_host.answer_delay_min_ns = 2.0;
     u_host.answer_delay_max_ns = 10.0;
     bring_up();
+    victim_against_hit();
+    join_on_retiring_slot();
     back_to_back_reads();
     hits_with_rready_low();
     read_joining_prefetch();
@@ -1487,6 +1662,186 @@ module maia_mmb_tb;
     full_rob_holds_arready();
     full_buffer_holds_freeze();
     reads_while_credit_used();
+  endtask
+
+  // Four lines of an empty set are read one after the other, so they take
+  // the four ways
+  task automatic fill_set(input line_t lines[4], input string what);
+    axi_transaction read;
+    for (int way = 0; way < 4; way++) begin
+      read = read_line(0, lines[way]);
+      wait_done(read, 3000, what);
+      wait_cycles(10);
+    end
+  endtask
+
+  // Murphi case JOIN_KEEPS_SLOT. All four ways of Y's set are pinned by hit
+  // tickets queued behind a held miss, so Y's fill is dropped. A hit stream
+  // keeps the way of a blocker's fill busy, and Y's beats wait behind the
+  // blocker in the fill queue until Y's own R burst gives the blocker's beats
+  // their cycles, so Y's entry retires around Y's last R beat. A second read
+  // of Y is swept over the 16 cycles after that beat, and a miss of another
+  // line follows it.
+  task automatic join_on_retiring_slot();
+    line_t stream_line;
+    line_t pinned[4];
+    line_t held;
+    line_t blocker;
+    line_t line;
+    line_t other;
+    axi_transaction first;
+    axi_transaction again;
+    axi_transaction next;
+    real delay_min;
+    real delay_max;
+    real spread;
+    longint misses_before;
+    longint misses;
+    int joins;
+    apb_write(REG_CONTROL, 32'd0);
+    delay_min = u_host.answer_delay_min_ns;
+    delay_max = u_host.answer_delay_max_ns;
+    spread = u_host.beat_spread_ns;
+    u_host.answer_delay_min_ns = 10.0;
+    u_host.answer_delay_max_ns = 10.0;
+    u_host.beat_spread_ns = 0.0;
+    u_host.interleave = 1'b0;
+    stream_line = make_line(0, 24'h11_0000 + 24'(seed));
+    first = read_line(4, stream_line);
+    wait_done(first, 3000, "JOIN_KEEPS_SLOT stream line");
+    for (int way = 0; way < 4; way++) begin
+      pinned[way] = make_line(1, 24'h11_1000 + 24'(way));
+    end
+    fill_set(pinned, "JOIN_KEEPS_SLOT set fill");
+    wait_cycles(50);
+    joins = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      read_register(REG_MISS_COUNT, misses_before);
+      held = make_line(62, 24'h11_2000 + 24'(offset));
+      blocker = make_line(2 + offset, 24'h11_3000 + 24'(offset));
+      line = make_line(1, 24'h11_4000 + 24'(offset));
+      other = make_line(63, 24'h11_5000 + 24'(offset));
+      u_host.held_lines[held] = 1'b1;
+      void'(read_line(1, held));
+      foreach (pinned[way]) begin
+        void'(read_line(1, pinned[way]));
+      end
+      void'(read_line(1, blocker));
+      first = read_line(0, line);
+      for (int n = 0; n < 52; n++) begin
+        void'(read_line(4, stream_line));
+      end
+      again = new_read(0, line, 0, 3, BURST_INCR);
+      u_axi.chain_offset = offset;
+      u_axi.chained_read = again;
+      u_axi.chain_after_serial = first.serial;
+      wait_done(first, 3000, "JOIN_KEEPS_SLOT first read");
+      next = new_read(2, other, 0, 3, BURST_INCR);
+      next.not_before = first.done_cycle + 3 + offset;
+      void'(issue(next));
+      wait_done(again, 3000, "JOIN_KEEPS_SLOT second read");
+      wait_done(next, 3000, "JOIN_KEEPS_SLOT miss after the second read");
+      u_host.release_line(held);
+      wait_all(5000, "JOIN_KEEPS_SLOT");
+      expect_freeze_low(500, "JOIN_KEEPS_SLOT");
+
+      // Z, the blocker, Y and the last line miss. The second read of Y
+      // misses too once Y's entry has retired, and is a ROB hit before.
+      read_register(REG_MISS_COUNT, misses);
+      joins += int'(misses - misses_before == 4);
+      note($sformatf("JOIN_KEEPS_SLOT: second read of %h taken %0d cycles after the last R beat, %s", line,
+                     again.accept_cycle - first.done_cycle, misses - misses_before == 4 ? "ROB hit" : "miss"));
+      if (misses - misses_before != 4 && misses - misses_before != 5) begin
+        fail($sformatf("JOIN_KEEPS_SLOT: %0d misses counted, 4 or 5 expected", misses - misses_before));
+      end
+    end
+    note($sformatf("JOIN_KEEPS_SLOT: %0d of 16 second reads were ROB hits", joins));
+    u_host.answer_delay_min_ns = delay_min;
+    u_host.answer_delay_max_ns = delay_max;
+    u_host.beat_spread_ns = spread;
+    u_host.interleave = 1'b1;
+    slot_capacity("JOIN_KEEPS_SLOT");
+    apb_write(REG_CONTROL, 32'd1);
+  endtask
+
+  // Murphi case VICTIM_SEES_A3_HIT. Set S holds A to D, and B to D are pinned
+  // by hit tickets behind a held miss, so A's way is the only victim for the
+  // miss of E. A read of A is swept over the 32 cycles after the host sends
+  // E's first beat, which puts A's A3 on E's pin-register and choice cycles
+  // for any receive latency from 4 to 30 cycles.
+  task automatic victim_against_hit();
+    line_t lines[4];
+    line_t held;
+    line_t line;
+    axi_transaction hit;
+    axi_transaction miss;
+    int waited;
+    longint misses_before;
+    longint misses;
+    int hits;
+    apb_write(REG_CONTROL, 32'd0);
+    hits = 0;
+    for (int offset = 2; offset < 34; offset++) begin
+      for (int way = 0; way < 4; way++) begin
+        lines[way] = make_line(20 + offset, 24'h12_0000 + 24'(way));
+      end
+      fill_set(lines, "VICTIM_SEES_A3_HIT set fill");
+      read_register(REG_MISS_COUNT, misses_before);
+      held = make_line(62, 24'h12_1000 + 24'(offset));
+      line = make_line(20 + offset, 24'h12_2000 + 24'(offset));
+      u_host.held_lines[held] = 1'b1;
+      u_host.held_lines[line] = 1'b1;
+      void'(read_line(1, held));
+      for (int way = 1; way < 4; way++) begin
+        void'(read_line(1, lines[way]));
+      end
+      miss = read_line(2, line);
+      waited = 0;
+      while (!u_host.line_requested(line)) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 2000) begin
+          abort($sformatf("VICTIM_SEES_A3_HIT: no request for line %h", line));
+        end
+      end
+      hit = new_read(3, lines[0], 0, 3, BURST_INCR);
+      hit.not_before = longint'(cycle) + 1000000;
+      void'(issue(hit));
+      wait_cycles(20);
+      u_host.first_beat_cycle.delete(line);
+      u_host.release_line(line);
+      waited = 0;
+      while (!u_host.first_beat_cycle.exists(line)) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 2000) begin
+          abort($sformatf("VICTIM_SEES_A3_HIT: line %h not sent", line));
+        end
+      end
+      hit.not_before = u_host.first_beat_cycle[line] + offset;
+      wait_done(hit, 3000, "VICTIM_SEES_A3_HIT read of A");
+      wait_done(miss, 3000, "VICTIM_SEES_A3_HIT read of E");
+      wait_cycles(20);
+      u_host.release_line(held);
+      wait_all(5000, "VICTIM_SEES_A3_HIT");
+      expect_freeze_low(500, "VICTIM_SEES_A3_HIT");
+      if (hit.accept_cycle != hit.not_before) begin
+        note($sformatf("VICTIM_SEES_A3_HIT: read of A taken at cycle %0d, planned %0d", hit.accept_cycle,
+                       hit.not_before));
+      end
+
+      // Z and E miss. A misses too once E's victim choice has taken its way.
+      read_register(REG_MISS_COUNT, misses);
+      hits += int'(misses - misses_before == 2);
+      note($sformatf("VICTIM_SEES_A3_HIT: A taken %0d cycles after E's first beat was sent, %s; E's first R beat %0d cycles after its last beat",
+                     hit.accept_cycle - u_host.first_beat_cycle[line], misses - misses_before == 2 ? "hit" : "miss",
+                     miss.first_beat_cycle - u_host.last_beat_cycle[line]));
+      if (misses - misses_before != 2 && misses - misses_before != 3) begin
+        fail($sformatf("VICTIM_SEES_A3_HIT: %0d misses counted, 2 or 3 expected", misses - misses_before));
+      end
+    end
+    note($sformatf("VICTIM_SEES_A3_HIT: A hit in %0d of 32 offsets", hits));
+    apb_write(REG_CONTROL, 32'd1);
   endtask
 
   // O3: back-to-back AR, hits and misses, RREADY low for 100 cycles
@@ -1530,11 +1885,14 @@ module maia_mmb_tb;
     int len;
     logic [1:0] burst;
     apb_write(REG_CONTROL, 32'd0);
+
+    // One line at a time, because a fill may be dropped when many answers
+    // arrive together and fill the fill queue
     for (int n = 0; n < 16; n++) begin
       hits.push_back(make_line(4 * n + 2, 24'h0B_0000 + 24'(n * 3 + seed)));
-      void'(read_line(n, hits[n]));
+      wait_done(read_line(n, hits[n]), 3000, "case 5 warm-up");
+      wait_cycles(10);
     end
-    wait_all(5000, "case 5 warm-up");
     wait_cycles(100);
     read_register(REG_HIT_COUNT, hits_before);
     read_register(REG_MISS_COUNT, misses_before);

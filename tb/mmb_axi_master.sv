@@ -329,6 +329,9 @@ module mmb_axi_master
     // R beat
     if (r_handshake) begin
       r_beats++;
+      if ($isunknown(axi_rdata)) begin
+        fail($sformatf("R data of ID %0d has unknown bits: %h", axi_rid, axi_rdata));
+      end
       message = model.check_read_beat(axi_rid, axi_rdata, axi_rresp, axi_rlast);
       if (message != "") begin
         fail(message);

@@ -104,6 +104,13 @@ module mmb_host_link
   int     markers_corrupted = 0;
   int     pool_peak = 0;
 
+  // send cycles of the latest acknowledge and of the first and last beat of
+  // each line's latest answer, taken when the first lane sends the slot
+  int     acks_decided = 0;
+  longint ack_decided_cycle = -1;
+  longint first_beat_cycle[line_t];
+  longint last_beat_cycle[line_t];
+
   // held read requests, one per tag
   bit         held_valid[64];
   logic [1:0] held_generation[64];
@@ -824,7 +831,13 @@ module mmb_host_link
             if (!entry.poisoned && held_valid[entry.tag] && held_generation[entry.tag] == entry.generation
                 && held_line[entry.tag] == entry.line) begin
               used = !corrupt && !held_good[entry.tag][entry.beat];
+              if (held_sent[entry.tag] == 4'd0) begin
+                first_beat_cycle[entry.line] = longint'(cycle);
+              end
               held_sent[entry.tag][entry.beat] = 1'b1;
+              if (held_sent[entry.tag] == 4'hF) begin
+                last_beat_cycle[entry.line] = longint'(cycle);
+              end
               if (!corrupt) begin
                 held_good[entry.tag][entry.beat] = 1'b1;
               end
@@ -856,6 +869,8 @@ module mmb_host_link
           end
           KIND_ACK: begin
             acks_sent++;
+            acks_decided++;
+            ack_decided_cycle = longint'(cycle);
             if (corrupt_acks > 0 && $urandom_range(3) == 0) begin
               corrupt_acks--;
               rx_acks_corrupted++;
