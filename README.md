@@ -15,9 +15,11 @@ along the south edge, the tag block above them, the WCB pair at the north edge
 and the lane logic at the west edge. Drawn by `make place` (`flow/layout_image.tcl`)
 and scaled by `make doc-images`.*
 
-**Status: not signed off.** The design has been placed but not yet routed, so no
-whole sign-off run exists. Every open item is listed with its figure in
-`signoff/pending`.
+**Status: not signed off.** The design is placed at its timing target. A first
+clock tree and a global route without overflow exist (run r1), but the tree
+misses its insertion and skew targets, and no design has been routed in detail,
+so no whole sign-off run exists yet. Every open item is listed with its figure
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -41,7 +43,9 @@ whose RTL they used.
 | SLVT share | 25% of cells at most | 14.8% placed | p4, 57d9af4 |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, 57d9af4 |
 | line and branch coverage | 90% each | 98.2%, 98.5% | sign-off coverage, 57d9af4 |
-| clock insertion and skew, IR drop, DRC, LVS, routed timing | see `signoff/maia_mmb.limits.toml` | not measured: no routed database yet | none |
+| clk_core insertion and skew at SS (first tree) | 350 ps and 80 ps at most | 428.0 ps and 157.5 ps | r1, efc0beb |
+| global route overflow to M7 | none | none | r1, efc0beb |
+| IR drop, DRC, LVS, routed timing | see `signoff/maia_mmb.limits.toml` | not measured: no detailed route yet | none |
 
 ## Using the repository
 
