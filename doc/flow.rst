@@ -29,6 +29,12 @@ repair              ``place_repair.tcl``         timing repair at both corners a
                                                  stock design repair
 detailed placement  ``place_report.tcl``         placed cells, utilization, SLVT share and the
                                                  worst paths of each clock and corner
+clock tree          ``cts_pre.tcl``,             chains stitched by location, the macros'
+                    ``scan_stitch.tcl``          clock pins taken off the tree, M5 clock
+                                                 parasitics
+after the tree      ``cts_post.tcl``             macros hung on the register tree, the SDC read
+                                                 again, repair at both corners
+final report        ``final_report.tcl``         parasitics per corner, timing, trees and area
 CI gate             ``gate.tcl``                 fails on an unconstrained endpoint, a
                                                  constraint that matches nothing, an illegal
                                                  macro or an unconnected supply
@@ -123,6 +129,26 @@ The flow reads ``constraints/maia_mmb.sdc`` alone, as the functional mode with
 Two settings differ from the sign-off modes, and each has its reason in the SDC:
 ``scan_mode`` is held at 0, and the paths from ``scan_en`` are false, since both
 sign-off modes hold it constant.
+
+Clock trees and routing
+-----------------------
+
+The settings of the clock tree stage and later are in ``flow/route.mk``. Before
+the tree, ``scan_stitch.tcl`` cuts each clock domain's scan flops into strips of
+equal count from west to east, one strip a chain, and runs each chain south
+through the west half of its strip and back north through the east half, so both
+ends lie near the scan pins on the north edge. No chain ends on a flop inside a
+synchronizer. The macros' clock pins are then taken off the net, because the tree
+builder would otherwise give them a tree of their own, and after the tree they
+are hung on leaf nets of the register tree. The tree is built from SLVT BUFx12
+with M5 clock parasitics. Timing repair is left to the hook after the tree,
+which reads the constraints again once the tree exists, so that the port
+budgets count from the built tree, and repairs at both corners.
+
+The first tree (run r1) missed its targets, because the tree builder put the
+clock gates on a tree of their own and balanced it against the register tree
+with chains of delay cells. Routing runs to M7 only, and its global route had
+no overflow. The run records in ``runs/`` give the figures.
 
 Results
 -------
