@@ -56,9 +56,10 @@ The test command, which CI runs on every landing:
 It runs `signoff run signoff/maia_mmb.toml --only lock,design,bench,mutants`,
 the four-state reset check in Icarus with its bad case, and the flow from
 synthesis through global placement. On that database it runs the flow's own
-gate (unconstrained endpoints, constraints that match nothing, illegal macros,
-unconnected supplies), `signoff run --early` and the floorplan and scan target
-check, each with the bad cases in `tests/cases` that it must reject.
+gate in each mode (unconstrained endpoints, constraints that match nothing,
+illegal macros, unconnected supplies), `signoff run --early` and the floorplan
+and scan target check, and then the bad cases in `tests/cases`, each of which
+its check must reject. It takes about an hour on eight threads.
 
 Other targets:
 
@@ -68,6 +69,8 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
+| `make fourstate` | the four-state reset check in Icarus |
+| `make doc-images` | the committed picture, scaled from the flow's layout image |
 | `make model` | the two Murphi models (outside CI) |
 
 `build/` is where every run writes. It may be a link to a cache folder.
