@@ -183,3 +183,15 @@ fourstate-cases: $(FOURSTATE_DIR)/macros.stamp
 .PHONY: doc-images
 doc-images:
 	convert $(REPORTS)/3_place.png -resize 800x -colors 32 -strip doc/images/maia_mmb_placed.png
+
+# ---------------------------------------------------------------------------
+# Clock insertion and skew of every tree, one session a corner (outside CI,
+# from the clock tree stage on)
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+
+.PHONY: clock-report
+clock-report:
+	status=0; for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+			CORNERS=$$corner CLOCK_ODB=$(CLOCK_ODB) || status=1; \
+	done; exit $$status

@@ -23,6 +23,20 @@ rx_clk_0..3    about 140 to 185    39 to 43    89 to 118           26 to 27
 pclk           61.5 to 75.4        13.9        38.7 to 47.5        8.8
 =============  ==================  ==========  ==================  ==========
 
+These figures are the tree builder's own latency report, whose sinks include
+the clock gates. Our clock report (``make clock-report``, one session a corner,
+placement parasitics with M5 clock wires) counts only register and macro clock
+pins, and fails the tree on ``clk_core`` alone:
+
+::
+
+   clk_core   slow     19066      309.2      428.0      118.8     350 / 80 FAIL (insertion, skew)
+   rx_clk_0   slow      1122      159.6      181.1       21.5     350 / 80 PASS
+   pclk       slow       155       72.8       75.4        2.6       - / 80 PASS
+   clk_core   fast     19066      197.5      292.0       94.5       - / 80 FAIL (skew)
+
+The other lane clocks pass at both corners with 22.7 ps of skew at most.
+
 The latest sink is ``u_wcb/u_wcb_lo/u_macro/rclk``. The tree builder put the 253
 clock gates on a tree of their own, four to five levels deep, and the 4,826
 ungated flops on the register tree, six to seven levels deep, and balanced the

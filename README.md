@@ -43,7 +43,8 @@ whose RTL they used.
 | SLVT share | 25% of cells at most | 14.8% placed | p4, 57d9af4 |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, 57d9af4 |
 | line and branch coverage | 90% each | 98.2%, 98.5% | sign-off coverage, 57d9af4 |
-| clk_core insertion and skew at SS (first tree) | 350 ps and 80 ps at most | 428.0 ps and 157.5 ps | r1, efc0beb |
+| clk_core insertion and skew at SS (first tree) | 350 ps and 80 ps at most | 428.0 ps and 118.8 ps | r1, efc0beb |
+| rx_clk_0..3 and pclk skew (first tree) | 80 ps at most | 22.7 ps at most | r1, efc0beb |
 | global route overflow to M7 | none | none | r1, efc0beb |
 | IR drop, DRC, LVS, routed timing | see `signoff/maia_mmb.limits.toml` | not measured: no detailed route yet | none |
 
@@ -70,6 +71,7 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
 | `make fourstate` | the four-state reset check in Icarus |
+| `make clock-report` | insertion and skew of every tree at SS and FF, after the clock tree stage |
 | `make doc-images` | the committed picture, scaled from the flow's layout image |
 | `make model` | the two Murphi models (outside CI) |
 
