@@ -23,4 +23,4 @@ export HOLD_SLACK_MARGIN = 10
 export POST_FINAL_REPORT_TCL = flow/final_report.tcl
 
 # Stages start again when their own hooks change
-$(STAGE_RESULTS)/4_1_cts.odb: flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/route_figures.tcl

@@ -8,6 +8,12 @@ macros' clock pins were taken off before the tree and hung on leaf nets of the
 register tree after it, and the tree was built from SLVT BUFx12 with M5 clock
 parasitics.
 
+All 23,677 scan flops went into the 24 chains of that netlist, one clock a
+chain and none ending inside a synchronizer. The 15 chains on ``clk_core`` held
+1,269 to 1,270 flops each, the lane chains 560 and the ``pclk`` chain 153. That
+count is what raised the chain count to 32, which gives 828 flops a ``clk_core``
+chain in later runs.
+
 The first four attempts stopped in our own hook after the tree. A buffer that the
 tree builder adds as a dummy load has no output net, which the leaf search did
 not expect, and the run record read the slack of a path after a second path
@@ -69,9 +75,10 @@ plan expected from placement and repair.
 Global routing to M7 ended with no overflow on any layer after four extra
 iterations, with 23.3% of the derated resources used (M2 43.9%, M3 33.0%, M4
 29.5%, M5 7.3%, M6 18.4%, M7 0.4%) and 1,011,405 um of wire. Pin access took 21
-of its 25 minutes. Detailed routing was started with its iterations capped and
-was in its first iteration (9,824 violations at 30%) when this record was
-written.
+of its 25 minutes. Detailed routing was started with its iterations capped at 12.
+Its first iteration reached 60% after 58 minutes with 19,988 violations, in 29 to
+33 GB of memory, and we stopped it there, because it could not have finished
+with a GDS and a sign-off run in the time left. No routed database exists yet.
 
 The tree is the next work. The gated and free branches must reach the same
 depth, as the plan asks, rather than be balanced by delay chains, which points

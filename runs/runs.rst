@@ -26,6 +26,6 @@ c2     57d9af4    early check      \-         \-         \-            \-       
 c3     57d9af4    gate (shift)     \-         \-         \-            \-         \-     \-     \-          no bound may end on an inner pin
 p4     57d9af4    3_5 detailed     +0.0096    0          -0.012        \-         \-     109k   16,904      placed result of record
                   placement                              (FF, ideal)                                        (p4 record)
-r1     efc0beb    5_1 global       met (SS)   0          -0.038        0          \-     130k   19,015      tree misses 320 ps and 80 ps;
-                  route                                  (FF)                                               gates need one level (r1 record)
+r1     efc0beb    5_2 detailed     met (SS)   0          -0.038        0          \-     130k   19,015      tree misses 320 ps and 80 ps;
+                  route (stopped)                        (FF)                                               gates need one level (r1 record)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================
