@@ -1,4 +1,4 @@
-Runs c1 to c3: the CI flow and its gate
+Runs c1 to c4: the CI flow and its gate
 =======================================
 
 ``make ci-flow`` at eight threads: synthesis, floorplan and global placement,
@@ -25,8 +25,13 @@ That left ``u_csr/core_running/D`` unconstrained in shift. The final shift
 constraints time ``rst_core_n`` and ``presetn`` as clocked inputs with 40% of the
 period. On the global placement of c3, the shift gate, the early check (run e6:
 SIGNOFF PARTIAL, nothing failing, 6 minutes at seven threads) and the floorplan
-check then passed, each run alone. A whole uninterrupted ``make ci`` with these
-constraints is the landing run.
+check then passed, each run alone. Run c4 then ran ``.ci/run`` on a clean
+checkout of commit 554be2e with an empty HOME, on a machine shared with a
+detailed route. It passed in 61 minutes: sign-off's lock (not applicable there),
+design, bench and mutants in 14 minutes, the four-state check and its bad case,
+synthesis and floorplan in 13 minutes, global placement in 20, the gate in all
+three SDCs, the early check (PARTIAL, nothing failing), the floorplan check and
+every bad case.
 
 One weakness is left. In shift, ``rst_core_n`` also reaches every lane's write
 side through the bypass, a ``clk_core`` to ``rx_clk`` crossing bounded at

@@ -28,4 +28,6 @@ p4     57d9af4    3_5 detailed     +0.0096    0          -0.012        \-       
                   placement                              (FF, ideal)                                        (p4 record)
 r1     efc0beb    5_2 detailed     met (SS)   0          -0.038        0          \-     130k   19,015      tree misses 320 ps and 80 ps;
                   route (stopped)                        (FF)                                               gates need one level (r1 record)
+c4     554be2e    make ci, clean   \-         \-         \-            \-         \-     \-     \-          CI passes in 61 min (c record)
+                  checkout
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================
