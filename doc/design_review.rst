@@ -270,8 +270,9 @@ R4, whose hazard RTL simulation cannot show.
 Changes after the review
 ------------------------
 
-Two changes to the plan came from the first synthesis and placement. They were
-worked through in the same way.
+Two changes to the plan came from the first synthesis and placement, and a
+third from the shift-mode timing of the placed design. They were worked
+through in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +299,17 @@ worked through in the same way.
      - 32 chains: 23 on clk_core, two a lane and one on pclk.
      - the chain report of the clock tree run and the floorplan check
        (``scan_ports``)
+   * - C3
+     - In shift, ``scan_mode`` handed each lane's combined reset request (lane reset
+       and core reset) straight to both sides of the elastic buffer, so
+       ``rst_core_n``, timed as a ``clk_core`` input with 4,000 ps of budget,
+       reached the write side's registers on ``rx_clk_i`` under the crossing bound
+       of 1,000 ps. Placed timing in shift on the database of run p4:
+       ``u_lane3/write_gray[3]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  977.3 4701.7
+       -3724.4 (VIOLATED)``.
+     - serious
+     - In test each side takes only the reset port of its own clock: the write side
+       the lane reset, the read side the core reset. The functional behaviour is
+       unchanged (``mmb_lane_rx``).
+     - the same report on the database of run p5: ``No paths found`` from
+       ``rst_core_n`` to any receive clock; all ten bench runs

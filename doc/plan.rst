@@ -177,7 +177,9 @@ synchronized reset.
 
 In the shift mode every clock runs at 100 MHz from its own port. ``scan_en`` opens
 every clock gate and selects the chain muxes, and ``scan_mode`` hands each reset
-port straight to its domain so that resets are controllable in test. Scan is full
+port straight to its domain so that resets are controllable in test. A lane's
+write side then takes only its lane reset port and its read side only the core
+reset port, so that in test no reset port reaches a flop of another clock. Scan is full
 scan with SDFH flops in chains that never mix clocks, so no lockup latches are
 needed, and no chain is longer than about 1,000 flops. There are 32 chains: 23 on
 ``clk_core`` (19,044 scan flops, at most 829 a chain), two on each receive clock

@@ -2,36 +2,38 @@
 
 set block [ord::get_db_block]
 
-# Leaf buffers of a clock net's tree: the tree's buffers whose nets drive
-# registers. Clock gates are not crossed, since their outputs are other clocks.
-proc tree_leaves {root} {
-  set leaves {}
+# Each macro's clock pins hang on the tree at the gates' level: a buffer near
+# the macro, fed from the top-level tree net nearest to it (a net that drives
+# clock gates or free-branch buffers), stands in for the gate and leaf
+# levels of the registers. On a leaf net instead, the macros were clocked 40
+# ps after the latest register.
+proc gate_level_nets {root} {
+  set found {}
   set nets [list $root]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    set drives_registers 0
+    set feeds_gates 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] && [$iterm isInputSignal]} {
-        # the tree's dummy loads drive nothing
+      if {[string match ICG* $master] || [string match *_free_* [$inst getName]]} {
+        set feeds_gates 1
+      } elseif {[string match BUF* $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
         }
-      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-        set drives_registers 1
       }
     }
-    if {$drives_registers && $net ne $root} {
-      lappend leaves $net
+    if {$feeds_gates} {
+      lappend found $net
     }
   }
-  return $leaves
+  return $found
 }
 
 proc net_driver_location {net} {
@@ -43,32 +45,53 @@ proc net_driver_location {net} {
   return {0 0}
 }
 
-set leaves_of [dict create]
+set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+set nets_of [dict create]
+set macro_nets [dict create]
 foreach pin $::macro_clock_pins {
   lassign $pin inst_name pin_name net_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
-  set root [$block findNet $net_name]
-  if {![dict exists $leaves_of $net_name]} {
-    dict set leaves_of $net_name [tree_leaves $root]
+  if {[dict exists $macro_nets $inst_name]} {
+    $iterm connect [dict get $macro_nets $inst_name]
+    continue
+  }
+  if {![dict exists $nets_of $net_name]} {
+    dict set nets_of $net_name [gate_level_nets [$block findNet $net_name]]
   }
 
-  # nearest leaf to the macro's clock pin
+  # nearest gate-level net to the macro's clock pin
   set box [$iterm getBBox]
-  set best $root
+  set best [$block findNet $net_name]
   set best_distance ""
-  foreach leaf [dict get $leaves_of $net_name] {
-    lassign [net_driver_location $leaf] x y
+  foreach net [dict get $nets_of $net_name] {
+    lassign [net_driver_location $net] x y
     set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
     if {$best_distance eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best $net
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "Macro clock %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
-    [expr {$best_distance eq "" ? 0 : $best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  # the macro's own buffer beside its clock pin, legalized below
+  set buffer [odb::dbInst_create $block $macro_buffer "${inst_name}_clock_buffer"]
+  set buffered [odb::dbNet_create $block "${inst_name}_clock"]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $buffered
+  $iterm connect $buffered
+  set x [expr {max([$core xMin], min([$core xMax] - [$macro_buffer getWidth], [$box xMin] - 2 * $row_height))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$macro_buffer getHeight], [$box yMin]))}]
+  $buffer setLocation [expr {$x / $site_width * $site_width}] [expr {$y / $row_height * $row_height}]
+  $buffer setPlacementStatus PLACED
+  dict set macro_nets $inst_name $buffered
+  puts [format "Macro clock %s/%s on %s through its buffer, %.1f um from the net's driver" $inst_name $pin_name \
+    [$best getName] [expr {$best_distance eq "" ? 0 : $best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+detailed_placement
 
 # Port budgets count from the built tree
 set ::clock_tree_built 1

@@ -12,7 +12,7 @@
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS = -no_insertion_delay -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
 export TREE_SDC_FILE = $(SDC_FILE)
 
@@ -23,4 +23,4 @@ export HOLD_SLACK_MARGIN = 10
 export POST_FINAL_REPORT_TCL = flow/final_report.tcl
 
 # Stages start again when their own hooks change
-$(STAGE_RESULTS)/4_1_cts.odb: flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/route_figures.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: flow/scan_stitch.tcl flow/free_branches.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/route_figures.tcl

@@ -2,11 +2,15 @@
 #
 # The chains follow the port plan of the constraints: the last scan port
 # shifts on pclk, the eight before it two to a lane on its receive clock, and
-# all others on clk_core. A domain's flops are cut into strips of equal count
-# from west to east, one strip a chain, and each chain runs south through the
-# west half of its strip and back north through the east half, so that both of
-# its ends lie near the scan pins on the north edge. Flops inside a
-# synchronizer never end a chain, since their output would then reach a port.
+# all others on clk_core. The flops that share a clock net, behind one clock
+# gate or free-branch buffer, form a branch, and a chain takes each branch's
+# flops one after another, so that most shift paths join flops of one branch,
+# whose clocks arrive together, and few need hold buffers. The branches are
+# cut into strips of equal flop count from west to east, one strip a chain,
+# and each chain visits the branches of the west half of its strip going
+# south and those of the east half coming back north, so that both of its
+# ends lie near the scan pins on the north edge. Flops inside a synchronizer
+# never end a chain, since their output would then reach a port.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,8 +41,12 @@ proc scan_flops_of {clock_name} {
       continue
     }
     set box [$inst getBBox]
+    # a branch's flops in one tile of 20 um form a piece, so that a bank
+    # spread across the core is not walked from end to end
+    set tile [expr {int([$box xMin] / (20.0 * $dbu))}],[expr {int([$box yMin] / (20.0 * $dbu))}]
+    set branch [[[$inst findITerm CLK] getNet] getName]/$tile
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $branch]
   }
   return $flops
 }
@@ -71,18 +79,46 @@ proc in_synchronizer {inst} {
   return [string match *_sync.* [$inst getName]]
 }
 
+# Pieces of branches with their centres
+proc branch_pieces {flops} {
+  set members [dict create]
+  foreach flop $flops {
+    dict lappend members [lindex $flop 3] $flop
+  }
+  set pieces {}
+  dict for {branch piece} $members {
+    set x 0.0
+    set y 0.0
+    foreach flop $piece {
+      set x [expr {$x + [lindex $flop 1]}]
+      set y [expr {$y + [lindex $flop 2]}]
+    }
+    lappend pieces [list [expr {$x / [llength $piece]}] [expr {$y / [llength $piece]}] $piece]
+  }
+  return $pieces
+}
+
 # Cut a domain into chains
 proc domain_chains {flops count} {
-  set flops [lsort -real -index 1 $flops]
-  set total [llength $flops]
+  # branches from west to east, each branch's flops together
+  set ordered {}
+  foreach piece [lsort -real -index 0 [branch_pieces $flops]] {
+    lappend ordered {*}[lsort -real -index 1 [lindex $piece 2]]
+  }
+  set total [llength $ordered]
   set chains {}
   for {set index 0} {$index < $count} {incr index} {
     set first [expr {$index * $total / $count}]
     set last [expr {($index + 1) * $total / $count - 1}]
-    set strip [lrange $flops $first $last]
-    set half [expr {[llength $strip] / 2}]
-    set chain [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] south] \
-      [serpentine [lrange $strip $half end] north]]
+    set pieces [lsort -real -index 0 [branch_pieces [lrange $ordered $first $last]]]
+    set half [expr {[llength $pieces] / 2}]
+    set chain {}
+    foreach piece [lsort -real -decreasing -index 1 [lrange $pieces 0 [expr {$half - 1}]]] {
+      lappend chain {*}[serpentine [lindex $piece 2] south]
+    }
+    foreach piece [lsort -real -index 1 [lrange $pieces $half end]] {
+      lappend chain {*}[serpentine [lindex $piece 2] north]
+    }
 
     # Move the nearest flop outside a synchronizer to the end
     set end [expr {[llength $chain] - 1}]

@@ -55,6 +55,8 @@ module mmb_lane_rx
 
   // reset
   logic                    reset_request_n;
+  logic                    write_request_n;
+  logic                    read_request_n;
   logic                    write_rst_n;
   logic                    read_rst_n;
 
@@ -100,19 +102,23 @@ module mmb_lane_rx
   logic [POINTER_BITS-1:0] read_pointer_next;
   logic                    word_clk;
 
-  // Lane reset in both domains
+  // Lane reset in both domains. Either port resets both sides. In test,
+  // scan_mode hands each request straight to its side, so each side then takes
+  // only the reset port of its own clock.
   assign reset_request_n = rx_rst_n & rst_core_n;
+  assign write_request_n = scan_mode ? rx_rst_n : reset_request_n;
+  assign read_request_n = scan_mode ? rst_core_n : reset_request_n;
 
   mmb_reset_sync u_write_reset_sync (
     .clk         (rx_clk),
-    .rst_async_n (reset_request_n),
+    .rst_async_n (write_request_n),
     .scan_mode   (scan_mode),
     .rst_sync_n  (write_rst_n)
   );
 
   mmb_reset_sync u_read_reset_sync (
     .clk         (clk_core),
-    .rst_async_n (reset_request_n),
+    .rst_async_n (read_request_n),
     .scan_mode   (scan_mode),
     .rst_sync_n  (read_rst_n)
   );
