@@ -20,7 +20,7 @@ GLOBAL_PLACED = $(RESULTS)/3_3_place_gp.odb
 EARLY_OUT = build/signoff_early
 NUM_CORES ?= 8
 
-.PHONY: synth floorplan place early check-floorplan ci-flow check-cases clean
+.PHONY: synth floorplan place cts route finish early check-floorplan ci-flow check-cases clean
 
 synth:
 	$(ORFS) synth
@@ -36,6 +36,18 @@ place: floorplan
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=flow/layout_image.tcl RUN_LOG_NAME_STEM=3_6_layout_image \
 		IMAGE_ODB=$(PLACED) IMAGE_FILE=$(abspath $(REPORTS))/3_place.png QT_QPA_PLATFORM=offscreen
+
+# The clock trees, routing and the final stages, each from the stage before
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+	$(ORFS) run RUN_SCRIPT=flow/layout_image.tcl RUN_LOG_NAME_STEM=6_layout_image \
+		IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_FILE=$(abspath $(REPORTS))/6_final.png QT_QPA_PLATFORM=offscreen
 
 early:
 	signoff run signoff/$(DESIGN).toml --early $(PLACED) --out $(EARLY_OUT) -j $(NUM_CORES)
@@ -85,6 +97,8 @@ check-cases:
 	$(call expect_failure,supply_open,$(GATE) RUN_LOG_NAME_STEM=case_supply_open GATE_ODB=$(CASES)/supply_open.odb GATE_SDC=constraints/maia_mmb.sdc,GATE FAIL: supply pin u_cache/u_tag3/u_macro/VDD is not on a POWER net)
 	$(ORFS) run RUN_SCRIPT=tests/cases/macro_turned.tcl RUN_LOG_NAME_STEM=case_macro_turned_odb GOOD_ODB=$(GOOD_ODB) BAD_ODB=$(abspath $(CASES))/macro_turned.odb > $(CASES)/macro_turned_odb.log 2>&1
 	$(call expect_failure,macro_turned,$(MAKE) --no-print-directory check-floorplan PLACED=$(CASES)/macro_turned.odb,CHECK FAIL pair_wcb_lo)
+	$(ORFS) run RUN_SCRIPT=tests/cases/slvt_heavy.tcl RUN_LOG_NAME_STEM=case_slvt_heavy_odb GOOD_ODB=$(GOOD_ODB) BAD_ODB=$(abspath $(CASES))/slvt_heavy.odb > $(CASES)/slvt_heavy_odb.log 2>&1
+	$(call expect_failure,slvt_heavy,$(MAKE) --no-print-directory check-floorplan PLACED=$(CASES)/slvt_heavy.odb,CHECK FAIL slvt_share)
 	@echo "check-cases: every bad input failed as expected"
 
 clean:
@@ -134,7 +148,7 @@ SIGNOFF_CI_OUT = build/signoff_ci
 
 .PHONY: ci signoff-source
 signoff-source:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_OUT)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI_OUT)
 
 ci: signoff-source fourstate fourstate-cases ci-flow check-cases
 
@@ -187,11 +201,75 @@ doc-images:
 # ---------------------------------------------------------------------------
 # Clock insertion and skew of every tree, one session a corner (outside CI,
 # from the clock tree stage on)
+# SPEF_slow and SPEF_fast may name extracted parasitics for each corner, such as
+# sign-off's; without them the wires are estimated from placement.
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+SPEF_slow ?=
+SPEF_fast ?=
 
 .PHONY: clock-report
 clock-report:
 	status=0; for corner in slow fast; do \
+		spef=$$(test $$corner = slow && echo "$(SPEF_slow)" || echo "$(SPEF_fast)"); \
 		$(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
-			CORNERS=$$corner CLOCK_ODB=$(CLOCK_ODB) || status=1; \
+			CORNERS=$$corner CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$$spef || status=1; \
 	done; exit $$status
+
+# ---------------------------------------------------------------------------
+# Gray pointer buses of the elastic buffers, one session a corner (outside CI,
+# from the clock tree stage on), with SPEF_slow and SPEF_fast as above
+GRAY_ODB ?= $(RESULTS)/6_final.odb
+
+.PHONY: gray-report gray-cases
+gray-report:
+	status=0; for corner in slow fast; do \
+		spef=$$(test $$corner = slow && echo "$(SPEF_slow)" || echo "$(SPEF_fast)"); \
+		$(ORFS) run RUN_SCRIPT=scripts/gray_report.tcl RUN_LOG_NAME_STEM=gray_report_$$corner \
+			CORNERS=$$corner GRAY_ODB=$(GRAY_ODB) GRAY_SPEF=$$spef || status=1; \
+	done; exit $$status
+
+gray-cases:
+	mkdir -p $(CASES)
+	$(call expect_failure,gray_skew,$(ORFS) run RUN_SCRIPT=scripts/gray_report.tcl RUN_LOG_NAME_STEM=case_gray_skew CORNERS=slow GRAY_ODB=$(GRAY_ODB) GRAY_CASE=tests/cases/gray_skew.tcl,lane 0 write pointer .*FAIL (.*skew))
+
+# ---------------------------------------------------------------------------
+# Hand-off views into build/views: GDS, LEF, Liberty at each corner (one
+# session a corner), netlist, SPEF and the constraints of each mode
+VIEWS_DIR = build/views
+
+.PHONY: views
+views:
+	mkdir -p $(VIEWS_DIR)/constraints
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp constraints/*.sdc $(VIEWS_DIR)/constraints/
+	ls -l $(VIEWS_DIR)
+
+# ---------------------------------------------------------------------------
+# The whole level from a clean checkout: the flow to GDS, the whole sign-off
+# run in both modes, and the project's own scripts on the routed design, each
+# run even if one before it failed; the target fails if any did. Outside CI.
+SIGNOFF_OUT = build/signoff_full
+SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
+
+.PHONY: signoff
+signoff: finish
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb \
+		SPEF_slow=$(abspath $(SIGNOFF_SPEF))/slow.spef SPEF_fast=$(abspath $(SIGNOFF_SPEF))/fast.spef || status=1; \
+	$(MAKE) --no-print-directory gray-report GRAY_ODB=$(RESULTS)/6_final.odb \
+		SPEF_slow=$(abspath $(SIGNOFF_SPEF))/slow.spef SPEF_fast=$(abspath $(SIGNOFF_SPEF))/fast.spef || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
+
+# Scan shift simulation of the final netlist
+include scripts/scan_shift/scan_shift.mk

@@ -37,9 +37,12 @@ create_clock -name pclk -period $apb_period [get_ports pclk]
 set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 10 [get_clocks pclk]
 
-# Drivers and loads
+# Drivers and loads. The timing views leave the driver out, since the model
+# would count it into every arc from the clock ports.
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation

@@ -29,11 +29,13 @@ repair              ``place_repair.tcl``         timing repair at both corners a
                                                  stock design repair
 detailed placement  ``place_report.tcl``         placed cells, utilization, SLVT share and the
                                                  worst paths of each clock and corner
-clock tree          ``cts_pre.tcl``,             chains stitched by location, the macros'
-                    ``scan_stitch.tcl``          clock pins taken off the tree, M5 clock
-                                                 parasitics
-after the tree      ``cts_post.tcl``             macros hung on the register tree, the SDC read
-                                                 again, repair at both corners
+clock tree          ``cts_pre.tcl``,             the macros' clock pins taken off the tree,
+                    ``free_branches.tcl``,       SLVT gates, free-branch buffers, large
+                    ``scan_stitch.tcl``          gates cloned, chains stitched by branch, M5
+                                                 clock parasitics
+after the tree      ``cts_post.tcl``             each macro on its own buffer at the gates'
+                                                 level, the SDC read again, repair at both
+                                                 corners
 final report        ``final_report.tcl``         parasitics per corner, timing, trees and area
 CI gate             ``gate.tcl``                 fails on an unconstrained endpoint, a
                                                  constraint that matches nothing, an illegal
@@ -133,22 +135,44 @@ sign-off modes hold it constant.
 Clock trees and routing
 -----------------------
 
-The settings of the clock tree stage and later are in ``flow/route.mk``. Before
-the tree, ``scan_stitch.tcl`` cuts each clock domain's scan flops into strips of
-equal count from west to east, one strip a chain, and runs each chain south
-through the west half of its strip and back north through the east half, so both
-ends lie near the scan pins on the north edge. No chain ends on a flop inside a
-synchronizer. The macros' clock pins are then taken off the net, because the tree
-builder would otherwise give them a tree of their own, and after the tree they
-are hung on leaf nets of the register tree. The tree is built from SLVT BUFx12
-with M5 clock parasitics. Timing repair is left to the hook after the tree,
-which reads the constraints again once the tree exists, so that the port
-budgets count from the built tree, and repairs at both corners.
+The settings of the clock tree stage and later are in ``flow/route.mk``. The
+plan makes every clock gate one stage of the tree, at the level above the leaf
+buffers, with the free branches buffered at the same level, so ``cts_pre.tcl``
+shapes the nets before the tree builder runs:
+
+- The macros' clock pins are taken off the net, because the tree builder would
+  otherwise give them a tree of their own.
+- The clock gates become SLVT ``ICGx4``, which the plan allows where the
+  insertion cap needs it.
+- The flops that no gate drives, on ``clk_core`` and the four receive clocks,
+  are cut by location into groups of about 64, and each group hangs on a
+  ``BUFx4`` SLVT buffer at its centre (``free_branches.tcl``).
+- A ``clk_core`` gate whose bank has more than 96 flops or spans more than 80
+  um is cloned, with the same enable and test enable, and each copy drives the
+  half of the bank on its side, so that every bank gets two levels of leaf
+  buffers.
+- The scan chains are then stitched (``scan_stitch.tcl``). The flops behind
+  one gate or buffer form a branch, cut into tiles of 20 um, and a chain takes
+  each piece's flops one after another, so most shift paths join flops whose
+  clocks arrive together. Each clock domain's pieces are cut into strips of
+  equal flop count from west to east, one strip a chain, and each chain visits
+  the pieces of the west half of its strip going south and those of the east
+  half coming back north, so both ends lie near the scan pins on the north
+  edge. No chain ends on a flop inside a synchronizer.
+
+The root nets then carry only gates and free-branch buffers, which the tree
+builder takes as sinks of one kind and balances without delay chains
+(``-no_insertion_delay``), and it builds the leaf levels below each of them.
+The trees use SLVT BUFx12 with M5 clock parasitics. After the tree,
+``cts_post.tcl`` gives each macro its own ``BUFx4`` beside its clock pin, fed
+from the top-level tree net nearest to it, so the macros sit at the gates'
+level as well. Timing repair follows, after the constraints are read again so
+that the port budgets count from the built tree, at both corners.
 
 The first tree (run r1) missed its targets, because the tree builder put the
 clock gates on a tree of their own and balanced it against the register tree
-with chains of delay cells. Routing runs to M7 only, and its global route had
-no overflow. The run records in ``runs/`` give the figures.
+with chains of delay cells. Run t1 records the trials that led to the present
+tree. Routing runs to M7 only. The run records in ``runs/`` give the figures.
 
 Results
 -------

@@ -383,8 +383,9 @@ the left of an assignment, which Yosys writes as a select with a negative index
 that Verilator reads as index zero, so only beat 0 of a write was marked valid.
 The merge now uses constant part-selects, with the same function.
 
-Sign-off's coverage check (``signoff run --only coverage``) gives 98.2% of lines
-(1,540 of 1,568) and 98.5% of branches (609 of 618). The lines and branches not
+Sign-off's coverage check (``signoff run --only coverage``, RTL of commit
+5f92e0a, no exclusions) gives 98.2% of lines (1,542 of 1,570) and 98.2% of
+branches (611 of 622). CI runs it on every landing from RTL freeze on. The lines and branches not
 reached are the register bank's read while the core is not running, the deskew's
 relock, a lane read strobe with an empty buffer, init answers with a window of
 0 or above 64, and the ``scan_mode`` arm of the reset synchronizer.

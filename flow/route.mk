@@ -16,6 +16,9 @@ export CTS_ARGS = -no_insertion_delay -sink_clustering_enable -repair_clock_nets
   -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
 export TREE_SDC_FILE = $(SDC_FILE)
 
+# Detailed routing: names made legal for the netlists first
+export PRE_DETAIL_ROUTE_TCL = flow/route_pre.tcl
+
 # Both corners; hold is repaired with a little margin for extraction
 export HOLD_SLACK_MARGIN = 10
 
@@ -24,3 +27,4 @@ export POST_FINAL_REPORT_TCL = flow/final_report.tcl
 
 # Stages start again when their own hooks change
 $(STAGE_RESULTS)/4_1_cts.odb: flow/scan_stitch.tcl flow/free_branches.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/route_figures.tcl
+$(STAGE_RESULTS)/5_2_route.odb: flow/route_pre.tcl

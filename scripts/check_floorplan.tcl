@@ -74,6 +74,26 @@ foreach inst [$block getInsts] {
 set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 check placed_utilization [expr {$placed <= 70.0}] [format "cells and macros fill %.1f%% of the core, at most 70%% wanted" $placed]
 
+# SLVT share: at most 25% of the standard cells, taps and fill left out
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+    continue
+  }
+  set name [$master getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+check slvt_share [expr {$logic_cells > 0 && $slvt_share <= 25.0}] [format "%d of %d cells SLVT, %.1f%%, at most 25%% wanted" $slvt_cells $logic_cells $slvt_share]
+
 # Macros
 #
 # Each pair is mirrored, MY on the west and R0 on the east, with about 14 um of

@@ -54,7 +54,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run signoff/maia_mmb.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/maia_mmb.toml --only lock,design,bench,mutants,coverage`,
 the four-state reset check in Icarus with its bad case, and the flow from
 synthesis through global placement. On that database it runs the flow's own
 gate in each mode (unconstrained endpoints, constraints that match nothing,
@@ -71,7 +71,12 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
 | `make fourstate` | the four-state reset check in Icarus |
-| `make clock-report` | insertion and skew of every tree at SS and FF, after the clock tree stage |
+| `make cts`, `make route`, `make finish` | the clock trees, routing, and fill, final report and GDS, in `build/flow` |
+| `make signoff` | the whole level from a clean checkout: the flow to GDS, the whole sign-off run in both modes into `build/signoff_full`, and the project's own scripts below on the routed design (outside CI) |
+| `make clock-report` | insertion and skew of every tree at SS and FF, over every register and macro clock pin |
+| `make gray-report` | datapath delay and bit-to-bit skew of the eight Gray pointer buses at SS and FF; `make gray-cases` runs its bad case |
+| `make scan-shift` | shifts a pattern through every scan chain of the final netlist; `make scan-shift-cases` runs its bad case |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and the constraints |
 | `make doc-images` | the committed picture, scaled from the flow's layout image |
 | `make model` | the two Murphi models (outside CI) |
 
@@ -96,7 +101,7 @@ is missing.
 | `tests/` | the four-state check and the bad cases of the project's own checks |
 | `constraints/` | the flow's SDC and the two sign-off modes, func and shift |
 | `flow/` | the ORFS configuration and the hooks of each stage |
-| `scripts/` | the floorplan and scan target check |
+| `scripts/` | the project's own checks: floorplan and scan targets with the SLVT share, clock insertion and skew, Gray buses, scan shift simulation |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | the specification and the other chapters, in reStructuredText |
 | `runs/` | the table of runs and a record of each run that decided something |
