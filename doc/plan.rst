@@ -203,8 +203,17 @@ is sized at 52% utilization (cells and macros over the core). The first estimate
 was about 9,400 um2 of cells and 7,935 um2 of macros, which gave about
 216 x 154 um. The synthesized area is 15,503 um2 of cells and 7,935 um2 of
 macros, so the core needs (15,503 + 7,935) / 0.52 = 45,074 um2, about
-251 x 179 um at 1.4:1. The flow chapter gives the exact outline on the row grid.
-The outline is fixed at RTL freeze from the synthesized area.
+251 x 179 um at 1.4:1.
+
+RTL freeze. The RTL is frozen at commit 5f92e0a. Its synthesis (run p5) gives
+15,526.5 um2 of cells and 7,935.3 um2 of macros, so at 52% the core needs
+(15,526.5 + 7,935.3) / 0.52 = 45,118.8 um2. At 1.4:1 that is
+sqrt(45,118.8 x 1.4) = 251.33 um by 251.33 / 1.4 = 179.52 um. On the grid the
+core is 664 rows of 0.270 um (179.280 um, also 83 macro steps of 2.160 um) by
+4,648 sites of 0.054 um (250.992 um, 1.4 x 179.280), which is 44,997.8 um2, so
+the frozen netlist fills (15,526.5 + 7,935.3) / 44,997.8 = 52.1% of it. The
+core sits 2.16 um inside the die on every side: the die is 255.312 x 183.600
+um. Later RTL changes need a reason from a report, a review or a failing test.
 
 - The four data macros stand along the south edge in the eastern half as two
   mirrored pairs, each pair's pins facing a shared channel of about 14 um, with

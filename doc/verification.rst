@@ -448,3 +448,43 @@ Limits of the bench
 - ``scan_en`` and ``scan_mode`` are held low, and no run uses scan.
 - Counter wrap-around, and ``axi_arready`` not depending on ``axi_arvalid``,
   are not checked.
+
+The project's own checks
+------------------------
+
+Sign-off measures neither these targets nor the scan chains, so short scripts of
+our own cover them. Each fails when it cannot run (a missing file or report, no
+arrival at a pin, a row that does not parse) and was seen to fail on the bad
+input named here. ``make signoff`` runs them all on the routed design.
+
+=============================  =============================================  ==========================================
+Check                          What it measures                               Bad input and how it fails
+=============================  =============================================  ==========================================
+``make fourstate``             Icarus, every flop and memory unknown at       ``tests/cases/fourstate_freeze_unreset.sed``
+                               start: no control output unknown from the      takes the freeze register's reset out;
+                               third core edge of a reset on, with a read     ``freeze`` stays unknown
+                               taken in the first cycle after it
+``make clock-report``          insertion and skew over every register and     none of its own: the first tree (run r1)
+                               macro clock pin of each clock, one corner a    failed it on ``clk_core``
+                               session (350 ps at SS and 80 ps)
+``make gray-report``           each of the eight Gray buses: datapath delay   ``tests/cases/gray_skew.tcl`` loads lane
+                               from the launching clock pin to the first      0's write pointer bit 2 with 1,000 fF;
+                               synchronizer stage (1,000 ps) and bit-to-bit   ``lane 0 write pointer ... FAIL
+                               arrival skew (300 ps), at SS and FF            (datapath, skew)``
+``make scan-shift``            Verilator, zero delay: a pseudo-random         ``tests/cases/scan_broken_chain.py`` cuts
+                               stream through each of the 32 chains of the    flop 300 out of chain 26; ``SCAN SHIFT
+                               final netlist, checked at ``scan_out`` with    FAIL: 1 of 32 chains do not deliver the
+                               the chain report's length and inversion        pattern: 26``
+``make check-floorplan``       outline, utilization, SLVT share (25% at       ``tests/cases/macro_turned.tcl`` (``CHECK
+                               most), macros, channels, pins, scan swap and   FAIL pair_wcb_lo``) and
+                               chains, routing layers, and each receive       ``tests/cases/slvt_heavy.tcl`` (``CHECK
+                               tree inside its lane's registers               FAIL slvt_share``, 78.3%)
+=============================  =============================================  ==========================================
+
+The scan shift check is two-state and zero-delay: it shows that every chain is
+connected in order with the length and inversion that the chain report gives,
+not that the chains meet hold at speed, which sign-off's timing checks in the
+shift mode. All clocks toggle together in it, so a chain that mixed clocks
+would pass; the floorplan check and the stitch hook keep one clock a chain.
+The SRAM outputs are tied to 0 in it. On the tree stage's netlist of run r2
+every chain delivered its pattern.

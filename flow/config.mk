@@ -36,9 +36,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 #
-# Sized from the synthesis with TRACKER_ENTRIES = 32: 15,503.2 um2 of cells
-# and 7,935.3 um2 of macros. At 52% utilization the core needs
-# (15,503.2 + 7,935.3) / 0.52 = 45,074 um2, or 251.2 x 179.4 um at 1.4:1.
+# Sized from the synthesis of the frozen RTL: 15,526.5 um2 of cells and
+# 7,935.3 um2 of macros. At 52% utilization the core needs
+# (15,526.5 + 7,935.3) / 0.52 = 45,118.8 um2, or 251.3 x 179.5 um at 1.4:1.
 # On the grid that is 664 rows of 0.270 um (179.280 um, also 83 macro steps
 # of 2.160 um) by 4,648 sites of 0.054 um (250.992 um = 1.4 x 179.280), so
 # 44,997.8 um2 and 52.1%. The core sits 2.16 um inside the die edge, which

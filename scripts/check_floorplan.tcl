@@ -310,16 +310,29 @@ foreach bterm [$block getBTerms] {
   if {[string match scan_in* [$bterm getName]]} {
     incr chain_ports
   }
-  if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  # through the port buffers to the first flop's SI
+  set net [$bterm getNet]
+  for {set hop 0} {$hop < 8 && $net ne ""} {incr hop} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {$name eq "SI"} {
         incr chains
+        set next ""
+        break
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
       }
     }
+    set net $next
   }
 }
 check scan_ports [expr {$chain_ports == 32}] "$chain_ports scan inputs, 32 wanted"
-check scan_chains [expr {$chains <= $chain_ports}] "$chains of $chain_ports chains stitched so far"
+check scan_chains [expr {$chains == 0 || $chains == $chain_ports}] "$chains of $chain_ports chains stitched, none before the tree stage and all after it"
 
 # Routing layers
 #
@@ -359,6 +372,58 @@ foreach net [$block getNets] {
   }
 }
 check routing_layers [expr {[llength $high] == 0}] "[llength $high] pins or straps off their layers [lrange $high 0 4]"
+
+# Receive trees: once the trees exist, every buffer and gate of each rx_clk_i
+# tree lies inside the box of that lane's registers, 5 um around
+for {set lane 0} {$lane < 4} {incr lane} {
+  set port [$block findBTerm rx_clk_$lane]
+  set nets [list [$port getNet]]
+  set tree_cells {}
+  set xs {}
+  set ys {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output ""
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "CLOCK"} {
+          set output [$out getNet]
+        }
+      }
+      if {$output ne ""} {
+        lappend tree_cells $inst
+        lappend nets $output
+      } else {
+        set box [$inst getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+  }
+  if {![llength $tree_cells]} {
+    check rx_tree_$lane 1 "no tree built yet on rx_clk_$lane"
+    continue
+  }
+  set margin [expr {5 * $dbu}]
+  set x_low [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
+  set x_high [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
+  set y_low [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
+  set y_high [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+  set outside {}
+  foreach inst $tree_cells {
+    set box [$inst getBBox]
+    if {[$box xMin] < $x_low || [$box xMax] > $x_high || [$box yMin] < $y_low || [$box yMax] > $y_high} {
+      lappend outside [$inst getName]
+    }
+  }
+  check rx_tree_$lane [expr {[llength $outside] == 0}] [format "%d tree cells, %d outside the lane's box (%.1f to %.1f, %.1f to %.1f um) %s" \
+    [llength $tree_cells] [llength $outside] [um $x_low] [um $x_high] [um $y_low] [um $y_high] [lrange $outside 0 2]]
+}
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures misses in $::env(CHECK_ODB)"

@@ -31,9 +31,9 @@ $(SCAN_COPY): $(SCAN_NETLIST) $(SCAN_SCRIPTS)/scan_shift_prep.py
 	mkdir -p $(dir $@)
 	$(SCAN_PREP) netlist --netlist $(SCAN_NETLIST) --out $@
 
-$(SCAN_RUN_DIR)/stubs.v: $(SCAN_COPY) $(SCAN_CELLS) tb/models/icg_cell.sv $(SCAN_SCRIPTS)/scan_shift_prep.py
+$(SCAN_RUN_DIR)/stubs.v: $(SCAN_COPY) $(SCAN_CELLS) tb/models/icg_cell.sv $(SCAN_SCRIPTS)/icg_cells.sv $(SCAN_SCRIPTS)/scan_shift_prep.py
 	mkdir -p $(dir $@)
-	$(SCAN_PREP) stubs --netlist $(SCAN_COPY) --models $(SCAN_CELLS) tb/models/icg_cell.sv \
+	$(SCAN_PREP) stubs --netlist $(SCAN_COPY) --models $(SCAN_CELLS) tb/models/icg_cell.sv $(SCAN_SCRIPTS)/icg_cells.sv \
 		--lef $(SCAN_LEF) --macros '^fake(ram|regfile)' --out $@
 
 $(SCAN_RUN_DIR)/dut_instance.svh: $(SCAN_COPY) $(SCAN_SCRIPTS)/scan_shift_prep.py
@@ -45,13 +45,13 @@ $(SCAN_RUN_DIR)/dut_instance.svh: $(SCAN_COPY) $(SCAN_SCRIPTS)/scan_shift_prep.p
 SCAN_VERILATOR_SPEED = -fno-dfg -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 $(SCAN_RUN_DIR)/Vscan_shift_tb: $(SCAN_COPY) $(SCAN_CELLS) $(SCAN_RUN_DIR)/stubs.v \
-		$(SCAN_RUN_DIR)/dut_instance.svh tb/models/icg_cell.sv $(SCAN_SCRIPTS)/scan_shift_tb.sv
+		$(SCAN_RUN_DIR)/dut_instance.svh tb/models/icg_cell.sv $(SCAN_SCRIPTS)/icg_cells.sv $(SCAN_SCRIPTS)/scan_shift_tb.sv
 	@echo "scan shift: compiling $(SCAN_NETLIST)"
 	@start=$$(date +%s); \
 	verilator --binary --timing -j $(SCAN_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 		--top-module scan_shift_tb -GChains=$(SCAN_CHAINS) -I$(SCAN_RUN_DIR) \
 		-Mdir $(SCAN_RUN_DIR)/obj -o ../Vscan_shift_tb $(SCAN_VERILATOR_SPEED) \
-		$(SCAN_CELLS) tb/models/icg_cell.sv $(SCAN_RUN_DIR)/stubs.v $(SCAN_COPY) \
+		$(SCAN_CELLS) tb/models/icg_cell.sv $(SCAN_SCRIPTS)/icg_cells.sv $(SCAN_RUN_DIR)/stubs.v $(SCAN_COPY) \
 		$(SCAN_SCRIPTS)/scan_shift_tb.sv > $(SCAN_RUN_DIR)/build.log 2>&1 \
 		|| { tail -30 $(SCAN_RUN_DIR)/build.log; echo "SCAN SHIFT FAIL: the testbench does not build"; exit 1; }; \
 	echo "scan shift: compiled in $$(( $$(date +%s) - start )) s"
