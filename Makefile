@@ -252,20 +252,24 @@ views:
 
 # ---------------------------------------------------------------------------
 # The whole level from a clean checkout: the flow to GDS, the whole sign-off
-# run in both modes, and the project's own scripts on the routed design, each
-# run even if one before it failed; the target fails if any did. Outside CI.
+# run in both modes, and the project's own scripts and their bad cases on the
+# routed design, each run even if one before it failed; the target fails if any
+# did. The own scripts read the flow's extracted parasitics at both corners,
+# since ASAP7 has one set of extraction rules. Outside CI.
 SIGNOFF_OUT = build/signoff_full
-SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
+FINAL_SPEF = $(abspath $(RESULTS))/6_final.spef
 
 .PHONY: signoff
 signoff: finish
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb \
-		SPEF_slow=$(abspath $(SIGNOFF_SPEF))/slow.spef SPEF_fast=$(abspath $(SIGNOFF_SPEF))/fast.spef || status=1; \
+		SPEF_slow=$(FINAL_SPEF) SPEF_fast=$(FINAL_SPEF) || status=1; \
 	$(MAKE) --no-print-directory gray-report GRAY_ODB=$(RESULTS)/6_final.odb \
-		SPEF_slow=$(abspath $(SIGNOFF_SPEF))/slow.spef SPEF_fast=$(abspath $(SIGNOFF_SPEF))/fast.spef || status=1; \
+		SPEF_slow=$(FINAL_SPEF) SPEF_fast=$(FINAL_SPEF) || status=1; \
+	$(MAKE) --no-print-directory gray-cases GRAY_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory scan-shift-cases || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \

@@ -374,10 +374,17 @@ room in both queues before AR (R6)         freeze       reads lost, watchdog
 freeze held while the WCB is full (L7)     freeze       freeze low while the WCB is full
 =========================================  ===========  ====================================
 
-Sign-off's mutant check (``signoff run --only mutants``) catches 27 of the 30
+Sign-off's mutant check (``signoff run --only mutants``) caught 27 of the 30
 mutants drawn over all modules (26 needed) and 19 of the 20 drawn in control
-logic (14 needed), in 11 to 14 minutes of wall time. The survivors are listed under
-Limits. The first mutant run found that the RTL as Yosys writes it did not pass
+logic (14 needed), in 11 to 14 minutes of wall time. On the frozen RTL (commit
+5f92e0a) it drew a new survivor and caught 26 of 30 and 19 of 20 (29 minutes on
+two jobs): the prefetcher's oldest-stream pointer held at stream 0
+(``stream_victim``), so a new stream always replaced stream 0. The registers run
+now reads four sequential streams four at a time and counts misses: one a
+stream is right, and a copy of the RTL with that pointer held at 0 fails with
+``four streams: 19 misses in 32 reads, 4 expected (one a stream)``. The mutant
+check has not been run again since that case was added. The other survivors are
+listed under Limits. The first mutant run found that the RTL as Yosys writes it did not pass
 the bench: the byte-valid merge in ``mmb_wcb`` used a variable part-select on
 the left of an assignment, which Yosys writes as a select with a negative index
 that Verilator reads as index zero, so only beat 0 of a write was marked valid.

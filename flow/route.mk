@@ -16,6 +16,9 @@ export CTS_ARGS = -no_insertion_delay -sink_clustering_enable -repair_clock_nets
   -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
 export TREE_SDC_FILE = $(SDC_FILE)
 
+# Global routing leaves room on M2 and M3 for pin access
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
+
 # Detailed routing: names made legal for the netlists first
 export PRE_DETAIL_ROUTE_TCL = flow/route_pre.tcl
 
@@ -28,3 +31,4 @@ export POST_FINAL_REPORT_TCL = flow/final_report.tcl
 # Stages start again when their own hooks change
 $(STAGE_RESULTS)/4_1_cts.odb: flow/scan_stitch.tcl flow/free_branches.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/route_figures.tcl
 $(STAGE_RESULTS)/5_2_route.odb: flow/route_pre.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: flow/grt_pre.tcl

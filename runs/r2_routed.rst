@@ -52,3 +52,26 @@ bound (``-19.3 ps`` at ``u_lane0/read_hold_count[0]/SE``), and added 345 hold
 buffers. The incremental routes after repair wrote no congestion report. The
 stage took 42 minutes, 21 of them in setup repair. The design then had 117,688
 cells.
+
+Detailed route
+--------------
+
+Detailed routing ran on twelve threads. The pin access took 10 minutes and the
+first iteration 1 hour 46 minutes, ending with 51,800 violations and 865,081 um
+of wire, in 38.6 GB of memory (41.7 GB at its peak), mostly on M2 and M3:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0   2639      0    515      0    286      0     25
+   Metal Spacing       53   1278      0   3037      0   1290      0    278
+   Recheck             47   8660      0   5560      0   1374      0    178
+   Short                0   5222    254   1436     36    865     52     95
+   eolKeepOut           0  13851      0   1923      0   1389      0    114
+
+The second iteration reached 10% after 18 minutes, still at 51,800
+violations, in 41.3 GB. At that pace detailed routing would have taken hours
+more than the session had left, so we stopped it there; run r2 has no routed
+database. The violations sit on the layers where the cells' pins are reached,
+while global routing had left M5 and M7 nearly empty. Run r3 routes globally
+with room kept on M2 and M3 (``flow/grt_pre.tcl``).

@@ -30,4 +30,10 @@ r1     efc0beb    5_2 detailed     met (SS)   0          -0.038        0        
                   route (stopped)                        (FF)                                               gates need one level (r1 record)
 c4     554be2e    make ci, clean   \-         \-         \-            \-         \-     \-     \-          CI passes in 61 min (c record)
                   checkout
+t1     57d9af4    4_1 clock tree   \-         \-         \-            \-         \-     \-     \-          free branches, cloned gates, no
+                  (trials)                                                                                  delay chains (t1 record)
+p5     5f92e0a    3_5 detailed     +0.0075    0          -0.012        \-         \-     109k   16,945      placement of the frozen RTL
+                  placement                              (FF, ideal)                                        (p5 record)
+r2     5f92e0a    5_2 detailed     +0.0001    0          +0.010        0          51.8k  118k   18,150      tree 357.5 ps / 73.4 ps; detailed
+                  route (stopped)  (GRT)                 (FF, GRT)                first         (tree)      route too slow (r2 record)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================

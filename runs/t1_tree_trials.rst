@@ -1,7 +1,7 @@
 Run t1: clock tree trials
 =========================
 
-Eight clock tree builds on the placed database of run p4, each through the
+Ten clock tree builds on the placed database of run p4, each through the
 tree alone (no repair), read with placement parasitics and M5 clock wires at
 the slow corner, to find a tree with the gates as one level. The figures are
 the clock arrivals at the 19,054 register clock pins of ``clk_core``; the
@@ -22,6 +22,9 @@ f      b with free branches on the receive clocks too,    280.2 to 377.6   97.4 
        chains stitched by branch
 g      f with gates of over 96 flops or a span over 80    299.7 to 373.1   73.4      9 to 11
        um cloned, each copy driving half the bank
+h      g with a BUFx24 root and BUFx16f trunk buffers     290.2 to 352.3   62.1      \-
+i      g with BUFx16f for all tree buffers and a BUFx24   273.5 to 347.4   73.9      \-
+       root
 =====  =================================================  ===============  ========  ==============
 
 With free-branch buffers the root net carried only gates and buffers, and the
@@ -52,3 +55,8 @@ hold buffers.
 The macros hung on leaf nets arrived 40 ps after the latest register (399 ps
 in run r2's first build), so they now hang on their own buffer at the gates'
 level. Trial g's recipe, with that, is the tree of run r2.
+
+Trials h and i were built while run r2 was in detailed routing, after its tree
+had missed the insertion cap by 7.5 ps. Stronger trunk buffers took 21 to 26
+ps off the latest register on this placement, so the next tree is to use a
+BUFx24 root and BUFx16f trunk buffers (trial h, which also narrowed the spread).

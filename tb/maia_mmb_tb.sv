@@ -2852,6 +2852,7 @@ module maia_mmb_tb;
     u_host.start(40.0);
     wait_link_up("registers");
     prefetch_control();
+    prefetch_four_streams();
     counters_and_status();
     timeout_floor();
     write_timeout_interval();
@@ -2894,6 +2895,37 @@ module maia_mmb_tb;
                    u_host.requests_received - requests, prefetches));
     if (prefetches == 0) begin
       fail("PREFETCHES is 0 after sequential reads with prefetch on");
+    end
+  endtask
+
+  // Four sequential streams read four at a time: the prefetcher keeps a stream
+  // for each (the plan, Prefetcher), so once each stream has missed on its
+  // first line, every later read of it is answered from a prefetched line.
+  task automatic prefetch_four_streams();
+    line_t start[4];
+    longint misses_before;
+    longint misses;
+    for (int s = 0; s < 4; s++) begin
+      start[s] = fresh_run_start(12);
+    end
+    wait_cycles(50);
+    read_register(REG_MISS_COUNT, misses_before);
+    for (int s = 0; s < 4; s++) begin
+      void'(read_line(s, start[s]));
+      wait_all(4000, "four streams, first reads");
+      wait_cycles(300);
+    end
+    for (int k = 1; k < 8; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        void'(read_line(s, start[s] + line_t'(k)));
+      end
+      wait_all(4000, "four streams, a read of each");
+      wait_cycles(400);
+    end
+    read_register(REG_MISS_COUNT, misses);
+    note($sformatf("four streams: %0d misses in 32 reads", misses - misses_before));
+    if (misses - misses_before != 4) begin
+      fail($sformatf("four streams: %0d misses in 32 reads, 4 expected (one a stream)", misses - misses_before));
     end
   endtask
 

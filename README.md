@@ -8,45 +8,52 @@ whenever a read cannot be answered in time. It is hardened flat in ASAP7 with
 OpenROAD-flow-scripts and our own Tcl hooks, with twelve SRAM macros, a 1.25 ns
 core clock, four 400 MHz receive clocks and an APB register bank.
 
-![Placed Maia-MMB, run p4](doc/images/maia_mmb_placed.png)
+![Placed Maia-MMB, run p5](doc/images/maia_mmb_placed.png)
 
-*The placed design of run p4 (255 x 184 um): the data ways and the ROB pair
+*The placed design of run p5 (255 x 184 um): the data ways and the ROB pair
 along the south edge, the tag block above them, the WCB pair at the north edge
 and the lane logic at the west edge. Drawn by `make place` (`flow/layout_image.tcl`)
 and scaled by `make doc-images`.*
 
-**Status: not signed off.** The design is placed at its timing target. A first
-clock tree and a global route without overflow exist (run r1), but the tree
-misses its insertion and skew targets, and no design has been routed in detail,
-so no whole sign-off run exists yet. Every open item is listed with its figure
-in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen (commit 5f92e0a; see the plan,
+Floorplan). Its placement meets the timing target, and its clock trees, with
+every gate one level of the tree, meet setup and hold after repair at both
+corners, as does its global route to M7, which has no overflow (run r2). The
+`clk_core` tree misses its insertion cap by 7.5 ps. Detailed routing of run r2
+had ended its first iteration with 51,800 violations when it was stopped, so
+no routed database, GDS or whole sign-off run exists yet. Every open item is
+listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that gave it (see `runs/`) and the commit of its
-sources. Runs on the RTL before the last timing edit are marked with the commit
-whose RTL they used.
+sources; p5 and r2 are runs of the frozen RTL (commit 5f92e0a) with the hooks
+of commit 01bc560.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core period at SS, placed (WNS) | 1.25 ns, WNS -62 ps or better | +9.6 ps | p4, 57d9af4 |
-| rx_clk_0..3 at SS, placed (WNS) | 2.49925 ns, met | +311.0 ps or more | p4, 57d9af4 |
-| pclk at SS, placed (WNS) | 10 ns, met | +395.0 ps | p4, 57d9af4 |
-| hit_cycles_per_line | 4.0 at most | 4.000 | bench workload, 57d9af4 |
-| link_rx_gbps | 102.4 at least | 102.400 | bench workload, 57d9af4 |
-| link_tx_gbps | 102.4 at least | 102.400 | bench workload, 57d9af4 |
-| freeze within five cycles of a read that does not hit | every read | held in every run | bench assertion, 57d9af4 |
-| synthesized cells | 150,000 at most (1.5 x 100,000) | 113,831 | p4, 57d9af4 |
-| placed cells (no taps) | planned 130,000 to 140,000 | 108,895 before hold repair | p4, 57d9af4 |
-| utilization (cells and macros over the core) | 52% at synthesis | 52.1% synthesized (s2), 55.2% placed (p4) | s2 57b4028, p4 57d9af4 |
-| aspect ratio | 1.4:1 | 1.400 | floorplan of p4 |
-| SLVT share | 25% of cells at most | 14.8% placed | p4, 57d9af4 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, 57d9af4 |
-| line and branch coverage | 90% each | 98.2%, 98.5% | sign-off coverage, 57d9af4 |
-| clk_core insertion and skew at SS (first tree) | 350 ps and 80 ps at most | 428.0 ps and 118.8 ps | r1, efc0beb |
-| rx_clk_0..3 and pclk skew (first tree) | 80 ps at most | 22.7 ps at most | r1, efc0beb |
-| global route overflow to M7 | none | none | r1, efc0beb |
-| IR drop, DRC, LVS, routed timing | see `signoff/maia_mmb.limits.toml` | not measured: no detailed route yet | none |
+| clk_core period at SS, placed (WNS) | 1.25 ns, WNS -62 ps or better | +7.5 ps | p5, 5f92e0a |
+| rx_clk_0..3 at SS, placed (WNS) | 2.49925 ns, met | +328.9 ps or more | p5, 5f92e0a |
+| pclk at SS, placed (WNS) | 10 ns, met | +394.5 ps | p5, 5f92e0a |
+| setup at SS and hold at FF after the clock tree | met | +0.4 ps and +9.9 ps (`clk_core`) | r2, 01bc560 |
+| hit_cycles_per_line | 4.0 at most | 4.000 | bench workload, 5f92e0a |
+| link_rx_gbps | 102.4 at least | 102.400 | bench workload, 5f92e0a |
+| link_tx_gbps | 102.4 at least | 102.400 | bench workload, 5f92e0a |
+| freeze within five cycles of a read that does not hit | every read | held in every run | bench assertion, 5f92e0a |
+| synthesized cells | 150,000 at most (1.5 x 100,000) | 113,711 | p5, 5f92e0a |
+| cells (no taps) | planned 130,000 to 140,000 | 109,037 placed, 117,688 after global route | p5, r2 |
+| utilization (cells and macros over the core) | 52% at synthesis | 52.1% synthesized, 55.3% placed, 58.0% after the tree | p5, r2 |
+| aspect ratio | 1.4:1 | 1.400 | floorplan of p5 |
+| SLVT share | 25% of cells at most | 16.0% placed, 19.3% after the tree | p5, r2 |
+| mutants caught | 26 of 30, 14 of 20 in control | MUTANTS_FIGURE | sign-off mutants, 5f92e0a |
+| line and branch coverage | 90% each | 98.2%, 98.2% | sign-off coverage, 5f92e0a |
+| clk_core insertion and skew at SS | 350 ps and 80 ps at most | 357.5 ps and 73.4 ps (52.6 ps at FF) | r2 tree, placement parasitics |
+| rx_clk_0..3 insertion and skew, pclk skew | 350 ps and 80 ps at most | 158.8 ps and 12.1 ps at most; 1.6 ps | r2 tree, placement parasitics |
+| Gray buses: datapath and bit-to-bit skew | 1,000 ps and 300 ps at most | GRAY_FIGURE | GRAY_RUN |
+| scan chains shift their pattern | all 32 | all 32 | r2 tree netlist |
+| no control output unknown after reset | none | none | four-state check, 5f92e0a |
+| global route overflow to M7 | none | none | r2, 01bc560 |
+| IR drop, DRC, LVS, routed timing | see `signoff/maia_mmb.limits.toml` | not measured: no routed database yet | none |
 
 ## Using the repository
 
@@ -60,7 +67,7 @@ synthesis through global placement. On that database it runs the flow's own
 gate in each mode (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies), `signoff run --early` and the floorplan
 and scan target check, and then the bad cases in `tests/cases`, each of which
-its check must reject. It takes about an hour on eight threads.
+its check must reject. It takes about 70 minutes on eight threads.
 
 Other targets:
 
