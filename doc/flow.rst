@@ -36,6 +36,10 @@ clock tree          ``cts_pre.tcl``,             the macros' clock pins taken of
 after the tree      ``cts_post.tcl``             each macro on its own buffer at the gates'
                                                  level, the SDC read again, repair at both
                                                  corners
+global route        ``grt_pre.tcl``              half of M2 and 40% of M3 kept free, so wires
+                                                 move up to M4 to M7
+detailed route      ``route_pre.tcl``            nets that share a name with the instance that
+                                                 drives them renamed, for legal netlists
 final report        ``final_report.tcl``         parasitics per corner, timing, trees and area
 CI gate             ``gate.tcl``                 fails on an unconstrained endpoint, a
                                                  constraint that matches nothing, an illegal
@@ -172,7 +176,13 @@ that the port budgets count from the built tree, at both corners.
 The first tree (run r1) missed its targets, because the tree builder put the
 clock gates on a tree of their own and balanced it against the register tree
 with chains of delay cells. Run t1 records the trials that led to the present
-tree. Routing runs to M7 only. The run records in ``runs/`` give the figures.
+tree. Routing runs to M7 only. With the platform's 25% adjustment on every
+layer, global routing used 47% of M2 and 0.3% of M7, and detailed routing of
+run r2 ended its first iteration with 51,800 violations, most of them on M2
+and M3, where the cells' pins are reached. ``grt_pre.tcl`` now keeps half of M2
+and 40% of M3 free before global routing; it sets the adjustments right before
+the route, so the placer, which reads the floorplan's, is not affected. The run
+records in ``runs/`` give the figures.
 
 Results
 -------

@@ -61,6 +61,11 @@ Clock          Insertion (SS)     Notes
 ``pclk``       not bounded        register bank only, skew at most 80 ps
 =============  =================  ================================================
 
+The trees of run r2, read at the tree stage with placement parasitics and M5
+clock wires (``make clock-report``), reach the registers and macros at 284.1 to
+357.5 ps on ``clk_core`` at SS (184.1 to 236.6 ps at FF), 141.5 to 158.8 ps on
+the receive clocks and 69.8 to 71.5 ps on ``pclk``. No routed figures exist yet.
+
 The chip should build the trees that feed ``clk_core`` and ``rx_clk_i`` so that
 the neighbours' registers see about the same insertion delay as the block's own.
 The port budgets below count from the mean clock arrival at the block's

@@ -20,8 +20,10 @@ Floorplan). Its placement meets the timing target, and its clock trees, with
 every gate one level of the tree, meet setup and hold after repair at both
 corners, as does its global route to M7, which has no overflow (run r2). The
 `clk_core` tree misses its insertion cap by 7.5 ps. Detailed routing of run r2
-had ended its first iteration with 51,800 violations when it was stopped, so
-no routed database, GDS or whole sign-off run exists yet. Every open item is
+had ended its first iteration with 51,800 violations, most on M2 and M3, when
+it was stopped, so no routed database, GDS or whole sign-off run exists yet.
+Run r3 routes globally again with room kept on M2 and M3, which moved a quarter
+of the M2 demand up; its detailed route is the next step. Every open item is
 listed with its figure in `signoff/pending`.
 
 ## Targets and results
@@ -45,11 +47,11 @@ of commit 01bc560.
 | utilization (cells and macros over the core) | 52% at synthesis | 52.1% synthesized, 55.3% placed, 58.0% after the tree | p5, r2 |
 | aspect ratio | 1.4:1 | 1.400 | floorplan of p5 |
 | SLVT share | 25% of cells at most | 16.0% placed, 19.3% after the tree | p5, r2 |
-| mutants caught | 26 of 30, 14 of 20 in control | MUTANTS_FIGURE | sign-off mutants, 5f92e0a |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; the new survivor is caught by a bench case added since (not rerun) | sign-off mutants, 5f92e0a |
 | line and branch coverage | 90% each | 98.2%, 98.2% | sign-off coverage, 5f92e0a |
 | clk_core insertion and skew at SS | 350 ps and 80 ps at most | 357.5 ps and 73.4 ps (52.6 ps at FF) | r2 tree, placement parasitics |
 | rx_clk_0..3 insertion and skew, pclk skew | 350 ps and 80 ps at most | 158.8 ps and 12.1 ps at most; 1.6 ps | r2 tree, placement parasitics |
-| Gray buses: datapath and bit-to-bit skew | 1,000 ps and 300 ps at most | GRAY_FIGURE | GRAY_RUN |
+| Gray buses: datapath and bit-to-bit skew | 1,000 ps and 300 ps at most | 122.3 ps and 90.8 ps at most (SS) | r2 tree, placement parasitics |
 | scan chains shift their pattern | all 32 | all 32 | r2 tree netlist |
 | no control output unknown after reset | none | none | four-state check, 5f92e0a |
 | global route overflow to M7 | none | none | r2, 01bc560 |
