@@ -25,3 +25,17 @@ and the wire grew only from 1,081,426 um to 1,082,381 um.
 Repair at global route found 1,084 setup endpoints (1,768 in run r2), ended at
 +0.51 ps, and added 495 hold buffers; the stage took 35 minutes and left
 117,796 cells.
+
+Its detailed route was started on twelve threads at the end of the session
+and stopped when the session ended, halfway through the first iteration. At
+the same marks it ran well ahead of run r2's:
+
+==========  ===============================  ===============================
+Progress    Run r2 (elapsed, violations)     Run r3 (elapsed, violations)
+==========  ===============================  ===============================
+30%         17:30, 11,171                    12:58, 9,082
+50%         33:10, 11,171                    20:59, 9,082
+==========  ===============================  ===============================
+
+No routed database exists from it. The next session starts detailed routing
+from this global route.
