@@ -99,6 +99,8 @@ check-cases:
 	$(call expect_failure,macro_turned,$(MAKE) --no-print-directory check-floorplan PLACED=$(CASES)/macro_turned.odb,CHECK FAIL pair_wcb_lo)
 	$(ORFS) run RUN_SCRIPT=tests/cases/slvt_heavy.tcl RUN_LOG_NAME_STEM=case_slvt_heavy_odb GOOD_ODB=$(GOOD_ODB) BAD_ODB=$(abspath $(CASES))/slvt_heavy.odb > $(CASES)/slvt_heavy_odb.log 2>&1
 	$(call expect_failure,slvt_heavy,$(MAKE) --no-print-directory check-floorplan PLACED=$(CASES)/slvt_heavy.odb,CHECK FAIL slvt_share)
+	$(ORFS) run RUN_SCRIPT=tests/cases/rx_tree_outside.tcl RUN_LOG_NAME_STEM=case_rx_tree_outside_odb GOOD_ODB=$(GOOD_ODB) BAD_ODB=$(abspath $(CASES))/rx_tree_outside.odb > $(CASES)/rx_tree_outside_odb.log 2>&1
+	$(call expect_failure,rx_tree_outside,$(MAKE) --no-print-directory check-floorplan PLACED=$(CASES)/rx_tree_outside.odb,CHECK FAIL rx_tree_0)
 	@echo "check-cases: every bad input failed as expected"
 
 clean:

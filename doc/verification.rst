@@ -483,9 +483,11 @@ Check                          What it measures                               Ba
                                final netlist, checked at ``scan_out`` with    FAIL: 1 of 32 chains do not deliver the
                                the chain report's length and inversion        pattern: 26``
 ``make check-floorplan``       outline, utilization, SLVT share (25% at       ``tests/cases/macro_turned.tcl`` (``CHECK
-                               most), macros, channels, pins, scan swap and   FAIL pair_wcb_lo``) and
+                               most), macros, channels, pins, scan swap and   FAIL pair_wcb_lo``),
                                chains, routing layers, and each receive       ``tests/cases/slvt_heavy.tcl`` (``CHECK
-                               tree inside its lane's registers               FAIL slvt_share``, 78.3%)
+                               tree inside its lane's registers               FAIL slvt_share``, 78.3%) and
+                                                                              ``tests/cases/rx_tree_outside.tcl``
+                                                                              (``CHECK FAIL rx_tree_0``)
 =============================  =============================================  ==========================================
 
 The scan shift check is two-state and zero-delay: it shows that every chain is
@@ -494,4 +496,7 @@ not that the chains meet hold at speed, which sign-off's timing checks in the
 shift mode. All clocks toggle together in it, so a chain that mixed clocks
 would pass; the floorplan check and the stitch hook keep one clock a chain.
 The SRAM outputs are tied to 0 in it. On the tree stage's netlist of run r2
-every chain delivered its pattern.
+every chain delivered its pattern. The floorplan check's rule that either no
+chain or all 32 are stitched has not been seen to fail on a bad input: CI's
+database is from before the tree stage, and no case with some chains cut was
+written.
