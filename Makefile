@@ -198,7 +198,10 @@ fourstate-cases: $(FOURSTATE_DIR)/macros.stamp
 # The committed pictures, scaled down from the flow's layout images
 .PHONY: doc-images
 doc-images:
-	convert $(REPORTS)/3_place.png -resize 800x -colors 32 -strip doc/images/maia_mmb_placed.png
+	if test -f $(REPORTS)/3_place.png; then \
+		convert $(REPORTS)/3_place.png -resize 800x -colors 32 -strip doc/images/maia_mmb_placed.png; fi
+	if test -f $(REPORTS)/6_final.png; then \
+		convert $(REPORTS)/6_final.png -resize 800x -colors 32 -strip doc/images/maia_mmb_routed.png; fi
 
 # ---------------------------------------------------------------------------
 # Clock insertion and skew of every tree, one session a corner (outside CI,
@@ -261,10 +264,15 @@ views:
 SIGNOFF_OUT = build/signoff_full
 FINAL_SPEF = $(abspath $(RESULTS))/6_final.spef
 
-.PHONY: signoff
+.PHONY: signoff signoff-checks
 signoff: finish
+	$(MAKE) --no-print-directory signoff-checks
+
+# The same on the final database of FLOW_VARIANT as it stands, with no flow step
+signoff-checks:
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(NUM_CORES) \
+		--record || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb \
 		SPEF_slow=$(FINAL_SPEF) SPEF_fast=$(FINAL_SPEF) || status=1; \
 	$(MAKE) --no-print-directory gray-report GRAY_ODB=$(RESULTS)/6_final.odb \

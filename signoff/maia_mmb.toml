@@ -112,6 +112,55 @@ reason = "register bank acknowledge toggles and core status, clk_core into pclk"
 # M8 straps would cross our M7 straps: VDD and VSS pairs every 50 um running
 # east to west, centred on the core (VDD at y = 16.8, 66.8, 116.8 and 166.8 um,
 # VSS 5.4 um above each), on every M7 strap of the same net.
+
+# The top bit of a Gray count equals the top bit of its binary count, and
+# synthesis keeps one register for both: the synchroniser's top first stage
+# is fed from the binary write pointer's register.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.write_pointer"]
+reason = "top bit of each lane's Gray write pointer, one register with the binary pointer's top bit, rx_clk_i into clk_core"
+
+# Elastic buffer words: written in rx_clk_i, read in clk_core once the
+# synchronised write pointer shows them written
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.g_entry[*].entry_word"]
+reason = "elastic-buffer words, read in clk_core only at entries that the synchronised Gray write pointer shows written"
+
+# Register bank: held data beside the request-acknowledge handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.hold_prefetch", "u_csr.hold_read_timeout", "u_csr.hold_write_timeout", "u_csr.hold_init_timeout"]
+reason = "configuration held in pclk from the request toggle until its acknowledge, loaded in clk_core when the synchronised request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.read_select"]
+reason = "register index held in pclk while a read request is open, taken in clk_core when the synchronised request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.read_snapshot"]
+reason = "read value held in clk_core from its done toggle until the next request, taken in pclk when the synchronised done changes"
+
+# Netlist structure: ports that the interface chapter leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY (0b00) or SLVERR (0b10) only (interface, AXI4 port), so bit 0 is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies above bit 15 (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]"]
+reason = "address bits [3:0] are ignored, every beat being a whole aligned 16-byte beat (interface, AXI4 port)"
+
+
 [power]
 workload = "test=workload"
 sources.VDD = [

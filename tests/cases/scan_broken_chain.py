@@ -7,6 +7,8 @@ import sys
 from pathlib import Path
 
 SCAN_FLOP = re.compile(r"^\s*(SDF[HL]x\d+_ASAP7_75t_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+# Buffers and delay cells that hold repair puts between a flop and the next SI
+BUFFER = re.compile(r"^\s*((?:BUF|HB)\w*_ASAP7_75t_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)", re.S)
 
 
@@ -46,11 +48,22 @@ def main():
         by_scan_input.setdefault(pins.get("SI"), []).append(name)
     if first not in flops:
         fail(f"first flop {first} of chain {args.chain} is not in the netlist")
+    buffer_output = {}
+    for match in BUFFER.finditer(text):
+        pins = dict(PIN.findall(match.group(3)))
+        if "A" in pins and "Y" in pins:
+            buffer_output.setdefault(pins["A"], []).append(pins["Y"])
 
-    # Walk QN to SI along the chain
+    # Walk QN to SI along the chain, through the buffers on the way
     path = [first]
     while len(path) <= args.link:
-        loads = by_scan_input.get(flops[path[-1]][1].get("QN"), [])
+        nets = [flops[path[-1]][1].get("QN")]
+        loads = []
+        for _ in range(64):
+            loads = [name for net in nets for name in by_scan_input.get(net, [])]
+            if loads:
+                break
+            nets = [out for net in nets for out in buffer_output.get(net, [])]
         if len(loads) != 1:
             fail(f"{path[-1]} drives {len(loads)} scan inputs")
         path.append(loads[0])
