@@ -184,6 +184,18 @@ and 40% of M3 free before global routing; it sets the adjustments right before
 the route, so the placer, which reads the floorplan's, is not affected. The run
 records in ``runs/`` give the figures.
 
+Detailed routing takes over an hour an iteration at this size, and the first
+iteration leaves tens of thousands of violations that only the later ones
+clear (run r3: 42,737 after 64 minutes on fourteen threads). The first
+routed and streamed database (run r3) was therefore routed for one iteration
+only, with ``DETAILED_ROUTE_END_ITERATION=0`` and
+``SKIP_ANTENNA_REPAIR_POST_DRT=1`` given on make's command line, so that the
+whole level could be judged however dirty; the stock settings, which route to
+the router's own end and repair antennas after it, stay in ``flow/route.mk``.
+The final report (``flow/final_report.tcl``) reads the extracted parasitics
+once for each corner and writes the figures, the trees and the worst path of
+each clock.
+
 Results
 -------
 

@@ -73,8 +73,12 @@ registers, so the chip-level timing of an interface only adds up when both ends
 have matching insertion.
 
 All six clocks are asynchronous to one another. The chip must not time paths
-between them. Each crossing inside the block is synchronized and bounded by a
-maximum delay.
+between them. Each crossing inside the block is bounded by a maximum delay and
+is either a synchronizer (the Gray pointers, the register bank's request and
+done toggles, the resets) or data held stable while such a synchronizer's
+output selects or loads it (the elastic-buffer words, the register bank's held
+values). Sign-off's crossing check classifies all of them from the listed
+entries (run r3, after the entries were completed).
 
 Port budgets
 ------------

@@ -382,9 +382,13 @@ two jobs): the prefetcher's oldest-stream pointer held at stream 0
 (``stream_victim``), so a new stream always replaced stream 0. The registers run
 now reads four sequential streams four at a time and counts misses: one a
 stream is right, and a copy of the RTL with that pointer held at 0 fails with
-``four streams: 19 misses in 32 reads, 4 expected (one a stream)``. The mutant
-check has not been run again since that case was added. The other survivors are
-listed under Limits. The first mutant run found that the RTL as Yosys writes it did not pass
+``four streams: 19 misses in 32 reads, 4 expected (one a stream)``. In the
+whole sign-off run of run r3, after that case was added, the check caught 27
+of 30 and 19 of 20 again (56 minutes of wall time beside the other checks);
+the survivors are the three listed under Limits. Sign-off's
+crossing check ran for the first time in that run and found crossings that the
+configuration did not list; they are now listed (see the integration notes and
+``signoff/maia_mmb.toml``). The first mutant run found that the RTL as Yosys writes it did not pass
 the bench: the byte-valid merge in ``mmb_wcb`` used a variable part-select on
 the left of an assignment, which Yosys writes as a select with a negative index
 that Verilator reads as index zero, so only beat 0 of a write was marked valid.
@@ -392,7 +396,7 @@ The merge now uses constant part-selects, with the same function.
 
 Sign-off's coverage check (``signoff run --only coverage``, RTL of commit
 5f92e0a, no exclusions) gives 98.2% of lines (1,542 of 1,570) and 98.2% of
-branches (611 of 622). CI runs it on every landing from RTL freeze on. The lines and branches not
+branches (611 of 622), again in the whole sign-off run of run r3. CI runs it on every landing from RTL freeze on. The lines and branches not
 reached are the register bank's read while the core is not running, the deskew's
 relock, a lane read strobe with an empty buffer, init answers with a window of
 0 or above 64, and the ``scan_mode`` arm of the reset synchronizer.

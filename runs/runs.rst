@@ -36,6 +36,7 @@ p5     5f92e0a    3_5 detailed     +0.0075    0          -0.012        \-       
                   placement                              (FF, ideal)                                        (p5 record)
 r2     5f92e0a    5_2 detailed     +0.0001    0          +0.010        0          51.8k  118k   18,150      tree 357.5 ps / 73.4 ps; detailed
                   route (stopped)  (GRT)                 (FF, GRT)                first         (tree)      route too slow (r2 record)
-r3     c72a5f4    5_1 global       +0.0005    0          +0.010        0          \-     118k   \-          M2 and M3 kept free; a quarter of
-                  route            (GRT)                 (FF, GRT)                                          M2 moved up (r3 record)
+r3     c72a5f4    GDS and whole    -0.0335    -0.703     -0.0074       0          42.7k  118k   18,219      routed for one iteration of the
+                  sign-off run     (routed)              (FF, routed)             first         (routed)    detailed router; sign-off FAIL
+                  (120743c)                                                                                 in 9 checks (r3 record)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================

@@ -8,54 +8,68 @@ whenever a read cannot be answered in time. It is hardened flat in ASAP7 with
 OpenROAD-flow-scripts and our own Tcl hooks, with twelve SRAM macros, a 1.25 ns
 core clock, four 400 MHz receive clocks and an APB register bank.
 
-![Placed Maia-MMB, run p5](doc/images/maia_mmb_placed.png)
+![Routed Maia-MMB, run r3](doc/images/maia_mmb_routed.png)
 
-*The placed design of run p5 (255 x 184 um): the data ways and the ROB pair
-along the south edge, the tag block above them, the WCB pair at the north edge
-and the lane logic at the west edge. Drawn by `make place` (`flow/layout_image.tcl`)
-and scaled by `make doc-images`.*
+*The routed design of run r3 (255 x 184 um), one iteration of the detailed
+router: the data ways and the ROB pair along the south edge, the tag block
+above them, the WCB pair at the north edge and the lane logic at the west edge.
+Drawn by `make finish` (`flow/layout_image.tcl`) and scaled by `make doc-images`;
+the placed picture of run p5 is `doc/images/maia_mmb_placed.png`.*
 
 **Status: not signed off.** The RTL is frozen (commit 5f92e0a; see the plan,
-Floorplan). Its placement meets the timing target, and its clock trees, with
-every gate one level of the tree, meet setup and hold after repair at both
-corners, as does its global route to M7, which has no overflow (run r2). The
-`clk_core` tree misses its insertion cap by 7.5 ps. Detailed routing of run r2
-had ended its first iteration with 51,800 violations, most on M2 and M3, when
-it was stopped, so no routed database, GDS or whole sign-off run exists yet.
-Run r3 routes globally again with room kept on M2 and M3, which moved a quarter
-of the M2 demand up; its detailed route is the next step. Every open item is
-listed with its figure in `signoff/pending`.
+Floorplan). Run r3 took it to a routed and streamed database and through a
+whole sign-off run in both modes (`runs/signoff.csv`), which fails. The
+detailed route was stopped after its first iteration, since one iteration
+takes an hour at this size, so the layout still has 42,737 router violations,
+2,171 shorts in the sign-off LVS, and routed timing of -33.5 ps (setup, SS)
+and -7.4 ps (hold, FF). The whole run also found what the placed database
+could not show: 423 pins over the slew limit, IR drop of 3.2% (VDD) and 3.9%
+(VSS) at a tag macro against 3%, hold and removal misses in the shift mode,
+and crossings and constant or unread ports that the configuration had not
+listed (listed since, and passing by themselves). The `clk_core` tree reaches
+360.5 ps with 95.2 ps of skew at SS against 350 and 80. Every open item is
+listed with its figure and cause in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that gave it (see `runs/`) and the commit of its
-sources; p5 and r2 are runs of the frozen RTL (commit 5f92e0a) with the hooks
-of commit 01bc560.
+sources. p5, r2 and r3 are runs of the frozen RTL (commit 5f92e0a); r2 has the
+hooks of commit 01bc560, r3 those of c72a5f4, and r3's whole sign-off run
+(`runs/signoff.csv`) is of commit 120743c's configuration. Run r3's route is
+one iteration of the detailed router, so its routed figures are of a layout
+with 42,737 router violations.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | clk_core period at SS, placed (WNS) | 1.25 ns, WNS -62 ps or better | +7.5 ps | p5, 5f92e0a |
-| rx_clk_0..3 at SS, placed (WNS) | 2.49925 ns, met | +328.9 ps or more | p5, 5f92e0a |
-| pclk at SS, placed (WNS) | 10 ns, met | +394.5 ps | p5, 5f92e0a |
 | setup at SS and hold at FF after the clock tree | met | +0.4 ps and +9.9 ps (`clk_core`) | r2, 01bc560 |
-| hit_cycles_per_line | 4.0 at most | 4.000 | bench workload, 5f92e0a |
-| link_rx_gbps | 102.4 at least | 102.400 | bench workload, 5f92e0a |
-| link_tx_gbps | 102.4 at least | 102.400 | bench workload, 5f92e0a |
+| setup at SS and hold at FF, global route | met | +0.5 ps and +10 ps | r3, c72a5f4 |
+| routed setup at SS, func (WNS, TNS) | met | -33.5 ps, -0.703 ns on 49 endpoints | r3 sign-off |
+| routed hold at FF, func | met | -7.4 ps (one macro data pin) | r3 sign-off |
+| routed hold and removal, shift | met | -15.5 ps on 257 endpoints (hold, FF), -22.0 ps (removal, SS) | r3 sign-off |
+| rx_clk_0..3 and pclk, routed | met | setup +18.2 ps and hold +4.9 ps or more | r3, final report |
+| hit_cycles_per_line | 4.0 at most | 4.000 | r3 sign-off (bench) |
+| link_rx_gbps | 102.4 at least | 102.400 | r3 sign-off (bench) |
+| link_tx_gbps | 102.4 at least | 102.400 | r3 sign-off (bench) |
 | freeze within five cycles of a read that does not hit | every read | held in every run | bench assertion, 5f92e0a |
-| synthesized cells | 150,000 at most (1.5 x 100,000) | 113,711 | p5, 5f92e0a |
-| cells (no taps) | planned 130,000 to 140,000 | 109,037 placed, 117,688 after global route | p5, r2 |
-| utilization (cells and macros over the core) | 52% at synthesis | 52.1% synthesized, 55.3% placed, 58.0% after the tree | p5, r2 |
-| aspect ratio | 1.4:1 | 1.400 | floorplan of p5 |
-| SLVT share | 25% of cells at most | 16.0% placed, 19.3% after the tree | p5, r2 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; the new survivor is caught by a bench case added since (not rerun) | sign-off mutants, 5f92e0a |
-| line and branch coverage | 90% each | 98.2%, 98.2% | sign-off coverage, 5f92e0a |
-| clk_core insertion and skew at SS | 350 ps and 80 ps at most | 357.5 ps and 73.4 ps (52.6 ps at FF) | r2 tree, placement parasitics |
-| rx_clk_0..3 insertion and skew, pclk skew | 350 ps and 80 ps at most | 158.8 ps and 12.1 ps at most; 1.6 ps | r2 tree, placement parasitics |
-| Gray buses: datapath and bit-to-bit skew | 1,000 ps and 300 ps at most | 122.3 ps and 90.8 ps at most (SS) | r2 tree, placement parasitics |
-| scan chains shift their pattern | all 32 | all 32 | r2 tree netlist |
+| synthesized cells | 150,000 at most (1.5 x 100,000) | 113,711 | r3 sign-off |
+| cells (no taps) | planned 130,000 to 140,000 | 117,796 routed | r3 |
+| utilization (cells and macros over the core) | 52% at synthesis | 52.1% synthesized, 58.1% routed | r3 (`make check-floorplan`) |
+| aspect ratio | 1.4:1 | 1.400 | r3 (`make check-floorplan`) |
+| SLVT share | 25% of cells at most | 19.3% routed | r3 (`make check-floorplan`) |
+| mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | r3 sign-off, 5f92e0a |
+| line and branch coverage | 90% each | 98.2%, 98.2% | r3 sign-off, 5f92e0a |
+| clk_core insertion and skew at SS | 350 ps and 80 ps at most | 360.5 ps and 95.2 ps (76.2 ps at FF) | r3, `make clock-report` |
+| rx_clk_0..3 insertion and skew, pclk skew | 350 ps and 80 ps at most | 156.5 ps and 16.4 ps at most; 3.7 ps | r3, `make clock-report` |
+| clock slew at TT | 60 ps at most | 104.9 ps on 101 `u_wcb` clock pins | r3 sign-off |
+| Gray buses: datapath and bit-to-bit skew | 1,000 ps and 300 ps at most | 120.5 ps and 91.4 ps at most (SS) | r3, `make gray-report` |
+| scan chains shift their pattern | all 32 | all 32, final netlist | r3, `make scan-shift` |
 | no control output unknown after reset | none | none | four-state check, 5f92e0a |
-| global route overflow to M7 | none | none | r2, 01bc560 |
-| IR drop, DRC, LVS, routed timing | see `signoff/maia_mmb.limits.toml` | not measured: no routed database yet | none |
+| global route overflow to M7 | none | none | r3, c72a5f4 |
+| detailed route | clean | 42,737 router violations after one iteration | r3 |
+| DRC, LVS | clean | 14 of 17 DRC items fail (99 of 494 windows); 2,171 shorts | r3 sign-off |
+| IR drop, static | 3% at most | 3.22% VDD, 3.87% VSS at `u_cache/u_tag2` | r3 sign-off |
+| power at TT, workload | (reported) | 94.9 mW, of it 67.8 mW in the macros | r3 sign-off |
 
 ## Using the repository
 
@@ -86,7 +100,8 @@ Other targets:
 | `make gray-report` | datapath delay and bit-to-bit skew of the eight Gray pointer buses at SS and FF; `make gray-cases` runs its bad case |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist; `make scan-shift-cases` runs its bad case |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and the constraints |
-| `make doc-images` | the committed picture, scaled from the flow's layout image |
+| `make signoff-checks` | the same sign-off run and own scripts on the final database of `FLOW_VARIANT` as it stands, without a flow step |
+| `make doc-images` | the committed pictures, scaled from the flow's layout images |
 | `make model` | the two Murphi models (outside CI) |
 
 `build/` is where every run writes. It may be a link to a cache folder.
