@@ -172,3 +172,30 @@ the ``[[allow]]`` and ``[[crossing]]`` entries were added, and ``signoff run
 19 of 19 items). The others wait for a clean route; the shift-mode hold and
 removal misses and the IR drop at the tag block need their own fixes, which
 are listed in ``signoff/pending``.
+
+Restart on the routed database
+------------------------------
+
+To learn whether the route can be carried on across sessions, the router was
+started again on this run's routed database (copied as the global route of a
+scratch variant, three iterations asked, fourteen threads). It did not carry
+the routes on: it assigned tracks again, counted no violations at 10% of its
+first iteration, reached that mark after 9 minutes against 3 to 5 for a fresh
+start, and printed DRT-1231 (a pin without access point) for six flop pins.
+It was stopped there. A route that runs past one session therefore needs
+either fewer iterations' work (less crowding on M2 and M3 at placement) or an
+ECO route that destroys only the wires of the nets in violation and keeps the
+rest; neither has been tried.
+
+Decision
+--------
+
+The whole level has been streamed and judged once. Before the next full
+route: find why the first iteration leaves violations over the whole standard
+cell area (pin access on M2 at the present cell density, and global-route
+adjustments nearer to the 0.65 and 0.5 on the two lowest routing layers that
+cut detailed routing time elsewhere), add straps or cuts over the tag block
+for the IR drop, give the shift mode's ``rx_data_*`` inputs and ``presetn``
+hold and removal repair in the flow, and take the ``clk_core`` tree's insertion
+and skew down (stronger trunk buffers, as in trial h of run t1), each judged at
+the tree or at global route first.

@@ -95,7 +95,7 @@ Other targets:
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
 | `make fourstate` | the four-state reset check in Icarus |
 | `make cts`, `make route`, `make finish` | the clock trees, routing, and fill, final report and GDS, in `build/flow` |
-| `make signoff` | the whole level from a clean checkout: the flow to GDS, the whole sign-off run in both modes into `build/signoff_full`, and the project's own scripts below on the routed design (outside CI) |
+| `make signoff` | the whole level from a clean checkout: the flow to GDS, the whole sign-off run in both modes into `build/signoff_full`, and the project's own scripts below on the routed design (outside CI); not yet run end to end, since the stock detailed route takes longer than a session at this size (run r3 used `make signoff-checks` on a route of one iteration) |
 | `make clock-report` | insertion and skew of every tree at SS and FF, over every register and macro clock pin |
 | `make gray-report` | datapath delay and bit-to-bit skew of the eight Gray pointer buses at SS and FF; `make gray-cases` runs its bad case |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist; `make scan-shift-cases` runs its bad case |
