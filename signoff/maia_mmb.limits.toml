@@ -102,3 +102,9 @@ min = 102.4
 [[goal]]
 figure = "bench_link_tx_gbps"
 min = 102.4
+
+# Outline, fixed at RTL freeze: the die of 255.312 x 183.600 um (46,875.3 um2)
+# that holds the core sized for 52% starting utilization at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 46876.0
