@@ -129,10 +129,12 @@ if {$flow_sdc} {
 
 # rx_clk_0..3: PHY receive, west edge
 
+# The flow takes the shift mode's hold bound of 0, the tighter of the two, so
+# that its hold repair serves both modes.
 foreach lane $lanes {
   set rx_inputs [get_ports "rx_data_$lane* rx_valid_$lane"]
   set rx_budget [port_budget $sdc_mode 1250 $lane_period]
-  set rx_hold [expr {$sdc_mode eq "func" ? 150 : 0}]
+  set rx_hold [expr {$sdc_mode eq "func" && !$flow_sdc ? 150 : 0}]
   set_input_delay {*}$lane_clock($lane) -max $rx_budget $rx_inputs
   set_input_delay {*}$lane_clock($lane) -min $rx_hold $rx_inputs
 }
@@ -226,5 +228,12 @@ set registers [all_registers]
 
 # reset ports, asynchronous to every clock
 set_max_delay $crossing_delay -ignore_clock_latency -from $reset_ports -to $registers
+
+# The flow checks removal from the core and APB resets as the shift mode
+# does, so that the synchronizers' clear pins are repaired for both modes.
+set hold_free_resets $reset_ports
+if {$flow_sdc} {
+  set hold_free_resets [get_ports {rx_rst_n_0 rx_rst_n_1 rx_rst_n_2 rx_rst_n_3}]
+}
 # reset release is synchronized, so no hold check from the ports
-set_false_path -hold -from $reset_ports -to $registers
+set_false_path -hold -from $hold_free_resets -to $registers

@@ -17,7 +17,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+
+# The tag macros draw 3.3 mW each at the workload, and with 0.544 um M7
+# straps every 10.8 um the drop along M7 from the chip's M8 crossings to them
+# reached 3.2% on VDD and 3.9% on VSS (run r3). Twice the straps at twice the
+# width bring it to 2.0% and 2.6% on the placed database.
+add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -29,3 +34,4 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} \
   -cells {fakeram_256x128 fakeram7_64x28 fakeram_256x64 fakeregfile_128x64}
 add_pdn_connect -grid macros -layers {M4 M5}
+

@@ -4,8 +4,9 @@
 
 # Clock tree synthesis
 #
-# The trees are built from SLVT BUFx12 with M5 wire parasitics, and clock
-# gates are balanced as one level of the tree. Timing repair waits for the
+# The trees are built from SLVT BUFx12 leaves under a BUFx24 root and BUFx16f
+# trunk (trial h of run t1, 21 ps less insertion), with M5 wire parasitics,
+# and clock gates are balanced as one level of the tree. Timing repair waits for the
 # POST_CTS hook, which reads the constraints again once the tree exists, so
 # that the port budgets count from the built tree.
 
@@ -13,7 +14,7 @@ export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -no_insertion_delay -sink_clustering_enable -repair_clock_nets \
-  -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
+  -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL
 export TREE_SDC_FILE = $(SDC_FILE)
 
 # Global routing leaves room on M2 and M3 for pin access
@@ -22,8 +23,13 @@ export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 # Detailed routing: names made legal for the netlists first
 export PRE_DETAIL_ROUTE_TCL = flow/route_pre.tcl
 
-# Both corners; hold is repaired with a little margin for extraction
+# Both corners. Repair keeps margins for what the router adds: run r3 lost
+# 34 ps of setup between global and detailed routing, and its routed wires
+# broke the slew limit on 423 pins.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Final report: parasitics per corner, timing, trees and area
 export POST_FINAL_REPORT_TCL = flow/final_report.tcl
