@@ -9,7 +9,9 @@ Maia-MMB
    core
    link
    integration
+   scan_handoff
    design_review
    model_checking
    verification
    flow
+   release_notes

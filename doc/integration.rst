@@ -1,113 +1,322 @@
+.. |run| replace:: r3
+
 Integration notes
 =================
 
-Maia-MMB is delivered as one hardened block, ``maia_mmb``, with a LEF abstract,
-Liberty views at the slow and fast corners, a GDS and a gate netlist. The chip
-places eight copies, one per emulated memory channel. This chapter gives what
-the chip team needs to place, feed and time a copy. Ports and their behaviour
-are in the interface chapter.
+Maia-MMB is delivered as one hardened block, ``maia_mmb``, and the chip places
+eight copies, one per emulated memory channel. This chapter gives what the chip
+team needs to place, feed and time a copy. Ports and their behaviour are in the
+interface chapter, the views and their checksums in the release notes, and the
+scan chains in the scan hand-off.
+
+Every figure here is of run |run| and names the report that gave it. Run |run|
+was routed for one iteration of the detailed router only, so its routed
+figures are of a layout that still has router violations, and they will move
+once the run of record is routed to the end. To swap the figures for another
+run, we run the commands named below with ``FLOW_VARIANT`` set to it, copy the
+numbers into the tables and change the run at the top of this file.
+
+Views
+-----
+
+``make views`` writes the views from the final database of a run into
+``build/views``. The chip team reads the LEF abstract for placement and routing,
+the Liberty models at SS and FF for timing, the GDS for the stream-out, the
+netlists with and without physical cells for simulation and LVS, and the DEF
+and SPEF when it times the block flat. The LEF, the Liberty models and the
+constraints of each mode are also committed under ``views/``.
+
+The Liberty models are written from the functional mode's constraints, one
+corner a session, without the driving cell on any input and with the clock
+source latency at zero, so they carry the block's own tree insertion and no
+more. The constraints of each mode are given as sign-off reads them, one file a
+mode. The SRAM macros have no layout in the kit, so the GDS leaves them empty.
 
 Outline and pins
 ----------------
 
-The outline and pin positions are those of the routed database named in the
-README. Pins sit on M4 and M5 along three edges and never on the south edge,
-so copies can abut south to north.
+The block is 255.312 x 183.600 um. Its 950 signal pins sit on M4 along the west
+and east edges and on M5 along the north edge, and none is on the south edge,
+so copies can abut south to north. The counts below are of the final database
+of run |run| (``make port-budget``).
 
-=============  ======  ==============================================================
-Interface      Edge    Notes
-=============  ======  ==============================================================
-PHY receive    west    one group per lane, north to south in lane order, with
-                       ``rx_clk_i`` in the middle of its group
-PHY transmit   west    ``tx_data_i`` beside its lane's receive group
-AXI4           east    AR and R in the southern half, AW, W and B in the northern half
-APB            north   western part, beside the register bank
-Core           north   ``clk_core`` at the middle of the edge, ``rst_core_n`` beside it
-Freeze         north   ``freeze``, driven straight from a flop
-Scan           north   ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-=============  ======  ==============================================================
+=============  ======  =====  ====  ====================================================
+Interface      Edge    Layer  Pins  Ports
+=============  ======  =====  ====  ====================================================
+PHY receive    west    M4     268   ``rx_data_i``, ``rx_valid_i``, ``rx_clk_i``, ``rx_rst_n_i``
+PHY transmit   west    M4     128   ``tx_data_i``
+AXI4           east    M4     402   ``axi_*``
+APB            north   M5     83    ``apb_*``, ``pclk``, ``presetn``
+Core           north   M5     2     ``clk_core``, ``rst_core_n``
+Freeze         north   M5     1     ``freeze``
+Scan           north   M5     66    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+=============  ======  =====  ====  ====================================================
+
+The clock pins are at these places, measured from the block's lower left
+corner to the pin's centre (run |run|, ``make port-budget``):
+
+=============  ======  =====  =================
+Clock pin      Edge    Layer  Position
+=============  ======  =====  =================
+``clk_core``   north   M5     x = 128.076 um
+``pclk``       north   M5     x = 44.364 um
+``rx_clk_0``   west    M4     y = 149.388 um
+``rx_clk_1``   west    M4     y = 104.268 um
+``rx_clk_2``   west    M4     y = 87.084 um
+``rx_clk_3``   west    M4     y = 41.196 um
+=============  ======  =====  =================
+
+The LEF abstract is written by ``write_abstract_lef -bloat_occupied_layers``.
+It obstructs M1 to M7 over the whole outline, with the signal pins at the edges
+and the supply pins on M7 inside that obstruction, so the chip's routes end at
+the pins on the block's edge. The obstructions also cover the threshold-voltage
+implant layers, which are not routing layers.
 
 Power
 -----
 
-The block's supply pins are its M7 straps, VDD and VSS, running north to south.
-No net of the block uses M8 or above, so the chip's M8 and M9 grid may run over it
-freely. The chip must drop a via stack from M8 onto every M7 strap that its M8
-straps cross.
+The block's supply pins are its M7 straps, which run north to south from y =
+2.151 um to 181.449 um (run |run|, ``make port-budget``):
 
-The block was analysed with its grid fed only at those crossings. We assumed
-chip M8 strap pairs (VDD and VSS) every 50 um, running east to west, and a
-source point at each crossing of an M8 strap with a block M7 strap of the same
-net. The specification's limit of 3% static drop is the block's own, measured
-from those points to the cell rails. The drop of the chip grid above M7 and of
-the bumps is the chip's and comes on top. A chip grid with a wider M8 pitch than
-50 um will see more drop inside the block than the figure that was signed off.
+======  =======  ======  =========  ==========================  ==========
+Net     Layer    Straps  Width      First and last strap (x)    Pitch
+======  =======  ======  =========  ==========================  ==========
+VDD     M7       23      0.544 um   9.560 and 247.160 um        10.8 um
+VSS     M7       24      0.544 um   4.160 and 252.560 um        10.8 um
+======  =======  ======  =========  ==========================  ==========
 
-The SRAM macros are powered from the same VDD and VSS. Their power in the
-analysis is the specification's (5 mW a fakeram_256x128, 3 mW a fakeram_256x64
-and a fakeregfile_128x64, 1 mW a fakeram7_64x28).
+No net of the block uses M8 or above, so the chip's M8 and M9 grid may run over
+it freely. The chip must drop a via stack from M8 onto every M7 strap that its
+M8 straps of the same net cross.
+
+The static drop was analysed with the grid fed only at those crossings. We
+assumed chip M8 strap pairs every 50 um running east to west, with VDD at y =
+16.8, 66.8, 116.8 and 166.8 um and VSS 5.4 um above each, and a source point at
+every crossing of such a strap with a block M7 strap of the same net. On the
+straps of run |run| that gave 92 source points on VDD and 96 on VSS. The specification's limit of 3% static
+drop is the block's own, measured from those points to the cell rails. The drop
+of the chip grid above M7 and of the bumps is the chip's and comes on top, and a
+chip grid with a wider M8 pitch than 50 um will see more drop inside the block.
+
+=====  ================  =========================  =======  =======================
+Rail   Static drop       Worst place                Limit    Source
+=====  ================  =========================  =======  =======================
+VDD    3.22% (22.5 mV)   ``u_cache/u_tag2`` macro   3%       sign-off of run |run|
+VSS    3.87% (27.1 mV)   ``u_cache/u_tag2`` macro   3%       sign-off of run |run|
+=====  ================  =========================  =======  =======================
+
+Both rails miss the limit at the tag block, which needs more straps or cuts
+over it. This is an open item of the release.
+
+Sign-off's power check of run |run| gave 94.9 mW at TT for the bench's workload
+at the 1.25 ns period. The check's table of power by instance, from the same
+activity, adds up to 58.9 mW. Of that, 27.0 mW is in the cells and 31.8 mW is
+what the macros' Liberty views give. The whole run's 94.9 mW is that sum plus
+the specification's figures for the macros, 36.0 mW for the twelve (5 mW a
+fakeram_256x128, 3 mW a fakeram_256x64 and a fakeregfile_128x64, 1 mW a
+fakeram7_64x28), so 67.8 mW of it is counted in the macros. By unit, the table
+of run |run| (sign-off's IR check on the final database, power step) gives:
+
+================  ====================  ======================
+Unit              Cells                 Macros, Liberty views
+================  ====================  ======================
+``u_cache``       1.23 mW               18.30 mW
+``u_wcb``         1.65 mW               8.91 mW
+``u_rob``         2.99 mW               4.63 mW
+``u_deskew``      1.28 mW
+``u_tracker``     1.26 mW
+``u_link_tx``     1.13 mW
+``u_axi_if``      0.75 mW
+``u_lane0..3``    0.48 to 0.69 mW each
+``u_crc_check``   0.54 mW
+``u_lookup``      0.49 mW
+``u_csr``         0.40 mW
+``u_prefetch``    0.37 mW
+``u_link_rx``     0.30 mW
+top level         12.28 mW
+Total             27.03 mW              31.84 mW
+================  ====================  ======================
+
+The top level holds the upper levels of the clock trees, which are SLVT, and the
+port buffers. The SLVT cells take 13.7 mW of the cells' 27.0 mW. The split is to
+be taken again from the whole sign-off run of the run of record, since the table
+that it comes from is not kept with the run's committed figures.
+
+Leakage does not depend on the workload, and ``make leakage-report`` reads it at
+TT (0.7 V, 25 C) from the kit's typical Liberty. For run |run| it gives 474.2 uW
+in the cells and 1,546.8 uW in the twelve macros, whose Liberty views give every
+macro the same placeholder of 128.9 uW. The SLVT cells are 19.3% of the cells
+and leak 82.5% of the cells' leakage:
+
+===========  ============  =====================  ====================
+Threshold    Cells         Leakage at TT          Share of the cells'
+===========  ============  =====================  ====================
+LVT          34,451        78.8 uW                16.6%
+RVT          60,660        4.4 uW                 0.9%
+SLVT         22,685        391.1 uW               82.5%
+Macros       12            1,546.8 uW
+Total                      2,021.0 uW
+===========  ============  =====================  ====================
+
+Eight bridges therefore add 16.2 mW of leakage at TT to the chip. Of that, 3.8
+mW is in the cells and 12.4 mW is the macros' placeholder, which the chip team
+should replace by the leakage of its real SRAMs. By unit, the leakage of run
+|run| at TT is:
+
+================  ====================  ===========
+Unit              Cells                 Macros
+================  ====================  ===========
+``u_cache``       16.5 uW               1,031.2 uW
+``u_rob``         44.4 uW               257.8 uW
+``u_wcb``         34.3 uW               257.8 uW
+``u_tracker``     32.3 uW
+``u_link_tx``     17.8 uW
+``u_crc_check``   16.2 uW
+``u_deskew``      15.4 uW
+``u_lane0..3``    9.6 to 11.9 uW each
+``u_prefetch``    9.8 uW
+``u_axi_if``      9.1 uW
+``u_lookup``      6.9 uW
+``u_csr``         6.2 uW
+``u_link_rx``     2.0 uW
+top level         221.2 uW
+================  ====================  ===========
 
 Clocks
 ------
 
-=============  =================  ================================================
-Clock          Insertion (SS)     Notes
-=============  =================  ================================================
-``clk_core``   aim 320 ps,        built from the north-edge pin on M5, clock gates
-               at most 350 ps     as one stage of the tree, macros on the register
-                                  tree
-``rx_clk_i``   at most 350 ps     each tree inside its lane's region at the west
-                                  edge
-``pclk``       not bounded        register bank only, skew at most 80 ps
-=============  =================  ================================================
+All six clocks are asynchronous to one another, and the chip must not time
+paths between them. Each crossing inside the block is bounded by a maximum delay
+and is either a synchronizer (the Gray pointers, the register bank's request and
+done toggles, the resets) or data held stable while such a synchronizer's
+output selects or loads it.
 
-The trees of run r2, read at the tree stage with placement parasitics and M5
-clock wires (``make clock-report``), reach the registers and macros at 284.1 to
-357.5 ps on ``clk_core`` at SS (184.1 to 236.6 ps at FF), 141.5 to 158.8 ps on
-the receive clocks and 69.8 to 71.5 ps on ``pclk``. No routed figures exist yet.
+The trees reach the registers and macros as below (run |run|, ``make
+clock-report`` on the final database with the flow's extracted parasitics). The
+arrivals count from a BUFx4 driving the clock pin, as the specification times
+every port. Insertion is the latest arrival and skew the spread over all sinks.
+
+=============  ======  ==================  =========  ==================  =========  ==============
+Clock          Sinks   Arrival at SS       Skew, SS   Arrival at FF       Skew, FF   Limit at SS
+=============  ======  ==================  =========  ==================  =========  ==============
+``clk_core``   19,066  265.3 to 360.5 ps   95.2 ps    173.9 to 250.1 ps   76.2 ps    350 / 80 ps
+``rx_clk_0``   1,122   140.3 to 150.6 ps   10.3 ps    88.6 to 99.2 ps     10.6 ps    350 / 80 ps
+``rx_clk_1``   1,122   138.4 to 150.6 ps   12.2 ps    87.1 to 98.8 ps     11.6 ps    350 / 80 ps
+``rx_clk_2``   1,122   139.5 to 154.3 ps   14.9 ps    87.1 to 100.6 ps    13.5 ps    350 / 80 ps
+``rx_clk_3``   1,122   140.2 to 156.5 ps   16.4 ps    88.0 to 102.5 ps    14.5 ps    350 / 80 ps
+``pclk``       155     67.0 to 70.7 ps     3.7 ps     42.1 to 45.9 ps     3.8 ps     80 ps skew
+=============  ======  ==================  =========  ==================  =========  ==============
+
+The ``clk_core`` tree misses both limits at SS, which is an open item of the
+release. The receive trees and ``pclk`` meet theirs.
+
+The Liberty models carry each tree's insertion in their clock tree arcs, which
+count from an ideal edge at the pin because the models are written without a
+driving cell. For run |run| they give these rising-edge values (``make views``):
+
+=============  =====================  =====================
+Clock          Tree at SS, min/max    Tree at FF, min/max
+=============  =====================  =====================
+``clk_core``   222.7 / 320.8 ps       152.4 / 229.4 ps
+``rx_clk_0``   117.3 / 133.2 ps       76.8 / 89.8 ps
+``rx_clk_1``   116.6 / 134.1 ps       76.0 / 89.8 ps
+``rx_clk_2``   115.7 / 135.9 ps       75.2 / 90.8 ps
+``rx_clk_3``   116.2 / 138.0 ps       75.9 / 92.7 ps
+``pclk``       53.0 / 60.4 ps         34.9 / 40.4 ps
+=============  =====================  =====================
 
 The chip should build the trees that feed ``clk_core`` and ``rx_clk_i`` so that
-the neighbours' registers see about the same insertion delay as the block's own.
-The port budgets below count from the mean clock arrival at the block's
-registers, so the chip-level timing of an interface only adds up when both ends
-have matching insertion.
-
-All six clocks are asynchronous to one another. The chip must not time paths
-between them. Each crossing inside the block is bounded by a maximum delay and
-is either a synchronizer (the Gray pointers, the register bank's request and
-done toggles, the resets) or data held stable while such a synchronizer's
-output selects or loads it (the elastic-buffer words, the register bank's held
-values). Sign-off's crossing check classifies all of them from the listed
-entries (run r3, after the entries were completed).
+the neighbours' registers see about the same insertion as the block's own. The
+port budgets below count from the mean clock arrival at the block's registers,
+so the chip-level timing of an interface only adds up when both ends have
+matching insertion.
 
 Port budgets
 ------------
 
-Budgets are for the functional mode and count from the mean arrival of the
-port's clock at the block's registers. An input budget is the time that the
-chip may use outside the block, and an output budget is the time that the block
-uses inside it. In the shift mode every port has 40% of the 10 ns period.
+Budgets are those of the functional mode and count from the mean arrival of the
+port's clock at the block's registers. Both kinds are time that the chip uses
+outside the block. An input arrives at most its budget after the clock edge, and
+an output must be at the pin its budget before the next edge. Every input is
+timed with a BUFx4_ASAP7_75t_L driver and every output with a 10 fF load.
 
-==============================  ===========  ===============  ===============
-Ports                           Clock        Input (min/max)  Output (max)
-==============================  ===========  ===============  ===============
-``rx_data_i``, ``rx_valid_i``   rx_clk_i     150 / 1,250 ps
-``tx_data_i``                   clk_core                      560 ps
-``axi_*``                       clk_core     0 / 500 ps       500 ps
-``freeze``                      clk_core                      680 ps
-``apb_*``                       pclk         0 / 4,000 ps     4,000 ps
-==============================  ===========  ===============  ===============
+The slack is what is left inside the block with those budgets (run |run|,
+``make port-budget``, with the flow's extracted parasitics and the functional
+mode's constraints as sign-off reads them). Setup is at SS and hold at FF.
 
-Every input is timed with a BUFx4_ASAP7_75t_L driver and every output with a
-10 fF load.
+================  ============  ===========  =====================  ===========  ==========
+Ports             Direction     Clock        Budget (min / max)     Setup, SS    Hold, FF
+================  ============  ===========  =====================  ===========  ==========
+PHY receive       in            rx_clk_i     150 / 1,250 ps         +1,062.1 ps  +135.2 ps
+PHY transmit      out           clk_core     0 / 560 ps             +400.7 ps    +59.1 ps
+AXI4              in            clk_core     0 / 500 ps             +29.0 ps     +8.9 ps
+AXI4              out           clk_core     0 / 500 ps             +59.5 ps     +45.1 ps
+``freeze``        out           clk_core     0 / 680 ps             +320.9 ps    +87.4 ps
+APB               in            pclk         0 / 4,000 ps           +5,162.1 ps  +17.7 ps
+APB               out           pclk         0 / 4,000 ps           +5,440.2 ps  +49.9 ps
+``scan_in``       in            chain's      0 / 40% of period      +440.9 ps    +4.3 ps
+``scan_out``      out           chain's      0 / 40% of period      +379.8 ps    +59.2 ps
+resets            in            own domain   1,000 ps at most       +415.7 ps    no check
+================  ============  ===========  =====================  ===========  ==========
 
-Resets and test
----------------
+The worst AXI4 output path is the one combinational arc of the block, from
+``axi_arvalid`` to ``axi_awready``, which is low in a cycle in which a read
+address is taken. Between the two budgets of 500 ps that path has 210 ps inside
+the block at SS, after the 40 ps of setup uncertainty, and it leaves 59.5 ps of
+them.
 
-Each clock domain has its own active-low reset port, which may be asserted at any
-time without a clock. The block synchronizes assertion and release itself, so
-the chip only has to keep a reset low for at least four edges of the domain's
-clock. ``scan_mode`` must be held low in functional operation. It hands each
-reset port straight to its domain, so the tester controls the resets in scan.
+Eight AXI4 inputs are unread (``axi_araddr[3:0]`` and ``axi_awaddr[3:0]``), two
+AXI4 outputs are constant (``axi_bresp[0]`` and ``axi_rresp[0]``) and 16 APB
+inputs are unread (``apb_pwdata[31:16]``), so they have no path. Every other port
+is timed.
+
+Gray pointer buses
+------------------
+
+Each lane passes a 5-bit Gray write pointer from its receive clock into
+``clk_core`` and a 5-bit Gray read pointer back. The datapath runs from the
+launching register's clock pin to the first synchronizer stage, and the
+bit-to-bit skew is the spread of the bits' arrivals at that stage, clock
+latency included. The limits are 1,000 ps of datapath and 300 ps of skew (run
+|run|, ``make gray-report`` with the flow's extracted parasitics):
+
+=======================  ==================  ============  ==================  ============
+Bus                      Datapath, SS        Skew, SS      Datapath, FF        Skew, FF
+=======================  ==================  ============  ==================  ============
+lane 0 write pointer     108.9 ps            59.6 ps       57.7 ps             33.6 ps
+lane 0 read pointer      117.4 ps            87.0 ps       60.2 ps             49.4 ps
+lane 1 write pointer     120.2 ps            71.8 ps       61.7 ps             37.6 ps
+lane 1 read pointer      120.5 ps            91.4 ps       61.4 ps             51.2 ps
+lane 2 write pointer     118.4 ps            70.0 ps       60.9 ps             37.1 ps
+lane 2 read pointer      110.0 ps            77.7 ps       56.9 ps             44.6 ps
+lane 3 write pointer     108.1 ps            58.8 ps       55.0 ps             30.8 ps
+lane 3 read pointer      109.6 ps            79.7 ps       57.0 ps             47.0 ps
+=======================  ==================  ============  ==================  ============
+
+All eight buses meet both limits at both corners.
+
+Resets and freeze
+-----------------
+
+Each clock domain has its own active-low reset port, which may be asserted at
+any time without a clock. The block synchronizes assertion and release itself,
+so the chip only has to keep a reset low for at least four edges of the domain's
+clock. In the functional mode the reset ports reach only the synchronizers'
+first two flops, with a bound of 1,000 ps from the port and no hold check, and
+run |run| meets that bound with 415.7 ps to spare at SS (``make port-budget``,
+from ``rst_core_n`` into a lane's synchronizer).
+
+``freeze`` is driven straight from a flop on ``clk_core``, and the chip's target
+clock generator has 680 ps of each 1.25 ns period for it, up to the next edge at
+the block's registers. The block delivers it with 320.9 ps to spare at SS, and
+it holds 87.4 ps longer than the hold budget asks at FF (run |run|, ``make
+port-budget``).
+
+``scan_mode`` must be held low in functional operation. In scan it hands each
+reset port straight to its domain, so the tester controls the resets, and
 ``scan_en`` opens every clock gate and selects the chain inputs. The chains do
-not mix clocks and need no lockup latches at the block boundary.
+not mix clocks and need no lockup latches at the block boundary. In the shift
+mode, sign-off of run |run| found hold misses of up to 15.5 ps at FF on 257
+endpoints from the ``rx_data_*`` ports and a removal miss of 22.0 ps at SS from
+``presetn``, neither of which the flow repairs yet. Both are open items of the
+release.

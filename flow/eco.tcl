@@ -27,12 +27,11 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+source flow/route_figures.tcl
 proc report_slack {label} {
-  foreach corner {slow fast} {
-    puts [format "ECO %s %s: setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
-      [sta::worst_slack_corner $corner max] [sta::worst_slack_corner $corner min]]
-  }
-  report_check_types -max_slew -max_capacitance -violators
+  puts "ECO slack $label"
+  report_slack_table stdout
+  report_check_types -max_slew -max_capacitance -violators -max_count 20
 }
 report_slack before
 
@@ -55,6 +54,8 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+source $::env(FASTROUTE_TCL)
+source flow/grt_pre.tcl
 global_route -start_incremental
 
 repair_design -verbose
@@ -83,9 +84,7 @@ foreach net [$block getNets] {
 puts "ECO: $touched nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect

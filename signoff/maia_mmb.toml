@@ -164,14 +164,37 @@ reason = "address bits [3:0] are ignored, every beat being a whole aligned 16-by
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M7", 9.560, 16.8], ["M7", 20.360, 16.8], ["M7", 31.160, 16.8], ["M7", 41.960, 16.8], ["M7", 52.760, 16.8], ["M7", 63.560, 16.8], ["M7", 74.360, 16.8], ["M7", 85.160, 16.8], ["M7", 95.960, 16.8], ["M7", 106.760, 16.8], ["M7", 117.560, 16.8], ["M7", 128.360, 16.8], ["M7", 139.160, 16.8], ["M7", 149.960, 16.8], ["M7", 160.760, 16.8], ["M7", 171.560, 16.8], ["M7", 182.360, 16.8], ["M7", 193.160, 16.8], ["M7", 203.960, 16.8], ["M7", 214.760, 16.8], ["M7", 225.560, 16.8], ["M7", 236.360, 16.8], ["M7", 247.160, 16.8],
-  ["M7", 9.560, 66.8], ["M7", 20.360, 66.8], ["M7", 31.160, 66.8], ["M7", 41.960, 66.8], ["M7", 52.760, 66.8], ["M7", 63.560, 66.8], ["M7", 74.360, 66.8], ["M7", 85.160, 66.8], ["M7", 95.960, 66.8], ["M7", 106.760, 66.8], ["M7", 117.560, 66.8], ["M7", 128.360, 66.8], ["M7", 139.160, 66.8], ["M7", 149.960, 66.8], ["M7", 160.760, 66.8], ["M7", 171.560, 66.8], ["M7", 182.360, 66.8], ["M7", 193.160, 66.8], ["M7", 203.960, 66.8], ["M7", 214.760, 66.8], ["M7", 225.560, 66.8], ["M7", 236.360, 66.8], ["M7", 247.160, 66.8],
-  ["M7", 9.560, 116.8], ["M7", 20.360, 116.8], ["M7", 31.160, 116.8], ["M7", 41.960, 116.8], ["M7", 52.760, 116.8], ["M7", 63.560, 116.8], ["M7", 74.360, 116.8], ["M7", 85.160, 116.8], ["M7", 95.960, 116.8], ["M7", 106.760, 116.8], ["M7", 117.560, 116.8], ["M7", 128.360, 116.8], ["M7", 139.160, 116.8], ["M7", 149.960, 116.8], ["M7", 160.760, 116.8], ["M7", 171.560, 116.8], ["M7", 182.360, 116.8], ["M7", 193.160, 116.8], ["M7", 203.960, 116.8], ["M7", 214.760, 116.8], ["M7", 225.560, 116.8], ["M7", 236.360, 116.8], ["M7", 247.160, 116.8],
-  ["M7", 9.560, 166.8], ["M7", 20.360, 166.8], ["M7", 31.160, 166.8], ["M7", 41.960, 166.8], ["M7", 52.760, 166.8], ["M7", 63.560, 166.8], ["M7", 74.360, 166.8], ["M7", 85.160, 166.8], ["M7", 95.960, 166.8], ["M7", 106.760, 166.8], ["M7", 117.560, 166.8], ["M7", 128.360, 166.8], ["M7", 139.160, 166.8], ["M7", 149.960, 166.8], ["M7", 160.760, 166.8], ["M7", 171.560, 166.8], ["M7", 182.360, 166.8], ["M7", 193.160, 166.8], ["M7", 203.960, 166.8], ["M7", 214.760, 166.8], ["M7", 225.560, 166.8], ["M7", 236.360, 166.8], ["M7", 247.160, 166.8],
+  ["M7", 6.860, 16.8], ["M7", 12.260, 16.8], ["M7", 17.660, 16.8], ["M7", 23.060, 16.8], ["M7", 28.460, 16.8], ["M7", 33.860, 16.8], ["M7", 39.260, 16.8], ["M7", 44.660, 16.8], ["M7", 50.060, 16.8], ["M7", 55.460, 16.8], ["M7", 60.860, 16.8], ["M7", 66.260, 16.8], ["M7", 71.660, 16.8], ["M7", 77.060, 16.8], ["M7", 82.460, 16.8], ["M7", 87.860, 16.8], ["M7", 93.260, 16.8], ["M7", 98.660, 16.8], ["M7", 104.060, 16.8], ["M7", 109.460, 16.8], ["M7", 114.860, 16.8], ["M7", 120.260, 16.8], ["M7", 125.660, 16.8], ["M7", 131.060, 16.8], ["M7", 136.460, 16.8], ["M7", 141.860, 16.8], ["M7", 147.260, 16.8], ["M7", 152.660, 16.8], ["M7", 158.060, 16.8], ["M7", 163.460, 16.8], ["M7", 168.860, 16.8], ["M7", 174.260, 16.8], ["M7", 179.660, 16.8], ["M7", 185.060, 16.8], ["M7", 190.460, 16.8], ["M7", 195.860, 16.8], ["M7", 201.260, 16.8], ["M7", 206.660, 16.8], ["M7", 212.060, 16.8], ["M7", 217.460, 16.8], ["M7", 222.860, 16.8], ["M7", 228.260, 16.8], ["M7", 233.660, 16.8], ["M7", 239.060, 16.8], ["M7", 244.460, 16.8], ["M7", 249.860, 16.8],
+  ["M7", 6.860, 66.8], ["M7", 12.260, 66.8], ["M7", 17.660, 66.8], ["M7", 23.060, 66.8], ["M7", 28.460, 66.8], ["M7", 33.860, 66.8], ["M7", 39.260, 66.8], ["M7", 44.660, 66.8], ["M7", 50.060, 66.8], ["M7", 55.460, 66.8], ["M7", 60.860, 66.8], ["M7", 66.260, 66.8], ["M7", 71.660, 66.8], ["M7", 77.060, 66.8], ["M7", 82.460, 66.8], ["M7", 87.860, 66.8], ["M7", 93.260, 66.8], ["M7", 98.660, 66.8], ["M7", 104.060, 66.8], ["M7", 109.460, 66.8], ["M7", 114.860, 66.8], ["M7", 120.260, 66.8], ["M7", 125.660, 66.8], ["M7", 131.060, 66.8], ["M7", 136.460, 66.8], ["M7", 141.860, 66.8], ["M7", 147.260, 66.8], ["M7", 152.660, 66.8], ["M7", 158.060, 66.8], ["M7", 163.460, 66.8], ["M7", 168.860, 66.8], ["M7", 174.260, 66.8], ["M7", 179.660, 66.8], ["M7", 185.060, 66.8], ["M7", 190.460, 66.8], ["M7", 195.860, 66.8], ["M7", 201.260, 66.8], ["M7", 206.660, 66.8], ["M7", 212.060, 66.8], ["M7", 217.460, 66.8], ["M7", 222.860, 66.8], ["M7", 228.260, 66.8], ["M7", 233.660, 66.8], ["M7", 239.060, 66.8], ["M7", 244.460, 66.8], ["M7", 249.860, 66.8],
+  ["M7", 6.860, 116.8], ["M7", 12.260, 116.8], ["M7", 17.660, 116.8], ["M7", 23.060, 116.8], ["M7", 28.460, 116.8], ["M7", 33.860, 116.8], ["M7", 39.260, 116.8], ["M7", 44.660, 116.8], ["M7", 50.060, 116.8], ["M7", 55.460, 116.8], ["M7", 60.860, 116.8], ["M7", 66.260, 116.8], ["M7", 71.660, 116.8], ["M7", 77.060, 116.8], ["M7", 82.460, 116.8], ["M7", 87.860, 116.8], ["M7", 93.260, 116.8], ["M7", 98.660, 116.8], ["M7", 104.060, 116.8], ["M7", 109.460, 116.8], ["M7", 114.860, 116.8], ["M7", 120.260, 116.8], ["M7", 125.660, 116.8], ["M7", 131.060, 116.8], ["M7", 136.460, 116.8], ["M7", 141.860, 116.8], ["M7", 147.260, 116.8], ["M7", 152.660, 116.8], ["M7", 158.060, 116.8], ["M7", 163.460, 116.8], ["M7", 168.860, 116.8], ["M7", 174.260, 116.8], ["M7", 179.660, 116.8], ["M7", 185.060, 116.8], ["M7", 190.460, 116.8], ["M7", 195.860, 116.8], ["M7", 201.260, 116.8], ["M7", 206.660, 116.8], ["M7", 212.060, 116.8], ["M7", 217.460, 116.8], ["M7", 222.860, 116.8], ["M7", 228.260, 116.8], ["M7", 233.660, 116.8], ["M7", 239.060, 116.8], ["M7", 244.460, 116.8], ["M7", 249.860, 116.8],
+  ["M7", 6.860, 166.8], ["M7", 12.260, 166.8], ["M7", 17.660, 166.8], ["M7", 23.060, 166.8], ["M7", 28.460, 166.8], ["M7", 33.860, 166.8], ["M7", 39.260, 166.8], ["M7", 44.660, 166.8], ["M7", 50.060, 166.8], ["M7", 55.460, 166.8], ["M7", 60.860, 166.8], ["M7", 66.260, 166.8], ["M7", 71.660, 166.8], ["M7", 77.060, 166.8], ["M7", 82.460, 166.8], ["M7", 87.860, 166.8], ["M7", 93.260, 166.8], ["M7", 98.660, 166.8], ["M7", 104.060, 166.8], ["M7", 109.460, 166.8], ["M7", 114.860, 166.8], ["M7", 120.260, 166.8], ["M7", 125.660, 166.8], ["M7", 131.060, 166.8], ["M7", 136.460, 166.8], ["M7", 141.860, 166.8], ["M7", 147.260, 166.8], ["M7", 152.660, 166.8], ["M7", 158.060, 166.8], ["M7", 163.460, 166.8], ["M7", 168.860, 166.8], ["M7", 174.260, 166.8], ["M7", 179.660, 166.8], ["M7", 185.060, 166.8], ["M7", 190.460, 166.8], ["M7", 195.860, 166.8], ["M7", 201.260, 166.8], ["M7", 206.660, 166.8], ["M7", 212.060, 166.8], ["M7", 217.460, 166.8], ["M7", 222.860, 166.8], ["M7", 228.260, 166.8], ["M7", 233.660, 166.8], ["M7", 239.060, 166.8], ["M7", 244.460, 166.8], ["M7", 249.860, 166.8],
 ]
 sources.VSS = [
-  ["M7", 4.160, 22.2], ["M7", 14.960, 22.2], ["M7", 25.760, 22.2], ["M7", 36.560, 22.2], ["M7", 47.360, 22.2], ["M7", 58.160, 22.2], ["M7", 68.960, 22.2], ["M7", 79.760, 22.2], ["M7", 90.560, 22.2], ["M7", 101.360, 22.2], ["M7", 112.160, 22.2], ["M7", 122.960, 22.2], ["M7", 133.760, 22.2], ["M7", 144.560, 22.2], ["M7", 155.360, 22.2], ["M7", 166.160, 22.2], ["M7", 176.960, 22.2], ["M7", 187.760, 22.2], ["M7", 198.560, 22.2], ["M7", 209.360, 22.2], ["M7", 220.160, 22.2], ["M7", 230.960, 22.2], ["M7", 241.760, 22.2], ["M7", 252.560, 22.2],
-  ["M7", 4.160, 72.2], ["M7", 14.960, 72.2], ["M7", 25.760, 72.2], ["M7", 36.560, 72.2], ["M7", 47.360, 72.2], ["M7", 58.160, 72.2], ["M7", 68.960, 72.2], ["M7", 79.760, 72.2], ["M7", 90.560, 72.2], ["M7", 101.360, 72.2], ["M7", 112.160, 72.2], ["M7", 122.960, 72.2], ["M7", 133.760, 72.2], ["M7", 144.560, 72.2], ["M7", 155.360, 72.2], ["M7", 166.160, 72.2], ["M7", 176.960, 72.2], ["M7", 187.760, 72.2], ["M7", 198.560, 72.2], ["M7", 209.360, 72.2], ["M7", 220.160, 72.2], ["M7", 230.960, 72.2], ["M7", 241.760, 72.2], ["M7", 252.560, 72.2],
-  ["M7", 4.160, 122.2], ["M7", 14.960, 122.2], ["M7", 25.760, 122.2], ["M7", 36.560, 122.2], ["M7", 47.360, 122.2], ["M7", 58.160, 122.2], ["M7", 68.960, 122.2], ["M7", 79.760, 122.2], ["M7", 90.560, 122.2], ["M7", 101.360, 122.2], ["M7", 112.160, 122.2], ["M7", 122.960, 122.2], ["M7", 133.760, 122.2], ["M7", 144.560, 122.2], ["M7", 155.360, 122.2], ["M7", 166.160, 122.2], ["M7", 176.960, 122.2], ["M7", 187.760, 122.2], ["M7", 198.560, 122.2], ["M7", 209.360, 122.2], ["M7", 220.160, 122.2], ["M7", 230.960, 122.2], ["M7", 241.760, 122.2], ["M7", 252.560, 122.2],
-  ["M7", 4.160, 172.2], ["M7", 14.960, 172.2], ["M7", 25.760, 172.2], ["M7", 36.560, 172.2], ["M7", 47.360, 172.2], ["M7", 58.160, 172.2], ["M7", 68.960, 172.2], ["M7", 79.760, 172.2], ["M7", 90.560, 172.2], ["M7", 101.360, 172.2], ["M7", 112.160, 172.2], ["M7", 122.960, 172.2], ["M7", 133.760, 172.2], ["M7", 144.560, 172.2], ["M7", 155.360, 172.2], ["M7", 166.160, 172.2], ["M7", 176.960, 172.2], ["M7", 187.760, 172.2], ["M7", 198.560, 172.2], ["M7", 209.360, 172.2], ["M7", 220.160, 172.2], ["M7", 230.960, 172.2], ["M7", 241.760, 172.2], ["M7", 252.560, 172.2],
+  ["M7", 4.160, 22.2], ["M7", 9.560, 22.2], ["M7", 14.960, 22.2], ["M7", 20.360, 22.2], ["M7", 25.760, 22.2], ["M7", 31.160, 22.2], ["M7", 36.560, 22.2], ["M7", 41.960, 22.2], ["M7", 47.360, 22.2], ["M7", 52.760, 22.2], ["M7", 58.160, 22.2], ["M7", 63.560, 22.2], ["M7", 68.960, 22.2], ["M7", 74.360, 22.2], ["M7", 79.760, 22.2], ["M7", 85.160, 22.2], ["M7", 90.560, 22.2], ["M7", 95.960, 22.2], ["M7", 101.360, 22.2], ["M7", 106.760, 22.2], ["M7", 112.160, 22.2], ["M7", 117.560, 22.2], ["M7", 122.960, 22.2], ["M7", 128.360, 22.2], ["M7", 133.760, 22.2], ["M7", 139.160, 22.2], ["M7", 144.560, 22.2], ["M7", 149.960, 22.2], ["M7", 155.360, 22.2], ["M7", 160.760, 22.2], ["M7", 166.160, 22.2], ["M7", 171.560, 22.2], ["M7", 176.960, 22.2], ["M7", 182.360, 22.2], ["M7", 187.760, 22.2], ["M7", 193.160, 22.2], ["M7", 198.560, 22.2], ["M7", 203.960, 22.2], ["M7", 209.360, 22.2], ["M7", 214.760, 22.2], ["M7", 220.160, 22.2], ["M7", 225.560, 22.2], ["M7", 230.960, 22.2], ["M7", 236.360, 22.2], ["M7", 241.760, 22.2], ["M7", 247.160, 22.2], ["M7", 252.560, 22.2],
+  ["M7", 4.160, 72.2], ["M7", 9.560, 72.2], ["M7", 14.960, 72.2], ["M7", 20.360, 72.2], ["M7", 25.760, 72.2], ["M7", 31.160, 72.2], ["M7", 36.560, 72.2], ["M7", 41.960, 72.2], ["M7", 47.360, 72.2], ["M7", 52.760, 72.2], ["M7", 58.160, 72.2], ["M7", 63.560, 72.2], ["M7", 68.960, 72.2], ["M7", 74.360, 72.2], ["M7", 79.760, 72.2], ["M7", 85.160, 72.2], ["M7", 90.560, 72.2], ["M7", 95.960, 72.2], ["M7", 101.360, 72.2], ["M7", 106.760, 72.2], ["M7", 112.160, 72.2], ["M7", 117.560, 72.2], ["M7", 122.960, 72.2], ["M7", 128.360, 72.2], ["M7", 133.760, 72.2], ["M7", 139.160, 72.2], ["M7", 144.560, 72.2], ["M7", 149.960, 72.2], ["M7", 155.360, 72.2], ["M7", 160.760, 72.2], ["M7", 166.160, 72.2], ["M7", 171.560, 72.2], ["M7", 176.960, 72.2], ["M7", 182.360, 72.2], ["M7", 187.760, 72.2], ["M7", 193.160, 72.2], ["M7", 198.560, 72.2], ["M7", 203.960, 72.2], ["M7", 209.360, 72.2], ["M7", 214.760, 72.2], ["M7", 220.160, 72.2], ["M7", 225.560, 72.2], ["M7", 230.960, 72.2], ["M7", 236.360, 72.2], ["M7", 241.760, 72.2], ["M7", 247.160, 72.2], ["M7", 252.560, 72.2],
+  ["M7", 4.160, 122.2], ["M7", 9.560, 122.2], ["M7", 14.960, 122.2], ["M7", 20.360, 122.2], ["M7", 25.760, 122.2], ["M7", 31.160, 122.2], ["M7", 36.560, 122.2], ["M7", 41.960, 122.2], ["M7", 47.360, 122.2], ["M7", 52.760, 122.2], ["M7", 58.160, 122.2], ["M7", 63.560, 122.2], ["M7", 68.960, 122.2], ["M7", 74.360, 122.2], ["M7", 79.760, 122.2], ["M7", 85.160, 122.2], ["M7", 90.560, 122.2], ["M7", 95.960, 122.2], ["M7", 101.360, 122.2], ["M7", 106.760, 122.2], ["M7", 112.160, 122.2], ["M7", 117.560, 122.2], ["M7", 122.960, 122.2], ["M7", 128.360, 122.2], ["M7", 133.760, 122.2], ["M7", 139.160, 122.2], ["M7", 144.560, 122.2], ["M7", 149.960, 122.2], ["M7", 155.360, 122.2], ["M7", 160.760, 122.2], ["M7", 166.160, 122.2], ["M7", 171.560, 122.2], ["M7", 176.960, 122.2], ["M7", 182.360, 122.2], ["M7", 187.760, 122.2], ["M7", 193.160, 122.2], ["M7", 198.560, 122.2], ["M7", 203.960, 122.2], ["M7", 209.360, 122.2], ["M7", 214.760, 122.2], ["M7", 220.160, 122.2], ["M7", 225.560, 122.2], ["M7", 230.960, 122.2], ["M7", 236.360, 122.2], ["M7", 241.760, 122.2], ["M7", 247.160, 122.2], ["M7", 252.560, 122.2],
+  ["M7", 4.160, 172.2], ["M7", 9.560, 172.2], ["M7", 14.960, 172.2], ["M7", 20.360, 172.2], ["M7", 25.760, 172.2], ["M7", 31.160, 172.2], ["M7", 36.560, 172.2], ["M7", 41.960, 172.2], ["M7", 47.360, 172.2], ["M7", 52.760, 172.2], ["M7", 58.160, 172.2], ["M7", 63.560, 172.2], ["M7", 68.960, 172.2], ["M7", 74.360, 172.2], ["M7", 79.760, 172.2], ["M7", 85.160, 172.2], ["M7", 90.560, 172.2], ["M7", 95.960, 172.2], ["M7", 101.360, 172.2], ["M7", 106.760, 172.2], ["M7", 112.160, 172.2], ["M7", 117.560, 172.2], ["M7", 122.960, 172.2], ["M7", 128.360, 172.2], ["M7", 133.760, 172.2], ["M7", 139.160, 172.2], ["M7", 144.560, 172.2], ["M7", 149.960, 172.2], ["M7", 155.360, 172.2], ["M7", 160.760, 172.2], ["M7", 166.160, 172.2], ["M7", 171.560, 172.2], ["M7", 176.960, 172.2], ["M7", 182.360, 172.2], ["M7", 187.760, 172.2], ["M7", 193.160, 172.2], ["M7", 198.560, 172.2], ["M7", 203.960, 172.2], ["M7", 209.360, 172.2], ["M7", 214.760, 172.2], ["M7", 220.160, 172.2], ["M7", 225.560, 172.2], ["M7", 230.960, 172.2], ["M7", 236.360, 172.2], ["M7", 241.760, 172.2], ["M7", 247.160, 172.2], ["M7", 252.560, 172.2],
 ]
+
+# Hand-off views: the copies committed under views/ against those that make
+# views has just written into build/views. Each view's first line names the
+# run it was written from, so views of another run differ too.
+[[rebuilt]]
+committed = "views/maia_mmb.lef"
+built = "build/views/maia_mmb.lef"
+
+[[rebuilt]]
+committed = "views/maia_mmb_slow.lib"
+built = "build/views/maia_mmb_slow.lib"
+
+[[rebuilt]]
+committed = "views/maia_mmb_fast.lib"
+built = "build/views/maia_mmb_fast.lib"
+
+[[rebuilt]]
+committed = "views/maia_mmb_func.sdc"
+built = "build/views/maia_mmb_func.sdc"
+
+[[rebuilt]]
+committed = "views/maia_mmb_shift.sdc"
+built = "build/views/maia_mmb_shift.sdc"

@@ -1,0 +1,101 @@
+.. |commit| replace:: **[commit of record, to be filled at release]**
+.. |run_of_record| replace:: **[run of record, to be filled at release]**
+.. |verdict| replace:: **[sign-off verdict of that run, to be filled at release]**
+
+Release 1.0
+===========
+
+Release 1.0 is the hardened Maia-MMB block, ``maia_mmb``, with the views that
+the chip team needs to place eight copies, feed them and time them. It is built
+from commit |commit| in run |run_of_record|, and sign-off gave that run
+|verdict|. How the chip uses the views is in the integration notes, and the
+scan chains are in the scan hand-off.
+
+Run of record
+-------------
+
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+Commit                      |commit|
+Run                         |run_of_record|
+Sign-off verdict            |verdict|
+==========================  ==========================================
+
+Only ``SIGNOFF PASS`` from ``signoff run signoff/maia_mmb.toml --release`` on
+the run of record releases the block. That run allows no open item.
+
+Views
+-----
+
+``make views`` writes every view from the final database of one run into
+``build/views``. The LEF, the two Liberty files and the two SDC files are also
+committed under ``views/``, each with a first line that names its generator
+and its run, and sign-off's rebuilt check compares those copies with the ones
+just built. The GDS, the DEF, the netlists and the parasitics stay in
+``build/views`` and go to the chip team as files of the release.
+
+==============================  ==============================================================
+File                            Content
+==============================  ==============================================================
+``maia_mmb.lef``                abstract, signal pins on M4 and M5 at the edges, VDD and VSS
+                                on the M7 straps, M1 to M7 obstructed
+``maia_mmb_slow.lib``           timing model at SS, functional mode, trees' insertion included
+``maia_mmb_fast.lib``           timing model at FF, functional mode, trees' insertion included
+``maia_mmb_func.sdc``           constraints of the functional mode as sign-off reads them
+``maia_mmb_shift.sdc``          constraints of the scan shift mode as sign-off reads them
+``maia_mmb.gds``                layout, with the kit's cells merged and the macros empty
+``maia_mmb.def``                placed and routed design
+``maia_mmb.v``                  netlist without physical cells
+``maia_mmb_physical.v``         netlist with taps, fill and decaps, and supply connections
+``maia_mmb_slow.spef``          parasitics, one extraction for both corners
+``maia_mmb_fast.spef``          the same file as ``maia_mmb_slow.spef``
+``model/*.sdc``                 the constraints as each timing model was written from them
+==============================  ==============================================================
+
+ASAP7 has one set of extraction rules, so the flow extracts the parasitics once
+and the same SPEF serves the slow and the fast corner.
+
+Checksums
+~~~~~~~~~
+
+``make views-checksums`` writes the table below and ``build/views/SHA256SUMS``.
+It is to be written again from the views of the run of record at release.
+
+.. include:: views_checksums.inc
+
+Open items
+----------
+
+Every item that sign-off or our own scripts do not yet pass is listed in
+``signoff/pending``, one a row, with its figure and cause. The release needs that
+list empty. For now it holds the open items of run r3, which was routed for one
+iteration of the detailed router only.
+
+Rebuilding from a clean checkout
+--------------------------------
+
+With ``NAME`` as the flow variant of the run of record, the whole release is
+rebuilt and judged from a clean checkout of the release commit by::
+
+   make signoff FLOW_VARIANT=NAME
+   signoff run signoff/maia_mmb.toml --release -D variant=NAME
+
+``make signoff`` runs the flow to GDS, the whole sign-off run in both modes and
+our own scripts, and ends with ``make views``. Its own sign-off run comes before
+the views are written, so the rebuilt check, which compares the committed views
+with those in ``build/views``, is judged by the second command.
+
+To prepare the release on the run of record, the committed views, the
+checksums and the scan hand-off are written again, and the figures of the
+integration notes are measured again, by::
+
+   make views-commit views-checksums FLOW_VARIANT=NAME
+   make scan-handoff port-budget leakage-report FLOW_VARIANT=NAME
+   make views-cases scan-handoff-cases port-budget-cases leakage-report-cases FLOW_VARIANT=NAME
+
+The last line runs the bad case of each of these scripts, each of which must
+fail with the line that its target names.
+
+The clock and Gray bus figures come from ``make clock-report`` and ``make
+gray-report``, which ``make signoff`` runs.
