@@ -113,18 +113,27 @@ Layer       Width      Pitch       Direction    Use
 M1, M2      0.018 um   0.54 um     east-west    rails along the rows
 M5          0.12 um    5.4 um      north-south  straps, also over the macros
 M6          0.288 um   5.4 um      east-west    straps
-M7          0.544 um   10.8 um     north-south  straps, the block's supply pins
+M7          1.088 um   5.4 um      north-south  straps, the block's supply pins
 ==========  =========  ==========  ===========  ==============================
 
 The macros bring their supply pins up on M4, and the M5 straps drop vias onto
-them. The V6 cuts between M6 and M7 use a cut pitch of 0.078 um, because
+them. Most of the static drop lies along the M7 straps between the chip's M8
+crossings, and the tag macros, which draw 3.3 mW each at the workload, see the
+most of it. Run r3's M7 straps of 0.544 um every 10.8 um gave 3.2% on VDD and
+3.9% on VSS there, against the 3% limit. Twice as many straps at twice the
+width gave 2.0% and 2.6% when sign-off's drop script was run on run r4's placed
+database with run r3's power. A separate grid over the tag macros, with M5 and
+M6 straps every 1.08 um, was tried first and made it worse (4.7% and 6.5%),
+because it took the core straps off the macros and joined M7 at few places. The V6 cuts between M6 and M7 use a cut pitch of 0.078 um, because
 pdngen's default arrays break the kit's V6 spacing. Nothing goes above M7.
 
 Placement
 ---------
 
 Global placement is timing-driven and routability-driven at a target density of
-0.62. After it, the stock design repair fixes slew, capacitance and fanout, and
+0.62, and every cell carries a site of padding on each side in global and
+detailed placement, so no two cells abut. With the padding the placer raises
+the density to a uniform 0.66 of the padded area. After it, the stock design repair fixes slew, capacitance and fanout, and
 our repair hook runs ``repair_timing`` at both corners with every violating
 endpoint in scope (``TNS_END_PERCENT = 100``). The stock metrics reports take
 several minutes a stage at this size and are skipped. The detailed placement hook
@@ -132,9 +141,19 @@ writes our own report instead.
 
 The flow reads ``constraints/maia_mmb.sdc`` alone, as the functional mode with
 ``scan_en`` free, so that the chains' SI paths are timed and get hold repair.
-Two settings differ from the sign-off modes, and each has its reason in the SDC:
-``scan_mode`` is held at 0, and the paths from ``scan_en`` are false, since both
-sign-off modes hold it constant.
+Four settings differ from the sign-off modes, and each has its reason in the
+SDC. ``scan_mode`` is held at 0, and the paths from ``scan_en`` are false for
+hold, since both sign-off modes hold it constant. The receive inputs take the
+shift mode's hold bound of 0 ps in place of the functional 150 ps, and the core
+and APB resets are checked for removal as in the shift mode, so that one hold
+repair serves both modes. Run r3, repaired under the functional bounds alone,
+missed shift-mode hold by 15.5 ps on 257 receive inputs and removal by 22 ps
+on ``presetn``.
+
+Repair keeps margins for the router. Setup is repaired to 20 ps and hold to
+10 ps, and slew and capacitance to 80% of their limits, since run r3 lost 34
+ps of setup between global and detailed routing and broke the slew limit on
+423 pins once routed.
 
 Clock trees and routing
 -----------------------
@@ -167,7 +186,8 @@ shapes the nets before the tree builder runs:
 The root nets then carry only gates and free-branch buffers, which the tree
 builder takes as sinks of one kind and balances without delay chains
 (``-no_insertion_delay``), and it builds the leaf levels below each of them.
-The trees use SLVT BUFx12 with M5 clock parasitics. After the tree,
+The trees use SLVT BUFx12 leaves under a BUFx24 root and BUFx16f trunk
+buffers, with M5 clock parasitics. After the tree,
 ``cts_post.tcl`` gives each macro its own ``BUFx4`` beside its clock pin, fed
 from the top-level tree net nearest to it, so the macros sit at the gates'
 level as well. Timing repair follows, after the constraints are read again so
@@ -179,10 +199,11 @@ with chains of delay cells. Run t1 records the trials that led to the present
 tree. Routing runs to M7 only. With the platform's 25% adjustment on every
 layer, global routing used 47% of M2 and 0.3% of M7, and detailed routing of
 run r2 ended its first iteration with 51,800 violations, most of them on M2
-and M3, where the cells' pins are reached. ``grt_pre.tcl`` now keeps half of M2
-and 40% of M3 free before global routing; it sets the adjustments right before
-the route, so the placer, which reads the floorplan's, is not affected. The run
-records in ``runs/`` give the figures.
+and M3, where the cells' pins are reached. ``grt_pre.tcl`` now keeps 65% of M2
+and half of M3 free before global routing, and 15% of M4 to M7, so that wires
+move up; it sets the adjustments right before the route, so the placer, which
+reads the floorplan's, is not affected. The run records in ``runs/`` give the
+figures.
 
 Detailed routing takes over an hour an iteration at this size, and the first
 iteration leaves tens of thousands of violations that only the later ones
@@ -192,6 +213,17 @@ only, with ``DETAILED_ROUTE_END_ITERATION=0`` and
 ``SKIP_ANTENNA_REPAIR_POST_DRT=1`` given on make's command line, so that the
 whole level could be judged however dirty; the stock settings, which route to
 the router's own end and repair antennas after it, stay in ``flow/route.mk``.
+After routing and fill, ``make finish`` runs ECO rounds on the fill stage's
+database (``flow/eco.tcl``), first under the shift mode's constraints and then
+under the functional mode's, each in a session of its own, since the two
+modes' constraints cannot be unloaded from one session. A round extracts the
+parasitics, repairs slew, setup and hold, legalizes, destroys the wires of
+every net whose pins changed or moved, and routes them again. Its repair
+steps were run once, on run r3's routed database under the shift mode's
+constraints, where they added 558 hold buffers on the receive inputs and
+marked 1,345 nets for routing. Its routing step has not yet run on a clean
+route, since no run has reached one.
+
 The final report (``flow/final_report.tcl``) reads the extracted parasitics
 once for each corner and writes the figures, the trees and the worst path of
 each clock.

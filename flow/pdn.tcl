@@ -21,7 +21,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # The tag macros draw 3.3 mW each at the workload, and with 0.544 um M7
 # straps every 10.8 um the drop along M7 from the chip's M8 crossings to them
 # reached 3.2% on VDD and 3.9% on VSS (run r3). Twice the straps at twice the
-# width bring it to 2.0% and 2.6% on the placed database.
+# width gave 2.0% and 2.6% on run r4's placed cells with run r3's power.
 add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -94,13 +94,18 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
 | `make fourstate` | the four-state reset check in Icarus |
-| `make cts`, `make route`, `make finish` | the clock trees, routing, and fill, final report and GDS, in `build/flow` |
-| `make signoff` | the whole level from a clean checkout: the flow to GDS, the whole sign-off run in both modes into `build/signoff_full`, and the project's own scripts below on the routed design (outside CI); not yet run end to end, since the stock detailed route takes longer than a session at this size (run r3 used `make signoff-checks` on a route of one iteration) |
+| `make cts`, `make route`, `make finish` | the clock trees, routing, and fill, ECO rounds in each mode, final report and GDS, in `build/flow` |
+| `make eco` | the ECO rounds alone on the fill stage's database: repair under the shift and then the functional constraints, and routing of the touched nets |
+| `make signoff` | the whole level from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes into `build/signoff_full`, compared with `runs/signoff.csv`, and the project's own scripts below on the routed design (outside CI); not yet run end to end, since the detailed route takes longer than a session at this size |
+| `make signoff-checks` | the same views, sign-off run and own scripts on the final database of `FLOW_VARIANT` as it stands, without a flow step |
+| `make signoff-record` | `make signoff-checks` that also writes the run's figures into `runs/signoff.csv`, for the run of record only |
 | `make clock-report` | insertion and skew of every tree at SS and FF, over every register and macro clock pin |
 | `make gray-report` | datapath delay and bit-to-bit skew of the eight Gray pointer buses at SS and FF; `make gray-cases` runs its bad case |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist; `make scan-shift-cases` runs its bad case |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and the constraints |
-| `make signoff-checks` | the same sign-off run and own scripts on the final database of `FLOW_VARIANT` as it stands, without a flow step |
+| `make views` | the hand-off views in `build/views`: GDS, DEF, LEF, Liberty at SS and FF, both netlists, SPEF and each mode's constraints; `make views-commit` copies the LEF, Liberty and SDC into `views/`, `make views-checksums` lists every view's checksum, `make views-cases` runs the bad case |
+| `make scan-handoff` | every scan chain with its clock, length and ports, and the test settings, into `doc/scan_handoff.rst`; `make scan-handoff-cases` runs its bad case |
+| `make port-budget` | each interface's port slack against its budget at SS and FF; `make port-budget-cases` runs its bad case |
+| `make leakage-report` | leakage by unit, threshold voltage and macro; `make leakage-report-cases` runs its bad case |
 | `make doc-images` | the committed pictures, scaled from the flow's layout images |
 | `make model` | the two Murphi models (outside CI) |
 
