@@ -9,8 +9,11 @@ RESULTS = build/flow/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
 REPORTS = build/flow/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
-# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN. Six complex gates
+# with many pins in a narrow footprint carried 0.45 to 1.6 of run r3's M2
+# router violations each, against 0.05 for a NAND2, so they are left out too.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
+	OA211x2_ASAP7* AO221x*_ASAP7* OA33x2_ASAP7* AO33x2_ASAP7* OA222x2_ASAP7* AO32x*_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	FLOW_VARIANT=$(FLOW_VARIANT) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'

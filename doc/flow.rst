@@ -53,10 +53,16 @@ Synthesis
 Synthesis maps for the slow corner (``CORNER = WC``) with LVT first, so flops and
 clock buffers are LVT, and with RVT and SLVT for logic. ``SYNTH_ARGS = -noabc``
 and an empty adder map keep Yosys's own fast adders, which ABC and the stock
-FAx1 map would turn into slow chains. Synthesis is hierarchical, so cells keep
+FAx1 map would turn into slow chains. Note that ``-noabc`` only drops the ABC
+pass inside Yosys's ``synth``, and the flow still maps each module with ABC's
+speed script. Its area script gave 2.5% more cells (run s3). Synthesis is hierarchical, so cells keep
 their unit's name in the reports. DFFHQx4 is in ``DONT_USE_CELLS`` (given on the
 make command line, because the platform overwrites the variable), since it has no
-scan twin. The clock gates are instantiated in the RTL as ``ICGx2_ASAP7_75t_L``
+scan twin. So are six complex gates (OA211x2, AO221, OA33x2, AO33x2, OA222x2
+and AO32), whose many pins in a narrow footprint drew 0.45 to 1.6 router
+violations each in run r3, against 0.05 for a NAND2. Without them synthesis
+gives 108,117 cells in place of 113,711 for 2% more area, and the router's
+first iteration counted 24% fewer violations at its 30% mark (run r6). The clock gates are instantiated in the RTL as ``ICGx2_ASAP7_75t_L``
 behind ``mmb_clock_gate`` and are kept as they are.
 
 The flop swap runs after the floorplan rather than in synthesis, because ASAP7

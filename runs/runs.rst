@@ -39,4 +39,12 @@ r2     5f92e0a    5_2 detailed     +0.0001    0          +0.010        0        
 r3     c72a5f4    GDS and whole    -0.0335    -0.703     -0.0074       0          42.7k  118k   18,219      routed for one iteration of the
                   sign-off run     (routed)              (FF, routed)             first         (routed)    detailed router; sign-off FAIL
                   (120743c)                                                                                 in 9 checks (r3 record)
+s3     797ee2e    synthesis        \-         \-         \-            \-         \-     117k   15,802      ABC's area script: more cells, not
+                                                                                                            placed (s3 record)
+r4     6d44485    5_2 detailed     +0.0182    0          +0.0100       0          16.9k  119k   18,960      padding: pin access 20 times faster,
+                  route (stopped   (GRT)                 (FF, GRT)                at 60%      (GRT)       first iteration as r3's (r4 record)
+                  at 60%)
+r5     6d44485    5_2 detailed     +0.0201    0          +0.0100       0          17.1k  119k   19,012      doubled M7 straps: drop 2.0% and 2.6%
+                  route (stopped   (GRT)                 (FF, GRT)                at 60%      (GRT)       estimated; saved at global route
+                  at 60%)                                                                                   (r5 record)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================
