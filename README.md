@@ -14,36 +14,46 @@ core clock, four 400 MHz receive clocks and an APB register bank.
 router: the data ways and the ROB pair along the south edge, the tag block
 above them, the WCB pair at the north edge and the lane logic at the west edge.
 Drawn by `make finish` (`flow/layout_image.tcl`) and scaled by `make doc-images`;
-the placed picture of run p5 is `doc/images/maia_mmb_placed.png`.*
+the placed picture of run r6 (padded cells) is `doc/images/maia_mmb_placed.png`.*
 
 **Status: not signed off.** The RTL is frozen (commit 5f92e0a; see the plan,
 Floorplan). Run r3 took it to a routed and streamed database and through a
-whole sign-off run in both modes (`runs/signoff.csv`), which fails. The
-detailed route was stopped after its first iteration, since one iteration
-takes an hour at this size, so the layout still has 42,737 router violations,
+whole sign-off run in both modes (`runs/signoff.csv`), which fails. Its
+detailed route was stopped after the router's first iteration, which takes
+an hour at this size, so that layout still has 42,737 router violations,
 2,171 shorts in the sign-off LVS, and routed timing of -33.5 ps (setup, SS)
-and -7.4 ps (hold, FF). The whole run also found what the placed database
-could not show: 423 pins over the slew limit, IR drop of 3.2% (VDD) and 3.9%
-(VSS) at a tag macro against 3%, hold and removal misses in the shift mode,
-and crossings and constant or unread ports that the configuration had not
-listed (listed since, and passing by themselves). The `clk_core` tree reaches
-360.5 ps with 95.2 ps of skew at SS against 350 and 80. Every open item is
-listed with its figure and cause in `signoff/pending`.
+and -7.4 ps (hold, FF). The whole run also found 423 pins over the slew
+limit, IR drop of 3.2% (VDD) and 3.9% (VSS) at a tag macro against 3%, and
+hold and removal misses in the shift mode.
+
+Runs r4 to r6 went after those causes, each judged at global route and by
+the router's first iteration. Padding every cell made the router's pin access
+twenty times faster but left its first iteration as long and as dirty as
+before (run r4). Doubling the M7 straps in number and width brought the
+estimated drop at the tag macros to 2.0% and 2.6% (run r5). Leaving six
+complex gates out of synthesis cut the cells by 5% and the router's count at
+its 30% mark by 24% (run r6). The flow now also repairs with margins for the
+router, takes the shift mode's hold bounds where they are tighter, and runs
+ECO rounds under each mode after routing. No run after r3 has reached the
+router's end, so none of these has been judged by sign-off on a routed
+database yet. Every open item is listed with its figure and cause in
+`signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that gave it (see `runs/`) and the commit of its
-sources. p5, r2 and r3 are runs of the frozen RTL (commit 5f92e0a); r2 has the
-hooks of commit 01bc560, r3 those of c72a5f4, and r3's whole sign-off run
+sources. Every run from p5 on is of the frozen RTL (commit 5f92e0a); r2 has
+the hooks of commit 01bc560, r3 those of c72a5f4, and r3's whole sign-off run
 (`runs/signoff.csv`) is of commit 120743c's configuration. Run r3's route is
 one iteration of the detailed router, so its routed figures are of a layout
-with 42,737 router violations.
+with 42,737 router violations. Runs r5 and r6 stopped in the router's first
+iteration, so their latest figures are of global route.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core period at SS, placed (WNS) | 1.25 ns, WNS -62 ps or better | +7.5 ps | p5, 5f92e0a |
-| setup at SS and hold at FF after the clock tree | met | +0.4 ps and +9.9 ps (`clk_core`) | r2, 01bc560 |
-| setup at SS and hold at FF, global route | met | +0.5 ps and +10 ps | r3, c72a5f4 |
+| clk_core period at SS, placed (WNS) | 1.25 ns, WNS -62 ps or better | +7.5 ps; +4.8 ps | p5, 5f92e0a; r6, 1d36898 |
+| setup at SS and hold at FF after the clock tree | met | +0.4 ps and +9.9 ps (`clk_core`); +17.0 ps and +9.5 ps | r2, 01bc560; r5, 6d44485 |
+| setup at SS and hold at FF, global route | met | +0.5 ps and +10 ps; +20.1 ps and +10.0 ps; +13.4 ps and +10.0 ps | r3, c72a5f4; r5, 6d44485; r6, 1d36898 |
 | routed setup at SS, func (WNS, TNS) | met | -33.5 ps, -0.703 ns on 49 endpoints | r3 sign-off |
 | routed hold at FF, func | met | -7.4 ps (one macro data pin) | r3 sign-off |
 | routed hold and removal, shift | met | -15.5 ps on 257 endpoints (hold, FF), -22.0 ps (removal, SS) | r3 sign-off |
@@ -52,23 +62,23 @@ with 42,737 router violations.
 | link_rx_gbps | 102.4 at least | 102.400 | r3 sign-off (bench) |
 | link_tx_gbps | 102.4 at least | 102.400 | r3 sign-off (bench) |
 | freeze within five cycles of a read that does not hit | every read | held in every run | bench assertion, 5f92e0a |
-| synthesized cells | 150,000 at most (1.5 x 100,000) | 113,711 | r3 sign-off |
-| cells (no taps) | planned 130,000 to 140,000 | 117,796 routed | r3 |
+| synthesized cells | 150,000 at most (1.5 x 100,000) | 113,711 (108,117 without the six complex gates) | r3 sign-off (r6, 1d36898) |
+| cells (no taps) | planned 130,000 to 140,000 | 117,796 routed; 114,322 at global route | r3; r6, 1d36898 |
 | utilization (cells and macros over the core) | 52% at synthesis | 52.1% synthesized, 58.1% routed | r3 (`make check-floorplan`) |
 | aspect ratio | 1.4:1 | 1.400 | r3 (`make check-floorplan`) |
 | SLVT share | 25% of cells at most | 19.3% routed | r3 (`make check-floorplan`) |
 | mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | r3 sign-off, 5f92e0a |
 | line and branch coverage | 90% each | 98.2%, 98.2% | r3 sign-off, 5f92e0a |
-| clk_core insertion and skew at SS | 350 ps and 80 ps at most | 360.5 ps and 95.2 ps (76.2 ps at FF) | r3, `make clock-report` |
+| clk_core insertion and skew at SS | 350 ps and 80 ps at most | 360.5 ps and 95.2 ps (76.2 ps at FF); 294.7 to 342.4 ps at the registers after the tree, placement parasitics | r3, `make clock-report`; r5, 6d44485 |
 | rx_clk_0..3 insertion and skew, pclk skew | 350 ps and 80 ps at most | 156.5 ps and 16.4 ps at most; 3.7 ps | r3, `make clock-report` |
 | clock slew at TT | 60 ps at most | 104.9 ps on 101 `u_wcb` clock pins | r3 sign-off |
 | Gray buses: datapath and bit-to-bit skew | 1,000 ps and 300 ps at most | 120.5 ps and 91.4 ps at most (SS) | r3, `make gray-report` |
 | scan chains shift their pattern | all 32 | all 32, final netlist | r3, `make scan-shift` |
 | no control output unknown after reset | none | none | four-state check, 5f92e0a |
 | global route overflow to M7 | none | none | r3, c72a5f4 |
-| detailed route | clean | 42,737 router violations after one iteration | r3 |
+| detailed route | clean | 42,737 router violations after one iteration; 6,906 at 30% of the first iteration (9,087 in run r5) | r3; r6, 1d36898 |
 | DRC, LVS | clean | 14 of 17 DRC items fail (99 of 494 windows); 2,171 shorts | r3 sign-off |
-| IR drop, static | 3% at most | 3.22% VDD, 3.87% VSS at `u_cache/u_tag2` | r3 sign-off |
+| IR drop, static | 3% at most | 3.22% VDD, 3.87% VSS at `u_cache/u_tag2`; 2.01% and 2.58% estimated with the doubled M7 straps | r3 sign-off; r5 record, 6d44485 |
 | power at TT, workload | (reported) | 94.9 mW, of it 67.8 mW in the macros | r3 sign-off |
 
 ## Using the repository
