@@ -36,13 +36,50 @@ machine.
 Detailed route
 --------------
 
-Fourteen threads, the machine otherwise idle:
+Fourteen threads, with a CI run of eight threads sharing the machine for the
+whole first iteration:
 
 ==========  =========================  =========================
-Progress    Run r5 (elapsed, count)    Run r6 (elapsed, count)
+Progress    Run r3 (elapsed, count)    Run r6 (elapsed, count)
 ==========  =========================  =========================
-30%         18:29, 9,087               11:52, 6,906
+pin access  6 min 48 s                 15 s
+30%         9:11, 9,082                11:52, 6,906
+60%         27:30, 17,731              37:37, 13,531
+80%         44:51, 22,771              56:48, 16,383
+100%        63:33, 27,294              78:41, 18,121
+end of      42,737                     32,561
+iteration
+peak        42.4 GB                    43.4 GB
+memory
 ==========  =========================  =========================
 
-At the 30% mark the first iteration counts 24% fewer violations than in runs
-r3 to r5.
+Run r5 counted 9,087 at its 30% mark, so the six gates' removal, not the
+grid, made the difference. The first iteration ended with 24% fewer
+violations than run r3's, and with 64% fewer M2 end-of-line keep-outs:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    855      0    560      0     63      0     10      0
+   EOL                  0    456      0    162      0    341      0     42      0     10      0      2
+   Metal Spacing       72    498      0   1827      0   1783      0    507      0     98      0      3
+   Recheck             43   7257      0   4988      0   1825      0    304      0     23      0      0
+   Short                0   1310     62    579     38   1417    124    337     17    114      0     10
+   eolKeepOut           0   3876      0    736      0   1948      0    222      0     36      0      6
+
+=================  ==========  ==========
+Type, layer        run r3      run r6
+=================  ==========  ==========
+eolKeepOut, M2     10,683      3,876
+EOL, M2            1,701       456
+Short, M2          2,800       1,310
+Recheck, M2        8,462       7,257
+Recheck, M3        5,280       4,988
+Metal spacing, M3  2,405       1,827
+Metal spacing, M4  1,460       1,783
+=================  ==========  ==========
+
+The wire is 926,725 um (M2 141,872, M3 265,933, M4 291,127, M5 100,037).
+The count is still three times the 10,000 at which the later iterations would
+be expected to converge quickly, and most of what is left are rechecks on M2
+and M3 and spacing on M3 and M4.

@@ -47,4 +47,7 @@ r4     6d44485    5_2 detailed     +0.0182    0          +0.0100       0        
 r5     6d44485    5_2 detailed     +0.0201    0          +0.0100       0          17.1k  119k   19,012      doubled M7 straps: drop 2.0% and 2.6%
                   route (stopped   (GRT)                 (FF, GRT)                at 60%      (GRT)       estimated; saved at global route
                   at 60%)                                                                                   (r5 record)
+r6     1d36898    5_2 detailed     +0.0134    0          +0.0100       0          32.6k  114k   19,379      six complex gates out: 24% fewer
+                  route (first     (GRT)                 (FF, GRT)                first       (GRT)       violations after the first
+                  iteration)                                                                                iteration (r6 record)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================
