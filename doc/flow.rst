@@ -62,7 +62,7 @@ scan twin. So are six complex gates (OA211x2, AO221, OA33x2, AO33x2, OA222x2
 and AO32), whose many pins in a narrow footprint drew 0.45 to 1.6 router
 violations each in run r3, against 0.05 for a NAND2. Without them synthesis
 gives 108,117 cells in place of 113,711 for 2% more area, and the router's
-first iteration counted 24% fewer violations at its 30% mark (run r6). The clock gates are instantiated in the RTL as ``ICGx2_ASAP7_75t_L``
+first iteration ended with 32,561 violations against run r3's 42,737 (run r6). The clock gates are instantiated in the RTL as ``ICGx2_ASAP7_75t_L``
 behind ``mmb_clock_gate`` and are kept as they are.
 
 The flop swap runs after the floorplan rather than in synthesis, because ASAP7
