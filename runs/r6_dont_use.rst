@@ -83,3 +83,20 @@ The wire is 926,725 um (M2 141,872, M3 265,933, M4 291,127, M5 100,037).
 The count is still three times the 10,000 at which the later iterations would
 be expected to converge quickly, and most of what is left are rechecks on M2
 and M3 and spacing on M3 and M4.
+
+The second iteration, on the machine alone, reached its 10% mark after 16
+minutes 51 seconds at 42.6 GB, so it would take close to three hours by
+itself, as in run r2. The route was stopped there. The global route database
+(``5_1_grt.odb``) is kept.
+
+Decision
+--------
+
+Leaving the six gates out is kept in the flow. A route to the router's end
+still needs the first iteration to leave far fewer violations, since each
+later iteration costs about as much as the first while most of the cell area
+has violations in it. The next steps are to count run r6's remaining M2 and
+M3 violations by the cell under them (a first iteration with
+``DETAILED_ROUTE_END_ITERATION=0`` writes the report) and leave out the next
+worst gates, and to read the M3 and M4 spacing violations against the
+power grid's M2 to M5 via stacks. Each is judged by the first iteration again.
