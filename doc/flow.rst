@@ -122,6 +122,13 @@ M6          0.288 um   5.4 um      east-west    straps
 M7          1.088 um   5.4 um      north-south  straps, the block's supply pins
 ==========  =========  ==========  ===========  ==============================
 
+The rails join each M5 strap through a stack of one V2, one V3 and one V4
+cut (``add_pdn_connect -max_columns 1``). pdngen's default sizes each cut
+array to the crossing, which gave three V2 cuts and a 0.1 um M3 landing at
+every rail, so that the M3 tracks under each strap pair were taken over the
+whole height, and run r3's router left about nine times the average of its M3
+violations there. One cut a layer leaves the drop as it was (run r8 record).
+
 The macros bring their supply pins up on M4, and the M5 straps drop vias onto
 them. Most of the static drop lies along the M7 straps between the chip's M8
 crossings, and the tag macros, which draw 3.3 mW each at the workload, see the
@@ -193,7 +200,10 @@ The root nets then carry only gates and free-branch buffers, which the tree
 builder takes as sinks of one kind and balances without delay chains
 (``-no_insertion_delay``), and it builds the leaf levels below each of them.
 The trees use SLVT BUFx12 leaves under a BUFx24 root and BUFx16f trunk
-buffers, with M5 clock parasitics. After the tree,
+buffers, with M5 clock parasitics. Their root nets route with the default
+wire rule (``-apply_ndr none``): every gate and free-branch buffer roots a
+tree, so the builder's double-spaced root nets lay among the cells, and they
+touched 3,198 of run r3's first-iteration violations (run r8 record). After the tree,
 ``cts_post.tcl`` gives each macro its own ``BUFx4`` beside its clock pin, fed
 from the top-level tree net nearest to it, so the macros sit at the gates'
 level as well. Timing repair follows, after the constraints are read again so

@@ -24,7 +24,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # width gave 2.0% and 2.6% on run r4's placed cells with run r3's power.
 add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# One cut a layer from the M2 rails up to M5, not pdngen's three V2 cuts:
+# each stack's M3 landing then takes one M3 track rather than three, where
+# run r3's router left about nine times the average of its M3 violations
+# under the straps. The estimated drop stays 2.01% and 2.58% (run r8 record).
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 1
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The kit's V6 cuts need 45 nm of spacing, more than pdngen's default arrays give.

@@ -6,15 +6,22 @@
 #
 # The trees are built from SLVT BUFx12 leaves under a BUFx24 root and BUFx16f
 # trunk (trial h of run t1, 21 ps less insertion), with M5 wire parasitics,
-# and clock gates are balanced as one level of the tree. Timing repair waits for the
-# POST_CTS hook, which reads the constraints again once the tree exists, so
-# that the port budgets count from the built tree.
+# and clock gates are balanced as one level of the tree. Timing repair waits
+# for the POST_CTS hook, which reads the constraints again once the tree
+# exists, so that the port budgets count from the built tree.
+#
+# The trees' root nets keep the default wire rule, not the builder's double
+# spacing. Each gate and free-branch buffer roots a tree of its own, so the
+# 530 root nets with that rule lie among the cells, and 3,198 of the
+# violations that run r3's router left after its first iteration were on
+# them, 1,729 of those on M4 (run r8 record).
 
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -no_insertion_delay -sink_clustering_enable -repair_clock_nets \
-  -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL
+  -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL \
+  -apply_ndr none
 export TREE_SDC_FILE = $(SDC_FILE)
 
 # Global routing leaves room on M2 and M3 for pin access
