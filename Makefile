@@ -397,19 +397,24 @@ signoff-record:
 
 # ---------------------------------------------------------------------------
 # ECO rounds on the fill stage's database, one session a mode, each
-# repairing under that mode's constraints with freshly extracted parasitics
-# and routing only the nets that it touched. The shift mode goes first, since
-# its hold repair adds delay that the functional round must see.
+# repairing under that mode's constraints with freshly extracted parasitics,
+# the constant test ports freed for the slew repair. The shift mode goes
+# first, since its hold repair adds delay that the functional round must see.
+# The last round routes the whole block again (see flow/eco.tcl).
 ECO_MODES ?= shift func
 ECO_STAGE = $(RESULTS)/6_1_fill.odb
+ECO_CONSTANT_PORTS = scan_en scan_mode
 
 .PHONY: eco
 eco:
 	test -f $(ECO_STAGE)
+	last=$(lastword $(ECO_MODES)); \
 	for mode in $(ECO_MODES); do \
+		route=none; if [ $$mode = $$last ]; then route=all; fi; \
 		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_$$mode \
 			ECO_ODB=$(abspath $(ECO_STAGE)) ECO_SDC=constraints/$$mode.sdc \
-			ECO_OUT=$(abspath $(RESULTS))/eco_$$mode.odb || exit 1; \
+			ECO_OUT=$(abspath $(RESULTS))/eco_$$mode.odb ECO_ROUTE=$$route \
+			'ECO_CONSTANT_PORTS=$(ECO_CONSTANT_PORTS)' || exit 1; \
 		cp $(RESULTS)/eco_$$mode.odb $(ECO_STAGE); \
 	done
 

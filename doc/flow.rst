@@ -221,24 +221,32 @@ move up; it sets the adjustments right before the route, so the placer, which
 reads the floorplan's, is not affected. The run records in ``runs/`` give the
 figures.
 
-Detailed routing takes over an hour an iteration at this size, and the first
-iteration leaves tens of thousands of violations that only the later ones
-clear (run r3: 42,737 after 64 minutes on fourteen threads). The first
-routed and streamed database (run r3) was therefore routed for one iteration
-only, with ``DETAILED_ROUTE_END_ITERATION=0`` and
-``SKIP_ANTENNA_REPAIR_POST_DRT=1`` given on make's command line, so that the
-whole level could be judged however dirty; the stock settings, which route to
-the router's own end and repair antennas after it, stay in ``flow/route.mk``.
+Detailed routing runs with the stock settings, up to 64 iterations, with
+antenna repair after it. Until run r6 it took over an hour an iteration and
+left tens of thousands of violations after the first (run r3: 42,737 after
+64 minutes on fourteen threads), so run r3 was routed for one iteration only
+(``DETAILED_ROUTE_END_ITERATION=0`` and ``SKIP_ANTENNA_REPAIR_POST_DRT=1`` on
+make's command line), to judge the whole level however dirty. With the trees'
+root nets on the default rule and one cut a layer in the grid's rail stacks,
+run r8's first iteration took 11 minutes, and the route ended clean after
+five iterations and 33 minutes on fourteen threads, at a peak of 22.1 GB,
+with no antenna violation (run r8 record). A stopped route cannot be taken
+up again: started on a routed database, the router assigns tracks to every
+guide again and routes from its first iteration, with the old wires as
+obstacles (run r3c, in the same record).
+
 After routing and fill, ``make finish`` runs ECO rounds on the fill stage's
 database (``flow/eco.tcl``), first under the shift mode's constraints and then
 under the functional mode's, each in a session of its own, since the two
 modes' constraints cannot be unloaded from one session. A round extracts the
-parasitics, repairs slew, setup and hold, legalizes, destroys the wires of
-every net whose pins changed or moved, and routes them again. Its repair
-steps were run once, on run r3's routed database under the shift mode's
-constraints, where they added 558 hold buffers on the receive inputs and
-marked 1,345 nets for routing. Its routing step has not yet run on a clean
-route, since no run has reached one.
+parasitics and repairs slew, setup and hold; the test ports that the mode
+holds constant (``scan_en`` and ``scan_mode``) are freed for the slew repair
+alone, since their nets reach every lane and sign-off judges their slew.
+The last round then destroys every signal net's wires and routes the whole
+block again from the global route. Routing only the touched nets among the
+kept wires does not work with this router: given run r8's clean route and
+the 30 nets that the shift round had touched, it took up every guide again
+and counted 1.45 million violations at its 30% mark, and was stopped.
 
 The final report (``flow/final_report.tcl``) reads the extracted parasitics
 once for each corner and writes the figures, the trees and the worst path of

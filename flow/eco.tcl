@@ -1,9 +1,18 @@
 # ECO round on a routed database under one mode's constraints
 #
 # Reads ECO_ODB with ECO_SPEF at both corners, or parasitics extracted here
-# without it, and the constraints of one mode (ECO_SDC), repairs slew, setup and hold there, and routes only the
-# nets that the repair touched. The result is ECO_OUT, with fill and supply
-# connections, ready for the final report.
+# without it, and the constraints of one mode (ECO_SDC), and repairs slew,
+# setup and hold there. The test ports that the mode holds constant
+# (ECO_CONSTANT_PORTS) are freed for the slew repair alone: their nets reach
+# every lane, and sign-off judges their slew even where they are constant.
+#
+# ECO_ROUTE = none leaves the wires as they are, for a later round to route.
+# ECO_ROUTE = all destroys every signal net's wires and routes the whole
+# block again from the global route. The router does not route a few nets
+# among kept wires: given the touched nets alone on run r8's clean route, it
+# took every guide again and counted 1.45 million violations at its 30% mark.
+# The result is ECO_OUT, with fill and supply connections, ready for the
+# final report.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -35,7 +44,24 @@ proc report_slack {label} {
 }
 report_slack before
 
-# Pins and placement of every instance, to find the nets to route again
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
+if {$route_mode ni {none all}} {
+  error "eco: ECO_ROUTE must be none or all, not '$route_mode'"
+}
+
+# The constant test ports' values in this mode, from its constraints
+set constant_ports {}
+set stream [open $::env(ECO_SDC)]
+set sdc_text [read $stream]
+close $stream
+foreach port [expr {[info exists ::env(ECO_CONSTANT_PORTS)] ? $::env(ECO_CONSTANT_PORTS) : ""}] {
+  if {![regexp "set_case_analysis (\[01\]) \\\[get_ports $port\\\]" $sdc_text -> value]} {
+    error "eco: $::env(ECO_SDC) holds no constant on port $port"
+  }
+  lappend constant_ports $port $value
+}
+
+# Pins and placement of every instance, to count the nets that the repair touches
 set block [ord::get_db_block]
 proc net_signature {net} {
   set pins {}
@@ -58,14 +84,20 @@ source $::env(FASTROUTE_TCL)
 source flow/grt_pre.tcl
 global_route -start_incremental
 
+foreach {port value} $constant_ports {
+  unset_case_analysis [get_ports $port]
+}
 repair_design -verbose
+foreach {port value} $constant_ports {
+  set_case_analysis $value [get_ports $port]
+}
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 repair_timing -setup -verbose -repair_tns 100
 repair_timing -hold -hold_margin $margin -verbose
 detailed_placement
 check_placement -verbose
 
-# Wires of every net whose pins changed or moved
+# Nets whose pins changed or moved
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -75,16 +107,30 @@ foreach net [$block getNets] {
   if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
   incr touched
 }
-puts "ECO: $touched nets to route again"
-
+puts "ECO: $touched nets touched"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+if {$route_mode eq "all"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO: wires of $destroyed nets destroyed, routing the block again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -121,3 +121,26 @@ M3 metal spacing fell from 1,827 to 808 and M4 metal spacing from 1,783 to
 816. The single-cut stacks moved part of the grid's share from M3 to M4:
 3,254 of the 4,927 M4 violations lie within 0.2 um of a strap pair's
 column, and 2,833 touch a supply net, at the small single-cut M4 landings.
+
+Detailed route to the router's end, run r8
+------------------------------------------
+
+Run r8's global route database was then routed with the stock settings (up
+to 64 iterations, antenna repair after the route), fourteen threads, with
+the machine otherwise idle for the first 27 minutes and a CI run of eight
+threads sharing it for the last six:
+
+=========  ==========  ===========
+Iteration  Elapsed     Violations
+=========  ==========  ===========
+0          11:05       26,678
+1          12:58       2,182
+2          4:33        948
+3          1:30        3
+4          0:05        0
+=========  ==========  ===========
+
+The stage took 33 minutes 7 seconds with pin access and the antenna check,
+at a peak of 22.1 GB, and ended with no violation and no antenna violation.
+The route has 908,946 um of wire (M2 138,297, M3 263,247, M4 292,724, M5
+88,941, M6 122,274, M7 3,462) and 1,264,861 vias.

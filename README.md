@@ -105,7 +105,7 @@ Other targets:
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
 | `make fourstate` | the four-state reset check in Icarus |
 | `make cts`, `make route`, `make finish` | the clock trees, routing, and fill, ECO rounds in each mode, final report and GDS, in `build/flow` |
-| `make eco` | the ECO rounds alone on the fill stage's database: repair under the shift and then the functional constraints, and routing of the touched nets |
+| `make eco` | the ECO rounds alone on the fill stage's database: repair under the shift and then the functional constraints, then the whole block routed again |
 | `make signoff` | the whole level from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes into `build/signoff_full`, compared with `runs/signoff.csv`, and the project's own scripts below on the routed design (outside CI); not yet run end to end, since the detailed route takes longer than a session at this size |
 | `make signoff-checks` | the same views, sign-off run and own scripts on the final database of `FLOW_VARIANT` as it stands, without a flow step |
 | `make signoff-record` | `make signoff-checks` that also writes the run's figures into `runs/signoff.csv`, for the run of record only |
