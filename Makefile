@@ -53,6 +53,8 @@ finish: route
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(MAKE) --no-print-directory eco
 	$(ORFS) finish
+	$(MAKE) --no-print-directory eco-vt
+	$(ORFS) finish
 	$(ORFS) run RUN_SCRIPT=flow/layout_image.tcl RUN_LOG_NAME_STEM=6_layout_image \
 		IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_FILE=$(abspath $(REPORTS))/6_final.png QT_QPA_PLATFORM=offscreen
 
@@ -417,6 +419,17 @@ eco:
 			'ECO_CONSTANT_PORTS=$(ECO_CONSTANT_PORTS)' || exit 1; \
 		cp $(RESULTS)/eco_$$mode.odb $(ECO_STAGE); \
 	done
+
+# Threshold-voltage swaps alone against the final report's parasitics, which
+# keep the route (flow/eco_vt.tcl); make finish then writes the report and
+# the GDS again from the swapped database.
+.PHONY: eco-vt
+eco-vt:
+	test -f $(RESULTS)/6_final.spef
+	$(ORFS) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt \
+		ECO_ODB=$(abspath $(ECO_STAGE)) ECO_SPEF=$(abspath $(RESULTS))/6_final.spef \
+		ECO_SDC=constraints/func.sdc ECO_OUT=$(abspath $(RESULTS))/eco_vt.odb
+	cp $(RESULTS)/eco_vt.odb $(ECO_STAGE)
 
 # Scan shift simulation of the final netlist
 include scripts/scan_shift/scan_shift.mk

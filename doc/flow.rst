@@ -119,7 +119,7 @@ Layer       Width      Pitch       Direction    Use
 M1, M2      0.018 um   0.54 um     east-west    rails along the rows
 M5          0.12 um    5.4 um      north-south  straps, also over the macros
 M6          0.288 um   5.4 um      east-west    straps
-M7          1.088 um   5.4 um      north-south  straps, the block's supply pins
+M7          0.64 um    5.4 um      north-south  straps, the block's supply pins
 ==========  =========  ==========  ===========  ==============================
 
 The rails join each M5 strap through a stack of one V2, one V3 and one V4
@@ -135,7 +135,11 @@ crossings, and the tag macros, which draw 3.3 mW each at the workload, see the
 most of it. Run r3's M7 straps of 0.544 um every 10.8 um gave 3.2% on VDD and
 3.9% on VSS there, against the 3% limit. Twice as many straps at twice the
 width gave 2.0% and 2.6% when sign-off's drop script was run on run r4's placed
-database with run r3's power. A separate grid over the tag macros, with M5 and
+database with run r3's power, and sign-off measured 2.00% and 2.63% on run
+r8's route. Those 1.088 um straps broke the deck's widest M7 (M7.W.2, 0.64
+um), so the straps are now 0.64 um wide at the same pitch and west edges;
+sign-off's drop scripts on run r8's routed database with the narrower straps
+gave 2.34% and 2.72%. A separate grid over the tag macros, with M5 and
 M6 straps every 1.08 um, was tried first and made it worse (4.7% and 6.5%),
 because it took the core straps off the macros and joined M7 at few places. The V6 cuts between M6 and M7 use a cut pitch of 0.078 um, because
 pdngen's default arrays break the kit's V6 spacing. Nothing goes above M7.

@@ -91,8 +91,11 @@ repair_design -verbose
 foreach {port value} $constant_ports {
   set_case_analysis $value [get_ports $port]
 }
+# Setup keeps a margin for the route that follows: run r8e's func round
+# repaired to +1.2 ps and its new route left -0.4 ps.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-repair_timing -setup -verbose -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -verbose -repair_tns 100
 repair_timing -hold -hold_margin $margin -verbose
 detailed_placement
 check_placement -verbose

@@ -20,9 +20,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # The tag macros draw 3.3 mW each at the workload, and with 0.544 um M7
 # straps every 10.8 um the drop along M7 from the chip's M8 crossings to them
-# reached 3.2% on VDD and 3.9% on VSS (run r3). Twice the straps at twice the
-# width gave 2.0% and 2.6% on run r4's placed cells with run r3's power.
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 -offset 2.0
+# reached 3.2% on VDD and 3.9% on VSS (run r3). The straps now stand every
+# 5.4 um at 0.64 um, the widest that the deck allows (M7.W.2: run r8's
+# 1.088 um straps broke it); sign-off's drop scripts on run r8's routed
+# database and power gave 2.34% and 2.72% with them (run r8 record). The west
+# edges, where the chip's feed points lie, are those of run r5's straps.
+add_pdn_stripe -grid core -layer M7 -width 0.64 -spacing 2.06 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 # One cut a layer from the M2 rails up to M5, not pdngen's three V2 cuts:
 # each stack's M3 landing then takes one M3 track rather than three, where

@@ -42,12 +42,19 @@ r3     c72a5f4    GDS and whole    -0.0335    -0.703     -0.0074       0        
 s3     797ee2e    synthesis        \-         \-         \-            \-         \-     117k   15,802      ABC's area script: more cells, not
                                                                                                             placed (s3 record)
 r4     6d44485    5_2 detailed     +0.0182    0          +0.0100       0          16.9k  119k   18,960      padding: pin access 20 times faster,
-                  route (stopped   (GRT)                 (FF, GRT)                at 60%      (GRT)       first iteration as r3's (r4 record)
+                  route (stopped   (GRT)                 (FF, GRT)                (60%)         (GRT)       first iteration as r3's (r4 record)
                   at 60%)
 r5     6d44485    5_2 detailed     +0.0201    0          +0.0100       0          17.1k  119k   19,012      doubled M7 straps: drop 2.0% and 2.6%
-                  route (stopped   (GRT)                 (FF, GRT)                at 60%      (GRT)       estimated; saved at global route
+                  route (stopped   (GRT)                 (FF, GRT)                (60%)         (GRT)       estimated; saved at global route
                   at 60%)                                                                                   (r5 record)
 r6     1d36898    5_2 detailed     +0.0134    0          +0.0100       0          32.6k  114k   19,379      six complex gates out: 24% fewer
-                  route (first     (GRT)                 (FF, GRT)                first       (GRT)       violations after the first
+                  route (first     (GRT)                 (FF, GRT)                first         (GRT)       violations after the first
                   iteration)                                                                                iteration (r6 record)
+r3c    c72a5f4    5_2 detailed     \-         \-         \-            \-         \-     \-     \-          router started again on r3's
+                  route (stopped)                                                                           route: it starts over (r8 record)
+r7     1d36898    5_1 global       +0.0190    0          +0.0100       0          \-     114k   19,362      root nets on the default rule;
+                  route            (GRT)                 (FF, GRT)                              (GRT)       not routed (r8 record)
+r8     672fd20    GDS and whole    -0.0080    -0.021     +0.0035       0          0      114k   19,360      clean route in 33 minutes, five
+                  sign-off run     (routed)              (FF, routed)                           (GRT)       router iterations (r8 record)
+                  (no ECO)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================

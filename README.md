@@ -8,13 +8,14 @@ whenever a read cannot be answered in time. It is hardened flat in ASAP7 with
 OpenROAD-flow-scripts and our own Tcl hooks, with twelve SRAM macros, a 1.25 ns
 core clock, four 400 MHz receive clocks and an APB register bank.
 
-![Routed Maia-MMB, run r3](doc/images/maia_mmb_routed.png)
+![Routed Maia-MMB, run r8](doc/images/maia_mmb_routed.png)
 
-*The routed design of run r3 (255 x 184 um), one iteration of the detailed
-router: the data ways and the ROB pair along the south edge, the tag block
-above them, the WCB pair at the north edge and the lane logic at the west edge.
-Drawn by `make finish` (`flow/layout_image.tcl`) and scaled by `make doc-images`;
-the placed picture of run r6 (padded cells) is `doc/images/maia_mmb_placed.png`.*
+*The routed design of run r8 (255 x 184 um), routed to the detailed router's
+end with no violation: the data ways and the ROB pair along the south edge,
+the tag block above them, the WCB pair at the north edge and the lane logic
+at the west edge. Drawn by `make finish` (`flow/layout_image.tcl`) and scaled
+by `make doc-images`; the placed picture of run r6 (padded cells) is
+`doc/images/maia_mmb_placed.png`.*
 
 **Status: not signed off.** The RTL is frozen (commit 5f92e0a; see the plan,
 Floorplan). Run r3 took it to a routed and streamed database and through a
