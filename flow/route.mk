@@ -15,13 +15,18 @@
 # 530 root nets with that rule lie among the cells, and 3,198 of the
 # violations that run r3's router left after its first iteration were on
 # them, 1,729 of those on M4 (run r8 record).
+#
+# Leaf clusters span 25 um at most: run r8's sign-off found 70.0 ps of clock
+# slew at TT against 60 on 10 pins, nine of them on one leaf of a WCB mask
+# gate whose flops spread 32 x 15 um from the BUFx24 at its corner. Not yet
+# judged by a run.
 
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -no_insertion_delay -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL \
-  -apply_ndr none
+  -apply_ndr none -sink_clustering_max_diameter 25
 export TREE_SDC_FILE = $(SDC_FILE)
 
 # Global routing leaves room on M2 and M3 for pin access
