@@ -9,10 +9,12 @@ team needs to place, feed and time a copy. Ports and their behaviour are in the
 interface chapter, the views and their checksums in the release notes, and the
 scan chains in the scan hand-off.
 
-Every figure here is of run |run| and names the report that gave it. Run |run|
-was routed for one iteration of the detailed router only, so its routed
+Every figure here is of run |run| and names the report that gave it. Run
+|run| was routed for one iteration of the detailed router only, so its routed
 figures are of a layout that still has router violations, and they will move
-once the run of record is routed to the end. To swap the figures for another
+once the run of record is routed to the end. The views committed under
+``views/`` are already those of run r8f, routed to the router's end; the
+figures below have not yet been measured again on it. To swap the figures for another
 run, we run the commands named below with ``FLOW_VARIANT`` set to it, copy the
 numbers into the tables and change the run at the top of this file.
 

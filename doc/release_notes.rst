@@ -69,8 +69,8 @@ Open items
 
 Every item that sign-off or our own scripts do not yet pass is listed in
 ``signoff/pending``, one a row, with its figure and cause. The release needs that
-list empty. For now it holds the open items of run r3, which was routed for one
-iteration of the detailed router only.
+list empty. For now it holds the open items of run r8, routed to the
+detailed router's end, and its whole sign-off run.
 
 Rebuilding from a clean checkout
 --------------------------------
@@ -81,10 +81,10 @@ rebuilt and judged from a clean checkout of the release commit by::
    make signoff FLOW_VARIANT=NAME
    signoff run signoff/maia_mmb.toml --release -D variant=NAME
 
-``make signoff`` runs the flow to GDS, the whole sign-off run in both modes and
-our own scripts, and ends with ``make views``. Its own sign-off run comes before
-the views are written, so the rebuilt check, which compares the committed views
-with those in ``build/views``, is judged by the second command.
+``make signoff`` runs the flow to GDS, writes the views into ``build/views``,
+and then runs the whole sign-off run in both modes and our own scripts. Its
+rebuilt check compares the committed views with those just written, so the
+committed views must be those of the run of record.
 
 To prepare the release on the run of record, the committed views, the
 checksums and the scan hand-off are written again, and the figures of the

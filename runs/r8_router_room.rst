@@ -128,7 +128,7 @@ Detailed route to the router's end, run r8
 Run r8's global route database was then routed with the stock settings (up
 to 64 iterations, antenna repair after the route), fourteen threads, with
 the machine otherwise idle for the first 27 minutes and a CI run of eight
-threads sharing it for the last six:
+threads sharing it for the last five:
 
 =========  ==========  ===========
 Iteration  Elapsed     Violations
@@ -144,3 +144,116 @@ The stage took 33 minutes 7 seconds with pin access and the antenna check,
 at a peak of 22.1 GB, and ended with no violation and no antenna violation.
 The route has 908,946 um of wire (M2 138,297, M3 263,247, M4 292,724, M5
 88,941, M6 122,274, M7 3,462) and 1,264,861 vias.
+
+Finishing and the whole sign-off run, run r8
+--------------------------------------------
+
+The ECO rounds of ``make finish`` were started on the clean route. The shift
+round repaired 9 slew violations with 9 buffers, found no setup or hold
+violation, and marked 30 nets for routing. Its router, given those nets among
+the kept wires, assigned tracks to all 1,345,990 guides again and counted
+1,453,395 violations at its 30% mark and 3,207,445 at 80%, so it was
+stopped (see run r8e for the rounds as they now stand). Run r8 was finished
+without ECO rounds: fill cells, final report (12 minutes) and GDS (1 minute).
+
+Final report, extracted parasitics at both corners:
+
+=============================  =====================================
+Figure                         run r8
+=============================  =====================================
+cells (no taps, caps, fill)    114,226, of them 13,415 buffers
+cell area, utilization         19,359.5 um2, 60.7%
+SLVT share                     19.6%
+clk_core setup at SS           -8.0 ps, TNS -20.8 ps, 8 endpoints
+clk_core hold at FF            +3.5 ps
+rx_clk_0..3 setup, hold        +63.4 ps, +5.9 ps or more
+pclk setup, hold               +93.0 ps, +9.0 ps
+clk_core registers at SS       258.1 to 331.6 ps (73.5 ps spread)
+clk_core macros at SS          261.0 to 304.3 ps
+=============================  =====================================
+
+The whole sign-off run (``signoff run signoff/maia_mmb.toml -D variant=r8``,
+eight jobs, with the views of run r8 committed first) read:
+
+- passed: lock, size, placement, design, grid, equiv, bench, coverage,
+  macros, parasitics, corners, gatesim, power, mutants, exceptions,
+  constrained, sdc;
+- passed apart from a pending row with nothing left under it: rebuilt,
+  structure, crossings, lvs, ir (2.00% on VDD and 2.63% on VSS), routing;
+- open: slack (setup -8.0 ps at SS in func on 8 endpoints, the worst from
+  ``u_tracker/tag_write_entry[0]`` to the enable of ``u_cache/g_valid[0]``'s
+  clock gate; hold and removal pass in both modes), electrical (slew over
+  0.32 ns on 83 pins at SS, the worst 0.794 ns at ``u_lane3/_4868_/A2`` on the
+  ``scan_mode`` net), clocks (70.0 ps of clock slew at TT against 60 on 10 of
+  23,697 pins, nine of them on one leaf of ``u_wcb/g_entry[19]``'s mask gate),
+  drc (M7.W.2, the widest M7 of 0.64 um, at 84 places: the 1.088 um M7
+  straps; the other DRC items pass).
+
+The ``scan_mode`` net reaches every lane from its port. The flow holds it
+constant, so repair never buffered it, and sign-off judges its slew. The
+leaf behind the clock slew has nine flops spread 32 x 15 um, driven from a
+BUFx24 at its corner.
+
+ECO rounds, run r8e
+-------------------
+
+Run r8e takes run r8's fill-stage database through the ECO rounds as
+``flow/eco.tcl`` and ``make eco`` now run them: each mode's round frees
+``scan_en`` and ``scan_mode`` for the slew repair, and the last round
+destroys every signal net's wires and routes the block again. Eight threads,
+with run r8's sign-off run and a CI run sharing the machine.
+
+- Shift round (14 minutes 29 seconds): 10 slew violations repaired with 12
+  buffers, among them the ``scan_mode`` net's; no setup or hold violation;
+  38 nets touched, not routed.
+- Functional round (56 minutes): setup missed on 8 endpoints, 7 cells
+  resized, 3 of them up and 4 to a faster threshold voltage; 12 hold buffers
+  on 10 endpoints; 46 nets touched, then the wires of all 113,355 signal
+  nets destroyed and the block routed again: 26,648, 2,049, 824, 4 and 0
+  violations after iterations 0 to 4, no antenna violation.
+- Final report (15 minutes): 114,250 cells, 19,361.7 um2, setup -0.4 ps at
+  SS on 2 endpoints (TNS -0.5 ps), hold +5.4 ps at FF, clk_core registers
+  257.3 to 333.0 ps at SS.
+
+The functional round had repaired setup to +1.2 ps with the old wires, and
+the new route took 1.6 ps of it. The rounds now keep a setup margin of 10
+ps (``ECO_SETUP_MARGIN``).
+
+Threshold-voltage ECO and narrower M7 straps, run r8f
+-----------------------------------------------------
+
+``flow/eco_vt.tcl`` (``make eco-vt``, run by ``make finish`` after the final
+report) reads the final report's parasitics, repairs setup with a 5 ps
+margin by threshold-voltage swaps alone, and checks that no instance moved,
+changed its footprint, appeared or went away, so the route stands. Its first
+run crashed in the global router's callback on the first swap; with the
+global router's incremental mode opened around the repair it ran. On run
+r8e's database it swapped one cell and took setup at SS from -0.4 ps to
++12.1 ps, hold at FF staying +5.4 ps.
+
+Run r8f is that database with the power grid of ``flow/pdn.tcl`` built again
+(``pdngen -ripup``, then the grid with 0.64 um M7 straps), followed by the
+final report, the GDS and the views.
+
+Leaf clusters within 25 um, run r10 (tree only)
+-----------------------------------------------
+
+Run r10 builds the trees again on run r8's placed database with
+``-sink_clustering_max_diameter 25`` added, to judge the change at the tree
+stage before a routed run does. With placement parasitics and M5 clock
+wires:
+
+=============================  ================  ================
+Figure                         run r8            run r10
+=============================  ================  ================
+cells after the tree           113,480           113,657
+buffers                        12,669            12,888
+clk_core registers             266.4-342.6 ps    262.9-338.8 ps
+clk_core macros                273.1-316.8 ps    259.6-326.4 ps
+setup at SS, hold at FF        -4.0 / +9.6 ps    +15.8 / +8.0 ps
+=============================  ================  ================
+
+All of clk_core's sinks then spread over 79.2 ps (259.6 to 338.8 ps) at
+this stage, against 80 ps. Run r8's spread fell by 2.8 ps from the tree to
+the route, but this margin is small, and the routed figure is still to be
+read.

@@ -18,68 +18,62 @@ by `make doc-images`; the placed picture of run r6 (padded cells) is
 `doc/images/maia_mmb_placed.png`.*
 
 **Status: not signed off.** The RTL is frozen (commit 5f92e0a; see the plan,
-Floorplan). Run r3 took it to a routed and streamed database and through a
-whole sign-off run in both modes (`runs/signoff.csv`), which fails. Its
-detailed route was stopped after the router's first iteration, which takes
-an hour at this size, so that layout still has 42,737 router violations,
-2,171 shorts in the sign-off LVS, and routed timing of -33.5 ps (setup, SS)
-and -7.4 ps (hold, FF). The whole run also found 423 pins over the slew
-limit, IR drop of 3.2% (VDD) and 3.9% (VSS) at a tag macro against 3%, and
-hold and removal misses in the shift mode.
-
-Runs r4 to r6 went after those causes, each judged at global route and by
-the router's first iteration. Padding every cell made the router's pin access
-twenty times faster but left its first iteration as long and as dirty as
-before (run r4). Doubling the M7 straps in number and width brought the
-estimated drop at the tag macros to 2.0% and 2.6% (run r5). Leaving six
-complex gates out of synthesis cut the cells by 5% and the violations left by
-the router's first iteration by 24%, to 32,561 (run r6). The flow now also repairs with margins for the
-router, takes the shift mode's hold bounds where they are tighter, and runs
-ECO rounds under each mode after routing. No run after r3 has reached the
-router's end, so none of these has been judged by sign-off on a routed
-database yet. Every open item is listed with its figure and cause in
-`signoff/pending`.
+Floorplan). Run r8 routed it to the detailed router's end with no violation
+in 33 minutes: the clock trees' root nets now route with the default wire
+rule, and the grid joins the rails to the M5 straps with one cut a layer,
+which made the router's first iteration six and a half times faster than
+run r6's (see `runs/r8_router_room.rst`). Its whole sign-off run in both
+modes passes every check but four: setup at SS misses by 8.0 ps on 8
+endpoints (no ECO round had run), 83 pins on the constant `scan_mode` net
+are over the slew limit, 10 clock pins are over the clock slew limit at TT
+(70.0 ps against 60), and the 1.088 um M7 straps break the deck's widest M7.
+Routing, LVS, static drop (2.00% and 2.63%), crossings, structure, equivalence,
+gate simulation and the hold and removal budgets of both modes pass. The flow
+now frees the constant test ports for the ECO rounds' slew repair, keeps a
+setup margin there, swaps threshold voltages on the final parasitics
+(setup +12.1 ps after one swap, run r8f), keeps leaf clusters within 25 um,
+and draws 0.64 um M7 straps; sign-off has not yet judged those. Every open
+item is listed with its figure and cause in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that gave it (see `runs/`) and the commit of its
-sources. Every run from p5 on is of the frozen RTL (commit 5f92e0a); r2 has
-the hooks of commit 01bc560, r3 those of c72a5f4, and r3's whole sign-off run
-(`runs/signoff.csv`) is of commit 120743c's configuration. Run r3's route is
-one iteration of the detailed router, so its routed figures are of a layout
-with 42,737 router violations. Runs r5 and r6 stopped in the router's first
-iteration, so their latest figures are of global route.
+sources. Every run from p5 on is of the frozen RTL (commit 5f92e0a). Run r8
+is run r6's placed netlist (commit 1d36898) with the grid and tree settings
+of commit 672fd20, routed to the router's end, and its whole sign-off run is
+of that configuration; it had no ECO round. Run r3's figures, in
+`runs/signoff.csv`, are of a route stopped after one router iteration.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | clk_core period at SS, placed (WNS) | 1.25 ns, WNS -62 ps or better | +7.5 ps; +4.8 ps | p5, 5f92e0a; r6, 1d36898 |
-| setup at SS and hold at FF after the clock tree | met | +0.4 ps and +9.9 ps (`clk_core`); +17.0 ps and +9.5 ps | r2, 01bc560; r5, 6d44485 |
-| setup at SS and hold at FF, global route | met | +0.5 ps and +10 ps; +20.1 ps and +10.0 ps; +13.4 ps and +10.0 ps | r3, c72a5f4; r5, 6d44485; r6, 1d36898 |
-| routed setup at SS, func (WNS, TNS) | met | -33.5 ps, -0.703 ns on 49 endpoints | r3 sign-off |
-| routed hold at FF, func | met | -7.4 ps (one macro data pin) | r3 sign-off |
-| routed hold and removal, shift | met | -15.5 ps on 257 endpoints (hold, FF), -22.0 ps (removal, SS) | r3 sign-off |
-| rx_clk_0..3 and pclk, routed | met | setup +18.2 ps and hold +4.9 ps or more | r3, final report |
+| setup at SS and hold at FF after the clock tree | met | -4.0 ps and +9.6 ps (`clk_core`, placement parasitics) | r8, 672fd20 |
+| setup at SS and hold at FF, global route | met | +20.1 ps and +10.0 ps | r8, 672fd20 |
+| routed setup at SS, func (WNS, TNS) | met | -8.0 ps, -0.021 ns on 8 endpoints; +12.1 ps in the flow's timing after the ECO rounds and one threshold-voltage swap | r8 sign-off, 672fd20; r8f, d71663c |
+| routed hold at FF, func | met | +2.9 ps | r8 sign-off |
+| routed hold and removal, shift | met | met; hold +12.6 ps at FF | r8 sign-off |
+| rx_clk_0..3 and pclk, routed | met | setup +63.4 ps and hold +5.9 ps or more | r8, final report |
 | hit_cycles_per_line | 4.0 at most | 4.000 | r3 sign-off (bench) |
 | link_rx_gbps | 102.4 at least | 102.400 | r3 sign-off (bench) |
 | link_tx_gbps | 102.4 at least | 102.400 | r3 sign-off (bench) |
 | freeze within five cycles of a read that does not hit | every read | held in every run | bench assertion, 5f92e0a |
-| synthesized cells | 150,000 at most (1.5 x 100,000) | 113,711 (108,117 without the six complex gates) | r3 sign-off (r6, 1d36898) |
-| cells (no taps) | planned 130,000 to 140,000 | 117,796 routed; 114,322 at global route | r3; r6, 1d36898 |
-| utilization (cells and macros over the core) | 52% at synthesis | 52.1% synthesized, 58.1% routed | r3 (`make check-floorplan`) |
+| synthesized cells | 150,000 at most (1.5 x 100,000) | 108,117 (without the six complex gates) | r6, 1d36898 |
+| cells (no taps) | planned 130,000 to 140,000 | 114,226 routed | r8 |
+| utilization (cells over the free core) | 52% at synthesis | 60.7% routed | r8, final report |
 | aspect ratio | 1.4:1 | 1.400 | r3 (`make check-floorplan`) |
-| SLVT share | 25% of cells at most | 19.3% routed | r3 (`make check-floorplan`) |
-| mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | r3 sign-off, 5f92e0a |
-| line and branch coverage | 90% each | 98.2%, 98.2% | r3 sign-off, 5f92e0a |
-| clk_core insertion and skew at SS | 350 ps and 80 ps at most | 360.5 ps and 95.2 ps (76.2 ps at FF); 294.7 to 342.4 ps at the registers after the tree, placement parasitics | r3, `make clock-report`; r5, 6d44485 |
-| rx_clk_0..3 insertion and skew, pclk skew | 350 ps and 80 ps at most | 156.5 ps and 16.4 ps at most; 3.7 ps | r3, `make clock-report` |
-| clock slew at TT | 60 ps at most | 104.9 ps on 101 `u_wcb` clock pins | r3 sign-off |
+| SLVT share | 25% of cells at most | 19.6% routed | r8, final report |
+| mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | r3 sign-off, 5f92e0a; r8 sign-off passes |
+| line and branch coverage | 90% each | 98.2%, 98.2% | r3 sign-off, 5f92e0a; r8 sign-off passes |
+| clk_core insertion and skew at SS | 350 ps and 80 ps at most | 258.1 to 331.6 ps, 73.5 ps | r8, `make clock-report` |
+| rx_clk_0..3 insertion and skew, pclk skew | 350 ps and 80 ps at most | 177.7 ps and 15.2 ps at most; 8.0 ps | r8, `make clock-report` |
+| clock slew at TT | 60 ps at most | 70.0 ps on 10 of 23,697 clock pins (`u_wcb`) | r8 sign-off |
 | Gray buses: datapath and bit-to-bit skew | 1,000 ps and 300 ps at most | 120.5 ps and 91.4 ps at most (SS) | r3, `make gray-report` |
 | scan chains shift their pattern | all 32 | all 32, final netlist | r3, `make scan-shift` |
 | no control output unknown after reset | none | none | four-state check, 5f92e0a |
-| global route overflow to M7 | none | none | r3, c72a5f4 |
-| detailed route | clean | 42,737 router violations after one iteration; 32,561 after the first iteration | r3; r6, 1d36898 |
-| DRC, LVS | clean | 14 of 17 DRC items fail (99 of 494 windows); 2,171 shorts | r3 sign-off |
-| IR drop, static | 3% at most | 3.22% VDD, 3.87% VSS at `u_cache/u_tag2`; 2.01% and 2.58% estimated with the doubled M7 straps | r3 sign-off; r5 record, 6d44485 |
+| global route overflow to M7 | none | none | r8 |
+| detailed route | clean | clean after five iterations, 33 minutes | r8 |
+| DRC, LVS | clean | M7.W.2 at 84 places (1.088 um M7 straps), the rest clean; LVS clean | r8 sign-off |
+| IR drop, static | 3% at most | 2.00% VDD, 2.63% VSS; 2.34% and 2.72% estimated with the 0.64 um M7 straps | r8 sign-off; r8 record |
 | power at TT, workload | (reported) | 94.9 mW, of it 67.8 mW in the macros | r3 sign-off |
 
 ## Using the repository
@@ -107,7 +101,7 @@ Other targets:
 | `make fourstate` | the four-state reset check in Icarus |
 | `make cts`, `make route`, `make finish` | the clock trees, routing, and fill, ECO rounds in each mode, final report and GDS, in `build/flow` |
 | `make eco` | the ECO rounds alone on the fill stage's database: repair under the shift and then the functional constraints, then the whole block routed again |
-| `make signoff` | the whole level from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes into `build/signoff_full`, compared with `runs/signoff.csv`, and the project's own scripts below on the routed design (outside CI); not yet run end to end, since the detailed route takes longer than a session at this size |
+| `make signoff` | the whole level from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes into `build/signoff_full`, compared with `runs/signoff.csv`, and the project's own scripts below on the routed design (outside CI); not yet run end to end, expected to take about four and a half hours on fourteen threads |
 | `make signoff-checks` | the same views, sign-off run and own scripts on the final database of `FLOW_VARIANT` as it stands, without a flow step |
 | `make signoff-record` | `make signoff-checks` that also writes the run's figures into `runs/signoff.csv`, for the run of record only |
 | `make clock-report` | insertion and skew of every tree at SS and FF, over every register and macro clock pin |
