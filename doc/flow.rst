@@ -250,7 +250,16 @@ The last round then destroys every signal net's wires and routes the whole
 block again from the global route. Routing only the touched nets among the
 kept wires does not work with this router: given run r8's clean route and
 the 30 nets that the shift round had touched, it took up every guide again
-and counted 1.45 million violations at its 30% mark, and was stopped.
+and counted 1.45 million violations at its 30% mark, and was stopped. The
+functional round repairs setup with 10 ps of margin, since run r8e's new
+route took 1.6 ps of what the round had left.
+
+After the final report, ``make eco-vt`` (``flow/eco_vt.tcl``) reads the
+report's parasitics and repairs setup by threshold-voltage swaps alone,
+which keep every footprint and pin, so the route stands; the script fails if
+any instance moved, changed its footprint, appeared or went away. The final
+report and the GDS are then written again. On run r8e one swap took setup
+at SS from -0.4 ps to +12.1 ps.
 
 The final report (``flow/final_report.tcl``) reads the extracted parasitics
 once for each corner and writes the figures, the trees and the worst path of

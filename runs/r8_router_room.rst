@@ -173,11 +173,25 @@ clk_core macros at SS          261.0 to 304.3 ps
 =============================  =====================================
 
 The whole sign-off run (``signoff run signoff/maia_mmb.toml -D variant=r8``,
-eight jobs, with the views of run r8 committed first) read:
+eight jobs, with the views of run r8 committed first) took 110 minutes,
+sharing the machine with run r8e's ECO rounds and a CI run, and ended in
+``SIGNOFF FAIL``:
 
 - passed: lock, size, placement, design, grid, equiv, bench, coverage,
   macros, parasitics, corners, gatesim, power, mutants, exceptions,
-  constrained, sdc;
+  constrained, sdc, goals (the die of 46,875 um2);
+- failed: rtl. The final netlist did not match the RTL: 2,900 of 23,781
+  registers' next states differ (``u_cache.fill_drop_entry[0]`` and on),
+  the ``waddr_in[0]`` inputs of both WCB macros are unmatched, 40 registers
+  of the RTL (``u_lookup.a4_allocate_line[28]`` and on) and 4 of the netlist
+  (``u_cache.select_step[2]`` and three in ``u_csr``) have no partner, and
+  ``u_axi_if.arready_q`` is undecided. Run r3's netlist passed this check.
+  Run r8's netlist is run r6's synthesis without the six complex gates; the
+  equiv check (final against synthesized netlist) and gate simulation of
+  every bench run pass on it. Whether synthesis merged registers that the
+  check then cannot pair, or the netlist differs, has not been read yet;
+- failed: record, since ``runs/signoff.csv`` holds run r3's figures (cell
+  area 19,359 against 18,219 um2, power 101.4 against 94.9 mW);
 - passed apart from a pending row with nothing left under it: rebuilt,
   structure, crossings, lvs, ir (2.00% on VDD and 2.63% on VSS), routing;
 - open: slack (setup -8.0 ps at SS in func on 8 endpoints, the worst from
@@ -233,7 +247,9 @@ r8e's database it swapped one cell and took setup at SS from -0.4 ps to
 
 Run r8f is that database with the power grid of ``flow/pdn.tcl`` built again
 (``pdngen -ripup``, then the grid with 0.64 um M7 straps), followed by the
-final report, the GDS and the views.
+final report (15 minutes), the GDS and the views. Its final report gives
+setup +13.8 ps at SS and hold +5.4 ps at FF for clk_core, 114,250 cells, and
+clk_core registers at 257.2 to 332.4 ps at SS.
 
 Leaf clusters within 25 um, run r10 (tree only)
 -----------------------------------------------

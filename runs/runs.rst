@@ -57,4 +57,11 @@ r7     1d36898    5_1 global       +0.0190    0          +0.0100       0        
 r8     672fd20    GDS and whole    -0.0080    -0.021     +0.0035       0          0      114k   19,360      clean route in 33 minutes, five
                   sign-off run     (routed)              (FF, routed)                           (GRT)       router iterations (r8 record)
                   (no ECO)
+r8e    ab05146    GDS (ECO         -0.0004    -0.0005    +0.0054       0          0      114k   19,362      ECO rounds route the whole block
+                  rounds)          (routed)              (FF, routed)                           (routed)    again; setup margin needed (r8 record)
+r8f    d71663c    GDS and sign-    +0.0138    0          +0.0054       0          0      114k   19,362      VT swap, 0.64 um M7 straps
+                  off, layout      (routed)              (FF, routed)                           (routed)    (r8 record)
+                  checks
+r10    dbcf971    4_1 clock tree   +0.0158    0          +0.0080       \-         \-     114k   19,281      leaf clusters within 25 um
+                                   (tree)                (FF, tree)                             (tree)      (r8 record)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================
