@@ -257,7 +257,10 @@ route took 1.6 ps of what the round had left.
 After the final report, ``make eco-vt`` (``flow/eco_vt.tcl``) reads the
 report's parasitics and repairs setup by threshold-voltage swaps alone,
 which keep every footprint and pin, so the route stands; the script fails if
-any instance moved, changed its footprint, appeared or went away. The final
+any instance moved, changed its footprint, appeared or went away, or if any
+net lost its wires. The global router's incremental mode stays open through
+the swaps, since the resizer reports each swap to it, but it is not closed:
+closing it took the wires off the swapped cell's nets (run r8f). The final
 report and the GDS are then written again. On run r8e one swap took setup
 at SS from -0.4 ps to +12.1 ps.
 

@@ -39,15 +39,30 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [footprint $inst] [[$inst getMaster] getName]]
 }
 
+# Nets that have wires now, which must all keep them
+set wired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend wired $net
+  }
+}
+
 # The resizer reports each swap to the global router, which must be set up
 # for it: without it, the first swap crashed in GlobalRouter::addDirtyNet.
+# The incremental global route is not ended, since ending it takes the wires
+# off every net that a swapped cell touches (run r8f: two nets left open).
 source $::env(FASTROUTE_TCL)
 source flow/grt_pre.tcl
 global_route -start_incremental
 set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 repair_timing -setup -setup_margin $margin -sequence vt_swap -skip_last_gasp \
   -match_cell_footprint -repair_tns 100 -verbose
-global_route -end_incremental
+
+foreach net $wired {
+  if {[$net getWire] eq "NULL"} {
+    error "eco_vt: net [$net getName] lost its wires"
+  }
+}
 
 set swapped 0
 foreach inst [$block getInsts] {

@@ -242,8 +242,14 @@ margin by threshold-voltage swaps alone, and checks that no instance moved,
 changed its footprint, appeared or went away, so the route stands. Its first
 run crashed in the global router's callback on the first swap; with the
 global router's incremental mode opened around the repair it ran. On run
-r8e's database it swapped one cell and took setup at SS from -0.4 ps to
-+12.1 ps, hold at FF staying +5.4 ps.
+r8e's database it swapped one cell (``u_tracker/place14806``, a BUFx6f, to
+SLVT) and took setup at SS from -0.4 ps to +12.1 ps, hold at FF staying
++5.4 ps. Closing the incremental global route after the repair, however,
+took the wires off the two nets of the swapped buffer, which sign-off's LVS
+of run r8f found open. A test on run r8e's database showed the wires still
+there after the swap and gone after ``global_route -end_incremental``. The
+script now leaves the incremental route open and fails if any net loses its
+wires; run r8g is run r8f made with it.
 
 Run r8f is that database with the power grid of ``flow/pdn.tcl`` built again
 (``pdngen -ripup``, then the grid with 0.64 um M7 straps), followed by the
