@@ -426,9 +426,12 @@ eco:
 .PHONY: eco-vt
 eco-vt:
 	test -f $(RESULTS)/6_final.spef
-	$(ORFS) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt \
+	$(ORFS) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt_choose ECO_VT_STEP=choose \
 		ECO_ODB=$(abspath $(ECO_STAGE)) ECO_SPEF=$(abspath $(RESULTS))/6_final.spef \
-		ECO_SDC=constraints/func.sdc ECO_OUT=$(abspath $(RESULTS))/eco_vt.odb
+		ECO_SDC=constraints/func.sdc ECO_SWAPS=$(abspath $(RESULTS))/eco_vt_swaps.txt
+	$(ORFS) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt_apply ECO_VT_STEP=apply \
+		ECO_ODB=$(abspath $(ECO_STAGE)) ECO_SWAPS=$(abspath $(RESULTS))/eco_vt_swaps.txt \
+		ECO_OUT=$(abspath $(RESULTS))/eco_vt.odb
 	cp $(RESULTS)/eco_vt.odb $(ECO_STAGE)
 
 # Scan shift simulation of the final netlist

@@ -254,13 +254,13 @@ and counted 1.45 million violations at its 30% mark, and was stopped. The
 functional round repairs setup with 10 ps of margin, since run r8e's new
 route took 1.6 ps of what the round had left.
 
-After the final report, ``make eco-vt`` (``flow/eco_vt.tcl``) reads the
-report's parasitics and repairs setup by threshold-voltage swaps alone,
-which keep every footprint and pin, so the route stands; the script fails if
-any instance moved, changed its footprint, appeared or went away, or if any
-net lost its wires. The global router's incremental mode stays open through
-the swaps, since the resizer reports each swap to it, but it is not closed:
-closing it took the wires off the swapped cell's nets (run r8f). The final
+After the final report, ``make eco-vt`` (``flow/eco_vt.tcl``) repairs setup
+by threshold-voltage swaps alone, which keep every footprint and pin, so the
+route stands. It runs in two sessions: the first reads the report's
+parasitics, lets the resizer choose the swaps and writes them to a file; the
+second makes them with odb on the routed database and fails if any instance
+moved or changed its footprint, or if any net lost its wires. The resizer's
+own swaps took the wires off the swapped cell's nets (run r8f). The final
 report and the GDS are then written again. On run r8e one swap took setup
 at SS from -0.4 ps to +12.1 ps.
 

@@ -247,9 +247,23 @@ SLVT) and took setup at SS from -0.4 ps to +12.1 ps, hold at FF staying
 +5.4 ps. Closing the incremental global route after the repair, however,
 took the wires off the two nets of the swapped buffer, which sign-off's LVS
 of run r8f found open. A test on run r8e's database showed the wires still
-there after the swap and gone after ``global_route -end_incremental``. The
-script now leaves the incremental route open and fails if any net loses its
-wires; run r8g is run r8f made with it.
+there after an odb swap and gone after ``global_route -end_incremental``;
+without that call the resizer's own swap still took them off. The script
+now runs in two steps: the first chooses the swaps with the resizer and
+writes them to a file, and the second makes them with odb alone on the
+routed database and fails if any net loses its wires. Run r8g is run r8f
+made so: one swap chosen and made, every wired net kept its wires.
+
+Sign-off on run r8f, layout and timing checks (``--only`` lock, rebuilt,
+size, placement, structure, design, grid, crossings, lvs, macros,
+electrical, parasitics, slack, corners, gatesim, power, ir, routing, drc,
+clocks, sdc, constrained, exceptions, goals; ten jobs):
+
+- electrical, slack and drc now pass: no pin over the slew limit, setup and
+  hold met in both modes at every corner, and no M7 wider than 0.64 um;
+- lvs and parasitics fail on the two nets that the swap left open
+  (``u_tracker/net14805`` and ``u_tracker/net14809``), which run r8g routes.
+
 
 Run r8f is that database with the power grid of ``flow/pdn.tcl`` built again
 (``pdngen -ripup``, then the grid with 0.64 um M7 straps), followed by the
