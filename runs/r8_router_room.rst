@@ -293,3 +293,6 @@ All of clk_core's sinks then spread over 79.2 ps (259.6 to 338.8 ps) at
 this stage, against 80 ps. Run r8's spread fell by 2.8 ps from the tree to
 the route, but this margin is small, and the routed figure is still to be
 read.
+
+Run r8g's final report gives setup +12.0 ps at SS and hold +5.4 ps at FF
+for clk_core.

@@ -64,4 +64,6 @@ r8f    d71663c    GDS and sign-    +0.0138    0          +0.0054       0        
                   checks
 r10    dbcf971    4_1 clock tree   +0.0158    0          +0.0080       \-         \-     114k   19,281      leaf clusters within 25 um
                                    (tree)                (FF, tree)                             (tree)      (r8 record)
+r8g    64df2bc    GDS              +0.0120    0          +0.0054       0          0      114k   19,362      VT swaps made by odb: no net
+                                   (routed)              (FF, routed)                           (routed)    loses its wires (r8 record)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================

@@ -23,18 +23,18 @@ in 33 minutes: the clock trees' root nets now route with the default wire
 rule, and the grid joins the rails to the M5 straps with one cut a layer,
 which made the router's first iteration six and a half times faster than
 run r6's (see `runs/r8_router_room.rst`). Its whole sign-off run in both
-modes fails: the final netlist does not match the RTL in sign-off's rtl
-check (2,900 registers' next states; run r3's netlist passed it, and the
-cause is not yet read), setup at SS misses by 8.0 ps on 8 endpoints (no ECO
-round had run), 83 pins on the constant `scan_mode` net are over the slew
-limit, 10 clock pins are over the clock slew limit at TT (70.0 ps against
-60), and the 1.088 um M7 straps break the deck's widest M7. Routing, LVS,
-static drop (2.00% and 2.63%), crossings, structure, equivalence with the
-synthesized netlist, gate simulation and the hold and removal budgets of
-both modes pass. The flow now frees the constant test ports for the ECO
-rounds' slew repair, keeps a setup margin there, swaps threshold voltages
-on the final parasitics (setup +13.8 ps in the final report of run r8f),
-keeps leaf clusters within 25 um, and draws 0.64 um M7 straps. Every open
+modes fails. Routing, LVS, static drop (2.00% and 2.63%), crossings,
+structure, equivalence with the synthesized netlist, gate simulation and the
+hold and removal budgets of both modes pass. Setup at SS missed by 8.0 ps,
+83 pins on the constant `scan_mode` net were over the slew limit, and the
+1.088 um M7 straps broke the deck's widest M7; with the ECO rounds, one
+threshold-voltage swap and 0.64 um M7 straps (run r8f), sign-off's slack,
+electrical and DRC checks pass. Still open: the final netlist does not match
+the RTL in sign-off's rtl check (2,900 registers' next states on run r6's
+synthesis without the six complex gates, while run r3's netlist passes the
+same check; the cause is not yet read), and 10 clock pins are over the clock
+slew limit at TT (70.0 ps against 60), for which the tree now keeps leaf
+clusters within 25 um, not yet judged on a route. Every open
 item is listed with its figure and cause in `signoff/pending`.
 
 ## Targets and results
@@ -51,7 +51,7 @@ of that configuration; it had no ECO round. Run r3's figures, in
 | clk_core period at SS, placed (WNS) | 1.25 ns, WNS -62 ps or better | +7.5 ps; +4.8 ps | p5, 5f92e0a; r6, 1d36898 |
 | setup at SS and hold at FF after the clock tree | met | -4.0 ps and +9.6 ps (`clk_core`, placement parasitics) | r8, 672fd20 |
 | setup at SS and hold at FF, global route | met | +20.1 ps and +10.0 ps | r8, 672fd20 |
-| routed setup at SS, func (WNS, TNS) | met | -8.0 ps, -0.021 ns on 8 endpoints; +13.8 ps in the final report after the ECO rounds and one threshold-voltage swap | r8 sign-off, 672fd20; r8f, d71663c |
+| routed setup at SS, func (WNS, TNS) | met | -8.0 ps, -0.021 ns on 8 endpoints (no ECO round); met after the ECO rounds and one threshold-voltage swap, +12.0 ps in the final report | r8 sign-off, 672fd20; r8f sign-off (slack), r8g, 64df2bc |
 | routed hold at FF, func | met | +2.9 ps | r8 sign-off |
 | routed hold and removal, shift | met | met; hold +12.6 ps at FF | r8 sign-off |
 | rx_clk_0..3 and pclk, routed | met | setup +63.4 ps and hold +5.9 ps or more | r8, final report |
@@ -74,7 +74,7 @@ of that configuration; it had no ECO round. Run r3's figures, in
 | no control output unknown after reset | none | none | four-state check, 5f92e0a |
 | global route overflow to M7 | none | none | r8 |
 | detailed route | clean | clean after five iterations, 33 minutes | r8 |
-| DRC, LVS | clean | M7.W.2 at 84 places (1.088 um M7 straps), the rest clean; LVS clean | r8 sign-off |
+| DRC, LVS | clean | M7.W.2 at 84 places (1.088 um M7 straps), the rest clean, LVS clean; DRC clean with 0.64 um straps | r8 sign-off; r8f sign-off (drc) |
 | IR drop, static | 3% at most | 2.00% VDD, 2.63% VSS; 2.34% and 2.72% estimated with the 0.64 um M7 straps | r8 sign-off; r8 record |
 | power at TT, workload | (reported) | 94.9 mW, of it 67.8 mW in the macros | r3 sign-off |
 
