@@ -75,7 +75,7 @@ of that configuration; it had no ECO round. Run r3's figures, in
 | global route overflow to M7 | none | none | r8 |
 | detailed route | clean | clean after five iterations, 33 minutes | r8 |
 | DRC, LVS | clean | M7.W.2 at 84 places (1.088 um M7 straps), the rest clean, LVS clean; DRC clean with 0.64 um straps | r8 sign-off; r8f sign-off (drc) |
-| IR drop, static | 3% at most | 2.00% VDD, 2.63% VSS; 2.34% and 2.72% estimated with the 0.64 um M7 straps | r8 sign-off; r8 record |
+| IR drop, static | 3% at most | 2.00% VDD, 2.63% VSS; 2.34% and 2.76% with the 0.64 um M7 straps | r8 sign-off; r8f sign-off (ir) |
 | power at TT, workload | (reported) | 94.9 mW, of it 67.8 mW in the macros | r3 sign-off |
 
 ## Using the repository
