@@ -263,7 +263,12 @@ clocks, sdc, constrained, exceptions, goals; ten jobs):
   hold met in both modes at every corner, and no M7 wider than 0.64 um;
 - ir passes with the narrower straps: 2.34% on VDD and 2.76% on VSS;
 - lock, rebuilt (the views of run r8f), size, placement, structure, design,
-  grid, crossings, macros, corners, gatesim and power pass;
+  grid, crossings, macros, corners, gatesim, power, exceptions, constrained
+  and sdc pass;
+- clocks stays open: 70.7 ps of clock slew at TT on the same 10 pins, since
+  run r8f keeps run r8's tree;
+- routing had not ended when this record was written, and is expected to
+  fail on the two open nets;
 - lvs and parasitics fail on the two nets that the swap left open
   (``u_tracker/net14805`` and ``u_tracker/net14809``), which run r8g routes.
 
@@ -298,5 +303,5 @@ the route, but this margin is small, and the routed figure is still to be
 read.
 
 Run r8g's final report gives setup +12.0 ps at SS and hold +5.4 ps at FF
-for clk_core, and sign-off's lvs check passes on it (7 of 7 items), so the
-two nets are routed again.
+for clk_core, and sign-off's lvs and parasitics checks pass on it (7 of 7
+and 3 of 3 items), so the two nets keep their wires.
