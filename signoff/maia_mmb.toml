@@ -1,6 +1,12 @@
 # Maia-MMB sign-off, flat, ASAP7
 include = "signoff/maia_mmb.limits.toml"
 design = "design.json"
+# Every tool's time-out tripled. Run r8's whole sign-off run shared the
+# machine with its own checks and took 6,084 s for the rtl check, which then
+# read the RTL a second time in its optimised form and paired 40 registers
+# fewer; run r3's netlist, whose registers carry the same names, passed the
+# same check in 2,064 s alone.
+patience = 3
 
 # The flow variant whose results are judged (-D variant=NAME)
 [vars]
