@@ -16,10 +16,11 @@
 # violations that run r3's router left after its first iteration were on
 # them, 1,729 of those on M4 (run r8 record).
 #
-# Leaf clusters span 25 um at most: run r8's sign-off found 70.0 ps of clock
-# slew at TT against 60 on 10 pins, nine of them on one leaf of a WCB mask
-# gate whose flops spread 32 x 15 um from the BUFx24 at its corner. Not yet
-# judged by a run.
+# Leaf clusters span 25 um at most, and cts_post.tcl moves each leaf buffer
+# to its sinks' centroid: run r8's sign-off found 70.0 ps of clock slew at TT
+# against 60 on 10 pins, nine of them on one leaf of a WCB mask gate whose
+# buffer stood on the far side of a WCB macro from its flops. Not yet judged
+# by a routed run.
 
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
