@@ -377,7 +377,7 @@ signoff: finish
 # The same on the final database of FLOW_VARIANT as it stands, with no flow step
 signoff-checks:
 	status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
+	if [ -z "$(VIEWS_BUILT)" ]; then $(MAKE) --no-print-directory views || status=1; fi; \
 	signoff run signoff/$(DESIGN).toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(NUM_CORES) \
 		$(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb \
@@ -391,11 +391,14 @@ signoff-checks:
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
-# The same, writing the run's figures into runs/signoff.csv: only for the run
-# of record, since every other run is compared with that file
+# The same, writing the run's figures into runs/signoff.csv and its views into
+# views/: only for the run of record, since every other run is compared with
+# that file and those views
 .PHONY: signoff-record
 signoff-record:
-	$(MAKE) --no-print-directory signoff-checks SIGNOFF_RECORD=--record
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views-commit
+	$(MAKE) --no-print-directory signoff-checks SIGNOFF_RECORD=--record VIEWS_BUILT=1
 
 # ---------------------------------------------------------------------------
 # ECO rounds on the fill stage's database, one session a mode, each
