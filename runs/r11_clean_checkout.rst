@@ -1,0 +1,77 @@
+Run r11: the flow and the run of record from a clean checkout
+=============================================================
+
+Two causes read before the run, then run r11 itself: the whole flow from a
+clean checkout (``make finish``, then ``make signoff-record``), fourteen
+threads pinned (``NUM_CORES=14``), in a build folder that started empty.
+
+The rtl check on run r8g's netlist, alone
+-----------------------------------------
+
+Run r8's whole sign-off run failed its rtl check (2,900 registers' next
+states differ, 40 RTL registers without a partner). Read against run r3's
+pass:
+
+- The synthesized netlists of runs r3 and r6 hold the same 23,734 registers
+  under the same names, save three of ``u_csr`` that Yosys numbers
+  (``_5268_`` to ``_5270_`` against ``_4946_`` to ``_4948_``). The final
+  netlists of runs r3 and r8 differ only in those three names and in which
+  ``u_rob`` ticket gates have a split copy. Both lack ``a4_allocate_line``,
+  which synthesis merged into ``a4_write_line`` in both.
+- The fan-in of the WCB macros' ``waddr_in[0]``, the one macro input that
+  the check called different, is the same logic in runs r3 and r8 (the
+  merge position from ``merge_index[0]``, ``holder_position[0]`` and
+  ``holder_position[2]``).
+- In run r8, the check took 6,084 s, sharing the machine with the rest of the
+  whole run, and read the RTL a second time in its optimised form
+  (``rtl/read_slang-optimised`` in its folder) an hour after the first read;
+  run r3's check, alone, took 2,064 s and read the RTL once.
+
+Sign-off's overview says that ``patience`` multiplies every tool's time-out.
+With ``patience = 3`` in ``signoff/maia_mmb.toml`` (commit 6f6d5d1), the rtl
+check alone on run r8g's final netlist passes every item in 1,865 s: 309 of
+309 outputs, 23,729 of 23,877 registers' next states (148 rest on 20,000
+random cycles), 23,762 registers' clocks and resets, 1,146 of 1,146 macro
+inputs, and no difference in 64 random runs of 20,000 cycles. The only
+failing item was the pending row itself, which is now removed. Whether the
+check passes inside a whole run with the longer time-outs is for run r11 to
+show.
+
+Leaf buffers across the WCB macros (run r10m, tree only)
+-------------------------------------------------------
+
+Run r8f's 70.7 ps of clock slew at TT (10 pins) was reproduced in an own
+timing session on its database (the same pins, 66.6 to 70.7 ps). Nine of them
+are the sinks of one leaf net of ``u_wcb/g_entry[19]``'s mask gate:
+
+- the leaf buffer (BUFx24) drives 17.7 fF with 10.5 ps of slew at its output,
+  and the sinks see 65.9 ps after 19.6 ps of wire delay;
+- the buffer stands at x = 129 um, west of the WCB macro ``u_wcb_hi``
+  (x = 134.7 to 143.0 um, y = 146.9 to 180.5 um), and its nine flops east
+  of it (x = 151 to 161 um); the routed leaf wire runs south on M3 to
+  y = 144.6 um, round the macro's end, and back north on M3 and M4;
+- the gate's 64 mask flops lie on both sides of both WCB macros, and the
+  tree builder leaves each leaf buffer near its branch point, which for this
+  leaf lies between the macros.
+
+Run r10's tree (leaf clusters within 25 um) keeps that buffer at the same
+place, and 298 leaf buffers over 10 um from their sinks' centroid, the
+worst 35.4 um. Run r10m moves each of them to its sinks' centroid on run
+r10's tree database and legalizes (``detailed_placement``); with placement
+parasitics (default wire model):
+
+==========================================  ==================  ==================
+Figure                                      run r10 (as built)  run r10m (moved)
+==========================================  ==================  ==================
+leaf buffers over 10 um from the centroid   298                 1
+clk_core registers, SS                      297.5-401.3 ps      297.5-400.9 ps
+clk_core registers, mean                    349.7 ps            350.6 ps
+clk_core setup at SS                        -21.6 ps            -22.0 ps
+==========================================  ==================  ==================
+
+The latencies here are higher than run r10's own report, since this session
+used the default wire model and not the tree stage's M5 clock wires; the
+comparison is between the two columns. ``flow/cts_post.tcl`` now makes the
+move after the tree (commit 649ee40). The g_entry[19] leaf buffer then
+stands at x = 157 um, beside its flops; the net above it, driven by a
+BUFx24 with four loads, crosses the macro instead.
