@@ -1,4 +1,4 @@
-.. |run| replace:: r3
+.. |run| replace:: r8g
 
 Integration notes
 =================
@@ -9,14 +9,19 @@ team needs to place, feed and time a copy. Ports and their behaviour are in the
 interface chapter, the views and their checksums in the release notes, and the
 scan chains in the scan hand-off.
 
-Every figure here is of run |run| and names the report that gave it. Run
-|run| was routed for one iteration of the detailed router only, so its routed
-figures are of a layout that still has router violations, and they will move
-once the run of record is routed to the end. The views committed under
-``views/`` are already those of run r8f, routed to the router's end; the
-figures below have not yet been measured again on it. To swap the figures for another
-run, we run the commands named below with ``FLOW_VARIANT`` set to it, copy the
-numbers into the tables and change the run at the top of this file.
+Every figure here names the run and the report that gave it. Most are of
+run |run|: run r8's route (routed to the detailed router's end with no
+violation) after the ECO rounds, one threshold-voltage swap and the grid
+with 0.64 um M7 straps, measured with the parasitics that sign-off extracted
+from it. Power is of run r8's whole sign-off run, whose layout differs from
+run |run|'s by the ECO rounds' cells, and the static drop is of run r8f, whose
+grid is run |run|'s. The views committed under ``views/`` are those of run
+r8f, which differs from run |run| by one buffer's threshold voltage. Run
+|run| is not the run of record: its tree predates the leaf buffers' move
+(see the flow chapter), so its clock figures will move a little once the
+run of record is measured. To swap the figures for another run, we run the
+commands named below with ``FLOW_VARIANT`` set to it, copy the numbers into
+the tables and change the run at the top of this file.
 
 Views
 -----
@@ -61,7 +66,7 @@ corner to the pin's centre (run |run|, ``make port-budget``):
 Clock pin      Edge    Layer  Position
 =============  ======  =====  =================
 ``clk_core``   north   M5     x = 128.076 um
-``pclk``       north   M5     x = 44.364 um
+``pclk``       north   M5     x = 36.396 um
 ``rx_clk_0``   west    M4     y = 149.388 um
 ``rx_clk_1``   west    M4     y = 104.268 um
 ``rx_clk_2``   west    M4     y = 87.084 um
@@ -83,8 +88,8 @@ The block's supply pins are its M7 straps, which run north to south from y =
 ======  =======  ======  =========  ==========================  ==========
 Net     Layer    Straps  Width      First and last strap (x)    Pitch
 ======  =======  ======  =========  ==========================  ==========
-VDD     M7       23      0.544 um   9.560 and 247.160 um        10.8 um
-VSS     M7       24      0.544 um   4.160 and 252.560 um        10.8 um
+VDD     M7       46      0.640 um   6.860 and 249.860 um        5.4 um
+VSS     M7       47      0.640 um   4.160 and 252.560 um        5.4 um
 ======  =======  ======  =========  ==========================  ==========
 
 No net of the block uses M8 or above, so the chip's M8 and M9 grid may run over
@@ -95,7 +100,7 @@ The static drop was analysed with the grid fed only at those crossings. We
 assumed chip M8 strap pairs every 50 um running east to west, with VDD at y =
 16.8, 66.8, 116.8 and 166.8 um and VSS 5.4 um above each, and a source point at
 every crossing of such a strap with a block M7 strap of the same net. On the
-straps of run |run| that gave 92 source points on VDD and 96 on VSS. The specification's limit of 3% static
+straps of run |run| that gives 184 source points on VDD and 188 on VSS. The specification's limit of 3% static
 drop is the block's own, measured from those points to the cell rails. The drop
 of the chip grid above M7 and of the bumps is the chip's and comes on top, and a
 chip grid with a wider M8 pitch than 50 um will see more drop inside the block.
@@ -103,64 +108,64 @@ chip grid with a wider M8 pitch than 50 um will see more drop inside the block.
 =====  ================  =========================  =======  =======================
 Rail   Static drop       Worst place                Limit    Source
 =====  ================  =========================  =======  =======================
-VDD    3.22% (22.5 mV)   ``u_cache/u_tag2`` macro   3%       sign-off of run |run|
-VSS    3.87% (27.1 mV)   ``u_cache/u_tag2`` macro   3%       sign-off of run |run|
+VDD    2.34% (16.4 mV)   ``u_cache/u_tag2`` macro   3%       sign-off of run r8f
+VSS    2.76% (19.3 mV)   ``u_cache/u_tag2`` macro   3%       sign-off of run r8f
 =====  ================  =========================  =======  =======================
 
-Both rails miss the limit at the tag block, which needs more straps or cuts
-over it. This is an open item of the release.
+Both rails meet the limit. The tag block, whose macros draw their current
+through the straps above them, stays the worst place on both.
 
-Sign-off's power check of run |run| gave 94.9 mW at TT for the bench's workload
+Sign-off's power check of run r8 gave 101.4 mW at TT for the bench's workload
 at the 1.25 ns period. The check's table of power by instance, from the same
-activity, adds up to 58.9 mW. Of that, 27.0 mW is in the cells and 31.8 mW is
-what the macros' Liberty views give. The whole run's 94.9 mW is that sum plus
+activity, adds up to 65.4 mW. Of that, 33.5 mW is in the cells and 31.9 mW is
+what the macros' Liberty views give. The whole run's 101.4 mW is that sum plus
 the specification's figures for the macros, 36.0 mW for the twelve (5 mW a
 fakeram_256x128, 3 mW a fakeram_256x64 and a fakeregfile_128x64, 1 mW a
-fakeram7_64x28), so 67.8 mW of it is counted in the macros. By unit, the table
-of run |run| (sign-off's IR check on the final database, power step) gives:
+fakeram7_64x28), so 67.9 mW of it is counted in the macros. By unit, the table
+of run r8 (sign-off's power check, ``power/instances.tsv``) gives:
 
 ================  ====================  ======================
 Unit              Cells                 Macros, Liberty views
 ================  ====================  ======================
-``u_cache``       1.23 mW               18.30 mW
-``u_wcb``         1.65 mW               8.91 mW
+``u_cache``       1.25 mW               18.34 mW
+``u_wcb``         1.65 mW               8.93 mW
 ``u_rob``         2.99 mW               4.63 mW
-``u_deskew``      1.28 mW
-``u_tracker``     1.26 mW
-``u_link_tx``     1.13 mW
-``u_axi_if``      0.75 mW
-``u_lane0..3``    0.48 to 0.69 mW each
-``u_crc_check``   0.54 mW
-``u_lookup``      0.49 mW
+``u_deskew``      1.34 mW
+``u_tracker``     1.30 mW
+``u_link_tx``     1.14 mW
+``u_axi_if``      0.73 mW
+``u_lane0..3``    0.51 to 0.71 mW each
+``u_crc_check``   0.53 mW
+``u_lookup``      0.50 mW
 ``u_csr``         0.40 mW
 ``u_prefetch``    0.37 mW
-``u_link_rx``     0.30 mW
-top level         12.28 mW
-Total             27.03 mW              31.84 mW
+``u_link_rx``     0.31 mW
+top level         18.47 mW
+Total             33.46 mW              31.90 mW
 ================  ====================  ======================
 
-The top level holds the upper levels of the clock trees, which are SLVT, and the
-port buffers. The SLVT cells take 13.7 mW of the cells' 27.0 mW. The split is to
-be taken again from the whole sign-off run of the run of record, since the table
-that it comes from is not kept with the run's committed figures.
+The top level holds the upper levels of the clock trees, which are SLVT, the
+hold buffers and the port buffers. The SLVT cells take 19.8 mW of the cells'
+33.5 mW. The split is to be taken again from the whole sign-off run of the
+run of record.
 
 Leakage does not depend on the workload, and ``make leakage-report`` reads it at
-TT (0.7 V, 25 C) from the kit's typical Liberty. For run |run| it gives 474.2 uW
+TT (0.7 V, 25 C) from the kit's typical Liberty. For run |run| it gives 659.5 uW
 in the cells and 1,546.8 uW in the twelve macros, whose Liberty views give every
-macro the same placeholder of 128.9 uW. The SLVT cells are 19.3% of the cells
-and leak 82.5% of the cells' leakage:
+macro the same placeholder of 128.9 uW. The SLVT cells are 19.6% of the cells
+and leak 87.4% of the cells' leakage:
 
 ===========  ============  =====================  ====================
 Threshold    Cells         Leakage at TT          Share of the cells'
 ===========  ============  =====================  ====================
-LVT          34,451        78.8 uW                16.6%
-RVT          60,660        4.4 uW                 0.9%
-SLVT         22,685        391.1 uW               82.5%
+LVT          34,297        78.9 uW                12.0%
+RVT          57,590        4.5 uW                 0.7%
+SLVT         22,363        576.2 uW               87.4%
 Macros       12            1,546.8 uW
-Total                      2,021.0 uW
+Total                      2,206.3 uW
 ===========  ============  =====================  ====================
 
-Eight bridges therefore add 16.2 mW of leakage at TT to the chip. Of that, 3.8
+Eight bridges therefore add 17.7 mW of leakage at TT to the chip. Of that, 5.3
 mW is in the cells and 12.4 mW is the macros' placeholder, which the chip team
 should replace by the leakage of its real SRAMs. By unit, the leakage of run
 |run| at TT is:
@@ -168,20 +173,20 @@ should replace by the leakage of its real SRAMs. By unit, the leakage of run
 ================  ====================  ===========
 Unit              Cells                 Macros
 ================  ====================  ===========
-``u_cache``       16.5 uW               1,031.2 uW
-``u_rob``         44.4 uW               257.8 uW
-``u_wcb``         34.3 uW               257.8 uW
-``u_tracker``     32.3 uW
-``u_link_tx``     17.8 uW
-``u_crc_check``   16.2 uW
-``u_deskew``      15.4 uW
-``u_lane0..3``    9.6 to 11.9 uW each
-``u_prefetch``    9.8 uW
-``u_axi_if``      9.1 uW
-``u_lookup``      6.9 uW
-``u_csr``         6.2 uW
-``u_link_rx``     2.0 uW
-top level         221.2 uW
+``u_cache``       18.1 uW               1,031.2 uW
+``u_rob``         43.0 uW               257.8 uW
+``u_wcb``         35.1 uW               257.8 uW
+``u_tracker``     32.5 uW
+``u_link_tx``     18.0 uW
+``u_crc_check``   16.3 uW
+``u_deskew``      13.4 uW
+``u_lane0..3``    10.4 to 12.5 uW each
+``u_prefetch``    8.4 uW
+``u_axi_if``      7.6 uW
+``u_csr``         6.1 uW
+``u_lookup``      5.9 uW
+``u_link_rx``     2.1 uW
+top level         407.9 uW
 ================  ====================  ===========
 
 Clocks
@@ -194,37 +199,39 @@ done toggles, the resets) or data held stable while such a synchronizer's
 output selects or loads it.
 
 The trees reach the registers and macros as below (run |run|, ``make
-clock-report`` on the final database with the flow's extracted parasitics). The
+clock-report`` on the final database with the parasitics that sign-off
+extracted for each corner). The
 arrivals count from a BUFx4 driving the clock pin, as the specification times
 every port. Insertion is the latest arrival and skew the spread over all sinks.
 
 =============  ======  ==================  =========  ==================  =========  ==============
 Clock          Sinks   Arrival at SS       Skew, SS   Arrival at FF       Skew, FF   Limit at SS
 =============  ======  ==================  =========  ==================  =========  ==============
-``clk_core``   19,066  265.3 to 360.5 ps   95.2 ps    173.9 to 250.1 ps   76.2 ps    350 / 80 ps
-``rx_clk_0``   1,122   140.3 to 150.6 ps   10.3 ps    88.6 to 99.2 ps     10.6 ps    350 / 80 ps
-``rx_clk_1``   1,122   138.4 to 150.6 ps   12.2 ps    87.1 to 98.8 ps     11.6 ps    350 / 80 ps
-``rx_clk_2``   1,122   139.5 to 154.3 ps   14.9 ps    87.1 to 100.6 ps    13.5 ps    350 / 80 ps
-``rx_clk_3``   1,122   140.2 to 156.5 ps   16.4 ps    88.0 to 102.5 ps    14.5 ps    350 / 80 ps
-``pclk``       155     67.0 to 70.7 ps     3.7 ps     42.1 to 45.9 ps     3.8 ps     80 ps skew
+``clk_core``   19,066  257.2 to 332.4 ps   75.2 ps    169.0 to 233.4 ps   64.4 ps    350 / 80 ps
+``rx_clk_0``   1,122   143.9 to 156.4 ps   12.5 ps    95.3 to 106.8 ps    11.6 ps    350 / 80 ps
+``rx_clk_1``   1,122   147.6 to 157.7 ps   10.1 ps    98.0 to 108.4 ps    10.4 ps    350 / 80 ps
+``rx_clk_2``   1,122   160.2 to 175.1 ps   14.9 ps    103.7 to 118.4 ps   14.7 ps    350 / 80 ps
+``rx_clk_3``   1,122   166.6 to 177.4 ps   10.7 ps    110.2 to 120.8 ps   10.6 ps    350 / 80 ps
+``pclk``       155     68.5 to 76.1 ps     7.7 ps     45.2 to 53.2 ps     8.0 ps     80 ps skew
 =============  ======  ==================  =========  ==================  =========  ==============
 
-The ``clk_core`` tree misses both limits at SS, which is an open item of the
-release. The receive trees and ``pclk`` meet theirs.
+Every tree meets its limits at SS, ``clk_core`` with 17.6 ps of insertion
+and 4.8 ps of skew to spare.
 
 The Liberty models carry each tree's insertion in their clock tree arcs, which
 count from an ideal edge at the pin because the models are written without a
-driving cell. For run |run| they give these rising-edge values (``make views``):
+driving cell. For run r8f, whose views are the committed ones, they give these
+rising-edge values, the first entry of each table (``make views``):
 
 =============  =====================  =====================
 Clock          Tree at SS, min/max    Tree at FF, min/max
 =============  =====================  =====================
-``clk_core``   222.7 / 320.8 ps       152.4 / 229.4 ps
-``rx_clk_0``   117.3 / 133.2 ps       76.8 / 89.8 ps
-``rx_clk_1``   116.6 / 134.1 ps       76.0 / 89.8 ps
-``rx_clk_2``   115.7 / 135.9 ps       75.2 / 90.8 ps
-``rx_clk_3``   116.2 / 138.0 ps       75.9 / 92.7 ps
-``pclk``       53.0 / 60.4 ps         34.9 / 40.4 ps
+``clk_core``   210.0 / 289.7 ps       145.2 / 211.5 ps
+``rx_clk_0``   118.1 / 135.8 ps       81.3 / 95.8 ps
+``rx_clk_1``   120.9 / 136.8 ps       83.8 / 97.2 ps
+``rx_clk_2``   124.7 / 144.6 ps       86.8 / 104.2 ps
+``rx_clk_3``   128.6 / 146.8 ps       92.3 / 106.7 ps
+``pclk``       49.7 / 61.4 ps         35.3 / 45.5 ps
 =============  =====================  =====================
 
 The chip should build the trees that feed ``clk_core`` and ``rx_clk_i`` so that
@@ -243,29 +250,29 @@ an output must be at the pin its budget before the next edge. Every input is
 timed with a BUFx4_ASAP7_75t_L driver and every output with a 10 fF load.
 
 The slack is what is left inside the block with those budgets (run |run|,
-``make port-budget``, with the flow's extracted parasitics and the functional
+``make port-budget``, with sign-off's extracted parasitics and the functional
 mode's constraints as sign-off reads them). Setup is at SS and hold at FF.
 
 ================  ============  ===========  =====================  ===========  ==========
 Ports             Direction     Clock        Budget (min / max)     Setup, SS    Hold, FF
 ================  ============  ===========  =====================  ===========  ==========
-PHY receive       in            rx_clk_i     150 / 1,250 ps         +1,062.1 ps  +135.2 ps
-PHY transmit      out           clk_core     0 / 560 ps             +400.7 ps    +59.1 ps
-AXI4              in            clk_core     0 / 500 ps             +29.0 ps     +8.9 ps
-AXI4              out           clk_core     0 / 500 ps             +59.5 ps     +45.1 ps
-``freeze``        out           clk_core     0 / 680 ps             +320.9 ps    +87.4 ps
-APB               in            pclk         0 / 4,000 ps           +5,162.1 ps  +17.7 ps
-APB               out           pclk         0 / 4,000 ps           +5,440.2 ps  +49.9 ps
-``scan_in``       in            chain's      0 / 40% of period      +440.9 ps    +4.3 ps
-``scan_out``      out           chain's      0 / 40% of period      +379.8 ps    +59.2 ps
-resets            in            own domain   1,000 ps at most       +415.7 ps    no check
+PHY receive       in            rx_clk_i     150 / 1,250 ps         +982.3 ps    +161.1 ps
+PHY transmit      out           clk_core     0 / 560 ps             +394.9 ps    +55.8 ps
+AXI4              in            clk_core     0 / 500 ps             +39.4 ps     +7.4 ps
+AXI4              out           clk_core     0 / 500 ps             +39.4 ps     +55.7 ps
+``freeze``        out           clk_core     0 / 680 ps             +313.0 ps    +92.8 ps
+APB               in            pclk         0 / 4,000 ps           +5,182.5 ps  +11.8 ps
+APB               out           pclk         0 / 4,000 ps           +5,466.4 ps  +51.4 ps
+``scan_in``       in            chain's      0 / 40% of period      +384.2 ps    +9.2 ps
+``scan_out``      out           chain's      0 / 40% of period      +413.3 ps    +56.1 ps
+resets            in            own domain   1,000 ps at most       +384.5 ps    no check
 ================  ============  ===========  =====================  ===========  ==========
 
-The worst AXI4 output path is the one combinational arc of the block, from
-``axi_arvalid`` to ``axi_awready``, which is low in a cycle in which a read
-address is taken. Between the two budgets of 500 ps that path has 210 ps inside
-the block at SS, after the 40 ps of setup uncertainty, and it leaves 59.5 ps of
-them.
+The worst AXI4 input and output path is the one combinational arc of the
+block, from ``axi_arvalid`` to ``axi_awready``, which is low in a cycle in
+which a read address is taken. Between the two budgets of 500 ps that path has
+210 ps inside the block at SS, after the 40 ps of setup uncertainty, and it
+leaves 39.4 ps of them.
 
 Eight AXI4 inputs are unread (``axi_araddr[3:0]`` and ``axi_awaddr[3:0]``), two
 AXI4 outputs are constant (``axi_bresp[0]`` and ``axi_rresp[0]``) and 16 APB
@@ -280,19 +287,19 @@ Each lane passes a 5-bit Gray write pointer from its receive clock into
 launching register's clock pin to the first synchronizer stage, and the
 bit-to-bit skew is the spread of the bits' arrivals at that stage, clock
 latency included. The limits are 1,000 ps of datapath and 300 ps of skew (run
-|run|, ``make gray-report`` with the flow's extracted parasitics):
+|run|, ``make gray-report`` with sign-off's extracted parasitics):
 
 =======================  ==================  ============  ==================  ============
 Bus                      Datapath, SS        Skew, SS      Datapath, FF        Skew, FF
 =======================  ==================  ============  ==================  ============
-lane 0 write pointer     108.9 ps            59.6 ps       57.7 ps             33.6 ps
-lane 0 read pointer      117.4 ps            87.0 ps       60.2 ps             49.4 ps
-lane 1 write pointer     120.2 ps            71.8 ps       61.7 ps             37.6 ps
-lane 1 read pointer      120.5 ps            91.4 ps       61.4 ps             51.2 ps
-lane 2 write pointer     118.4 ps            70.0 ps       60.9 ps             37.1 ps
-lane 2 read pointer      110.0 ps            77.7 ps       56.9 ps             44.6 ps
-lane 3 write pointer     108.1 ps            58.8 ps       55.0 ps             30.8 ps
-lane 3 read pointer      109.6 ps            79.7 ps       57.0 ps             47.0 ps
+lane 0 write pointer     116.4 ps            68.9 ps       60.4 ps             38.6 ps
+lane 0 read pointer      110.6 ps            86.1 ps       57.5 ps             52.1 ps
+lane 1 write pointer     111.6 ps            63.2 ps       59.3 ps             36.6 ps
+lane 1 read pointer      110.0 ps            81.1 ps       57.2 ps             48.4 ps
+lane 2 write pointer     125.7 ps            78.8 ps       64.8 ps             42.5 ps
+lane 2 read pointer      114.3 ps            87.0 ps       59.0 ps             50.7 ps
+lane 3 write pointer     102.6 ps            57.2 ps       53.3 ps             32.6 ps
+lane 3 read pointer      109.6 ps            82.4 ps       57.1 ps             49.6 ps
 =======================  ==================  ============  ==================  ============
 
 All eight buses meet both limits at both corners.
@@ -305,20 +312,19 @@ any time without a clock. The block synchronizes assertion and release itself,
 so the chip only has to keep a reset low for at least four edges of the domain's
 clock. In the functional mode the reset ports reach only the synchronizers'
 first two flops, with a bound of 1,000 ps from the port and no hold check, and
-run |run| meets that bound with 415.7 ps to spare at SS (``make port-budget``,
+run |run| meets that bound with 384.5 ps to spare at SS (``make port-budget``,
 from ``rst_core_n`` into a lane's synchronizer).
 
 ``freeze`` is driven straight from a flop on ``clk_core``, and the chip's target
 clock generator has 680 ps of each 1.25 ns period for it, up to the next edge at
-the block's registers. The block delivers it with 320.9 ps to spare at SS, and
-it holds 87.4 ps longer than the hold budget asks at FF (run |run|, ``make
+the block's registers. The block delivers it with 313.0 ps to spare at SS, and
+it holds 92.8 ps longer than the hold budget asks at FF (run |run|, ``make
 port-budget``).
 
 ``scan_mode`` must be held low in functional operation. In scan it hands each
 reset port straight to its domain, so the tester controls the resets, and
 ``scan_en`` opens every clock gate and selects the chain inputs. The chains do
 not mix clocks and need no lockup latches at the block boundary. In the shift
-mode, sign-off of run |run| found hold misses of up to 15.5 ps at FF on 257
-endpoints from the ``rx_data_*`` ports and a removal miss of 22.0 ps at SS from
-``presetn``, neither of which the flow repairs yet. Both are open items of the
-release.
+mode, sign-off of run r8, before any ECO round, meets hold (+12.6 ps at FF)
+and removal, and the flow's first ECO round repairs under the shift
+constraints as well.

@@ -92,19 +92,42 @@ foreach pin $::macro_clock_pins {
     [$best getName] [expr {$best_distance eq "" ? 0 : $best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Each leaf buffer of the tree to its sinks' centroid. The tree builder
-# leaves a leaf buffer near its branch point, and where a gate's registers lie
-# on both sides of a WCB macro, the buffer stood on the far side of the macro
-# from its nine sinks: the router took the leaf wire round the macro's end on
-# M3 and M4, and run r8's sign-off read 70.0 ps of clock slew at TT on those
-# sinks (10.5 ps at the buffer's output). Run r10's tree had 298 leaf buffers
-# over 10 um from their sinks' centroid; moved there, the placed estimate of
-# clk_core's latency at SS changed by under 1 ps (mean +0.9, max -0.4).
-proc move_leaf_buffers {block limit_um} {
+# Leaf buffers across a macro from their sinks, moved to the sinks' centroid.
+# The tree builder leaves a leaf buffer near its branch point, and where a
+# gate's registers lie on both sides of a WCB macro, the buffer stood on the
+# far side of the macro from its nine sinks: the router took the leaf wire
+# round the macro's end on M3 and M4, and run r8's sign-off read 70.0 ps of
+# clock slew at TT on those sinks (10.5 ps at the buffer's output).
+# CTS_LEAF_MOVE selects the leaves: "macro" moves those whose straight line
+# from the buffer to the sinks' centroid crosses a macro, "all" every leaf
+# buffer over 10 um from that centroid, "none" none.
+proc segment_crosses {x0 y0 x1 y1 boxes} {
+  set steps [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / 500))}]
+  for {set i 0} {$i <= $steps} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc move_leaf_buffers {block mode limit_um} {
   set dbu [$block getDbUnitsPerMicron]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set moved 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {$mode eq "none" || [$net getSigType] ne "CLOCK"} {
       continue
     }
     set driver ""
@@ -136,18 +159,24 @@ proc move_leaf_buffers {block limit_um} {
     set center_x [expr {$sum_x / [llength $sinks]}]
     set center_y [expr {$sum_y / [llength $sinks]}]
     set box [$driver getBBox]
-    set distance [expr {(abs($center_x - ([$box xMin] + [$box xMax]) / 2) + \
-      abs($center_y - ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {(abs($center_x - $driver_x) + abs($center_y - $driver_y)) / double($dbu)}]
     if {$distance <= $limit_um} {
+      continue
+    }
+    if {$mode eq "macro" && ![segment_crosses $driver_x $driver_y $center_x $center_y $macro_boxes]} {
       continue
     }
     set master [$driver getMaster]
     $driver setLocation [expr {$center_x - [$master getWidth] / 2}] [expr {$center_y - [$master getHeight] / 2}]
+    puts [format "Leaf buffer %s moved %.1f um to its %d sinks' centroid" [$driver getName] $distance [llength $sinks]]
     incr moved
   }
   return $moved
 }
-puts "Leaf buffers moved to their sinks' centroid: [move_leaf_buffers $block 10]"
+set leaf_move [expr {[info exists ::env(CTS_LEAF_MOVE)] ? $::env(CTS_LEAF_MOVE) : "macro"}]
+puts "Leaf buffers moved to their sinks' centroid ($leaf_move): [move_leaf_buffers $block $leaf_move 10]"
 detailed_placement
 
 # Port budgets count from the built tree
@@ -158,6 +187,105 @@ set_propagated_clock [all_clocks]
 
 source flow/route_figures.tcl
 estimate_parasitics -placement
+
+# Early gates delayed. The tree builder takes each gate as one sink, and
+# hangs a few of them on a trunk net beside the leaf buffers: run r11n's
+# u_rob/g_ticket[20] gate clocked its 12 flops at 241 ps, 22 ps before any
+# other register, and clk_core's sinks spread 100.4 ps against 80. Each
+# gate, free branch or macro buffer whose sinks arrive more than
+# CTS_EARLY_LIMIT ps (70, 10 below the specification's 80) before the
+# clock's latest sink gets a leaf buffer in front of its clock input, one a
+# round, for three rounds at most.
+proc clock_entry {pin} {
+  # the clock input of the gate, free-branch buffer or macro buffer above a
+  # sink's clock pin
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set input ""
+    foreach candidate [get_pins -of_objects $cell -filter "direction==input"] {
+      if {[get_property $candidate name] in {CLK A}} {
+        set input $candidate
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    if {[string match ICG* [get_property $cell ref_name]] || [string match *_free_* $name] || \
+        [string match *_clock_buffer $name]} {
+      return $input
+    }
+    if {![string match clkbuf_* $name]} {
+      return ""
+    }
+    set pin $input
+  }
+  return ""
+}
+
+proc delay_early_gates {limit_ps} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+  set inserted 0
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && [string is double $arrival]} {
+        lappend arrivals [list $arrival $pin]
+      }
+    }
+    if {![llength $arrivals]} {
+      continue
+    }
+    set latest [lindex [lsort -real -index 0 $arrivals] end 0]
+    set entries [dict create]
+    foreach item $arrivals {
+      lassign $item arrival pin
+      if {$arrival >= $latest - $limit_ps} {
+        continue
+      }
+      set input [clock_entry $pin]
+      if {$input ne ""} {
+        dict set entries [get_full_name $input] $input
+      }
+    }
+    dict for {name input} $entries {
+      # a leaf buffer between the entry's clock input and its net, in odb
+      set iterm [sta::sta_to_db_pin $input]
+      set entry [$iterm getInst]
+      set net [$iterm getNet]
+      set index [incr ::early_buffer_count]
+      set buffer [odb::dbInst_create $block $buffer_master "clk_early_buffer_$index"]
+      set buffered [odb::dbNet_create $block "clk_early_net_$index"]
+      $buffered setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+      $iterm connect $buffered
+      set location [$entry getLocation]
+      $buffer setLocation [lindex $location 0] [lindex $location 1]
+      $buffer setPlacementStatus PLACED
+      puts [format "Early gate %s (%s): a leaf buffer in front, latest sink %.1f ps" $name [get_name $clock] $latest]
+      incr inserted
+    }
+  }
+  return $inserted
+}
+set ::early_buffer_count 0
+set early_limit [expr {[info exists ::env(CTS_EARLY_LIMIT)] ? $::env(CTS_EARLY_LIMIT) : 70}]
+for {set round 1} {$round <= 3} {incr round} {
+  set count [delay_early_gates $early_limit]
+  puts "Early gates, round $round: $count buffers"
+  if {$count == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_all_figures $::env(REPORTS_DIR)/4_cts_before_repair.rpt
 
 repair_timing_helper

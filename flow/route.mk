@@ -17,10 +17,14 @@
 # them, 1,729 of those on M4 (run r8 record).
 #
 # Leaf clusters span 25 um at most, and cts_post.tcl moves each leaf buffer
-# to its sinks' centroid: run r8's sign-off found 70.0 ps of clock slew at TT
-# against 60 on 10 pins, nine of them on one leaf of a WCB mask gate whose
-# buffer stood on the far side of a WCB macro from its flops. Not yet judged
-# by a routed run.
+# that stands across a macro from its sinks to their centroid: run r8's
+# sign-off found 70.0 ps of clock slew at TT against 60 on 10 pins, nine of
+# them on one leaf of a WCB mask gate whose buffer stood on the far side of a
+# WCB macro from its flops. cts_post.tcl then puts a leaf buffer in front of
+# each gate, free branch or macro buffer whose sinks are clocked over 70 ps
+# before the latest sink (run r11n: 100.4 ps of spread from one ROB gate and
+# two macros hung on trunk nets; 68.6 ps after). Not yet judged by a routed
+# run.
 
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
@@ -30,8 +34,11 @@ export CTS_ARGS = -no_insertion_delay -sink_clustering_enable -repair_clock_nets
   -apply_ndr none -sink_clustering_max_diameter 25
 export TREE_SDC_FILE = $(SDC_FILE)
 
-# Global routing leaves room on M2 and M3 for pin access
+# Global routing leaves room on M2 and M3 for pin access; the repair after it
+# is the stage's own with setup alone (flow/grt_post.tcl)
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing: names made legal for the netlists first
 export PRE_DETAIL_ROUTE_TCL = flow/route_pre.tcl
@@ -50,4 +57,4 @@ export POST_FINAL_REPORT_TCL = flow/final_report.tcl
 # Stages start again when their own hooks change
 $(STAGE_RESULTS)/4_1_cts.odb: flow/scan_stitch.tcl flow/free_branches.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/route_figures.tcl
 $(STAGE_RESULTS)/5_2_route.odb: flow/route_pre.tcl
-$(STAGE_RESULTS)/5_1_grt.odb: flow/grt_pre.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: flow/grt_pre.tcl flow/grt_post.tcl
