@@ -38,7 +38,7 @@ check passes inside a whole run with the longer time-outs is for run r11 to
 show.
 
 Leaf buffers across the WCB macros (run r10m, tree only)
--------------------------------------------------------
+--------------------------------------------------------
 
 Run r8f's 70.7 ps of clock slew at TT (10 pins) was reproduced in an own
 timing session on its database (the same pins, 66.6 to 70.7 ps). Nine of them
@@ -71,7 +71,52 @@ clk_core setup at SS                        -21.6 ps            -22.0 ps
 
 The latencies here are higher than run r10's own report, since this session
 used the default wire model and not the tree stage's M5 clock wires; the
-comparison is between the two columns. ``flow/cts_post.tcl`` now makes the
-move after the tree (commit 649ee40). The g_entry[19] leaf buffer then
+comparison is between the two columns. ``flow/cts_post.tcl`` made the move
+after the tree from commit 649ee40 on, and from commit caf3d05 on moves only
+the leaf buffers with a macro between them and their sinks (44 of the 298 on
+run r10's tree). The g_entry[19] leaf buffer then
 stands at x = 157 um, beside its flops; the net above it, driven by a
 BUFx24 with four loads, crosses the macro instead.
+
+Run r11 as first started, and runs r11n, r11m and r11e (tree and global route)
+------------------------------------------------------------------------------
+
+Run r11 first started at 00:41 from a clean checkout of commit 6f6d5d1,
+which was brought forward to commit 50ffb16 during placement (the changes
+touched only the tree stage's hook, the sign-off configuration and the
+Makefile's record target). Synthesis, floorplan and placement took 46
+minutes on fourteen threads. With every leaf buffer over 10 um from its
+sinks moved (320 of them), the tree stage ended at 01:27, and the global
+route stage's repair then stalled: its hold repair brought the worst slack
+to 0.6 ps short of the 10 ps margin on ``u_wcb/g_entry[8].mask_field[11]``'s
+scan input, and from there added one buffer a pass with the slack unchanged
+(230 buffers in three minutes). The run was stopped at 01:45.
+
+Runs r11n, r11m and r11e build the tree again on run r11's placed database,
+in the same flow variant folder layout, with fourteen threads shared:
+
+=============================================  ===========  ===========  ===============
+Figure, after the tree (placement parasitics)  r11n         r11m         r11e
+=============================================  ===========  ===========  ===============
+leaf buffers moved                             none         55 (macro)   55 (macro)
+early gates given a leaf buffer                \-           \-           50
+clk_core registers, SS                         241.4-341.8  241.4-341.8  274.8-341.8
+clk_core macros, SS                            232.4-329.0  232.4-329.0  274.8-329.0
+clk_core spread over all sinks                 109.4 ps     109.4 ps     67.0 ps
+setup at SS, hold at FF (clk_core)             \-           \-           +19.1 / +9.4 ps
+=============================================  ===========  ===========  ===============
+
+- The spread is the tree's on this placement, not the leaf buffers' move:
+  with no move it is the same (run r11n). Its early end is one ROB gate,
+  ``u_rob/g_ticket[20]``, hung on the trunk net ``clknet_3_4_0_clk_core``
+  beside four leaf buffers (12 flops at 241 to 243 ps), and the data0 and
+  data1 macros, whose buffers hang on the same trunk net (232 and 235 ps);
+  the next register is at 263 ps.
+- Run r11m's global route stage stalled as run r11 did, on
+  ``u_wcb/g_entry[26].mask_field[63]``'s scan input (170 passes, one buffer
+  each), so the stall is not the leaves' move either. It was stopped.
+- Run r11e is the tree of commit caf3d05: leaf buffers moved only where a
+  macro stands between a buffer and its sinks' centroid, and a leaf buffer
+  (BUFx12, SLVT) in front of each gate, free-branch buffer or macro buffer
+  whose sinks are clocked more than 70 ps before the clock's latest sink, one
+  a round for three rounds (36, 13 and 1 buffers).
