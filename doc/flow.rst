@@ -34,10 +34,12 @@ clock tree          ``cts_pre.tcl``,             the macros' clock pins taken of
                     ``scan_stitch.tcl``          gates cloned, chains stitched by branch, M5
                                                  clock parasitics
 after the tree      ``cts_post.tcl``             each macro on its own buffer at the gates'
-                                                 level, the SDC read again, repair at both
+                                                 level, leaf buffers across a macro moved
+                                                 to their sinks, early gates given a leaf
+                                                 buffer, the SDC read again, repair at both
                                                  corners
-global route        ``grt_pre.tcl``              half of M2 and 40% of M3 kept free, so wires
-                                                 move up to M4 to M7
+global route        ``grt_pre.tcl``,             65% of M2 and half of M3 kept free, so wires
+                    ``grt_post.tcl``             move up to M4 to M7; setup repair alone
 detailed route      ``route_pre.tcl``            nets that share a name with the instance that
                                                  drives them renamed, for legal netlists
 final report        ``final_report.tcl``         parasitics per corner, timing, trees and area
@@ -210,8 +212,26 @@ tree, so the builder's double-spaced root nets lay among the cells, and they
 touched 3,198 of run r3's first-iteration violations (run r8 record). After the tree,
 ``cts_post.tcl`` gives each macro its own ``BUFx4`` beside its clock pin, fed
 from the top-level tree net nearest to it, so the macros sit at the gates'
-level as well. Timing repair follows, after the constraints are read again so
-that the port budgets count from the built tree, at both corners.
+level as well. Two corrections of the built tree follow:
+
+- A leaf buffer that stands across a macro from its sinks moves to their
+  centroid. The builder leaves each leaf buffer near its branch point, and
+  where a WCB gate's flops lie on both sides of a WCB macro, one buffer stood
+  west of the macro and its nine flops east of it; the router took the leaf
+  wire round the macro's end, and sign-off read 70 ps of clock slew at TT on
+  those flops, against 60 (run r8). A straight line from the buffer to the
+  centroid that crosses a macro marks the leaf: 44 on run r10's tree, 55 on
+  run r11's.
+- A gate, free-branch buffer or macro buffer whose sinks are clocked more
+  than 70 ps before the clock's latest sink gets a leaf buffer (BUFx12, SLVT)
+  in front of its clock input, one a round for up to three rounds. The
+  builder hangs a few gates on a trunk net beside the leaf buffers, and on
+  run r11's placement one ROB gate and two macros were clocked 22 to 31 ps
+  before any other sink, so that ``clk_core``'s sinks spread 109 ps; with
+  the buffers, 67.0 ps (run r11e).
+
+Timing repair follows, after the constraints are read again so that the port
+budgets count from the built tree, at both corners.
 
 The first tree (run r1) missed its targets, because the tree builder put the
 clock gates on a tree of their own and balanced it against the register tree
@@ -222,8 +242,13 @@ run r2 ended its first iteration with 51,800 violations, most of them on M2
 and M3, where the cells' pins are reached. ``grt_pre.tcl`` now keeps 65% of M2
 and half of M3 free before global routing, and 15% of M4 to M7, so that wires
 move up; it sets the adjustments right before the route, so the placer, which
-reads the floorplan's, is not affected. The run records in ``runs/`` give the
-figures.
+reads the floorplan's, is not affected. After global routing,
+``grt_post.tcl`` runs the stage's own repair sequence with setup alone
+(``SKIP_INCREMENTAL_REPAIR`` keeps the stock one out): on run r11's
+placement the stock hold repair stalled on a WCB scan input, adding one
+buffer a pass with its slack unchanged. Hold was repaired after the tree,
+and the ECO rounds repair it again on the routed block. The run records in
+``runs/`` give the figures.
 
 Detailed routing runs with the stock settings, up to 64 iterations, with
 antenna repair after it. Until run r6 it took over an hour an iteration and

@@ -66,4 +66,15 @@ r10    dbcf971    4_1 clock tree   +0.0158    0          +0.0080       \-       
                                    (tree)                (FF, tree)                             (tree)      (r8 record)
 r8g    64df2bc    GDS              +0.0120    0          +0.0054       0          0      114k   19,362      VT swaps made by odb: no net
                                    (routed)              (FF, routed)                           (routed)    loses its wires (r8 record)
+r10m   649ee40    4_1 clock tree   \-         \-         \-            \-         \-     114k   \-          298 leaf buffers moved to their
+                  (estimate)                                                                                sinks; latency within 1 ps (r11 record)
+r11    50ffb16    5_1 global       \-         \-         \-            0          \-     114k   19,275      clean checkout; global route's hold
+                  route (stopped)                                                               (tree)      repair stalls (r11 record)
+r11n   before     4_1 clock tree   \-         \-         \-            \-         \-     114k   \-          spread 109.4 ps from one gate and
+       caf3d05                                                                                              two macros on a trunk net (r11 record)
+r11m   before     5_1 global       \-         \-         \-            \-         \-     114k   \-          macro-crossing leaves moved; hold
+       caf3d05    route (stopped)                                                                           repair stalls again (r11 record)
+r11e   caf3d05    5_1 global       +0.0185    \-         -0.0060       0          \-     114k   19,284      early gates delayed: spread 67.0 ps;
+                  route            (GRT)                 (GRT, no                               (tree)      setup alone repaired at GRT (r11 record)
+                                                         hold repair)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================
