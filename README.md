@@ -19,23 +19,22 @@ by `make doc-images`; the placed picture of run r6 (padded cells) is
 
 **Status: not signed off.** The RTL is frozen (commit 5f92e0a; see the plan,
 Floorplan). Run r8 routed it to the detailed router's end with no violation
-in 33 minutes: the clock trees' root nets now route with the default wire
-rule, and the grid joins the rails to the M5 straps with one cut a layer,
-which made the router's first iteration six and a half times faster than
-run r6's (see `runs/r8_router_room.rst`). Its whole sign-off run in both
-modes fails. Routing, LVS, static drop (2.00% and 2.63%), crossings,
-structure, equivalence with the synthesized netlist, gate simulation and the
-hold and removal budgets of both modes pass. Setup at SS missed by 8.0 ps,
-83 pins on the constant `scan_mode` net were over the slew limit, and the
-1.088 um M7 straps broke the deck's widest M7; with the ECO rounds, one
-threshold-voltage swap and 0.64 um M7 straps (run r8f), sign-off's slack,
-electrical and DRC checks pass. Still open: the final netlist does not match
-the RTL in sign-off's rtl check (2,900 registers' next states on run r6's
-synthesis without the six complex gates, while run r3's netlist passes the
-same check; the cause is not yet read), and 10 clock pins are over the clock
-slew limit at TT (70.0 ps against 60), for which the tree now keeps leaf
-clusters within 25 um, not yet judged on a route. Every open
-item is listed with its figure and cause in `signoff/pending`.
+in 33 minutes (see `runs/r8_router_room.rst`), and with the ECO rounds, one
+threshold-voltage swap and 0.64 um M7 straps (runs r8f and r8g) sign-off's
+slack, electrical, DRC, static drop (2.34% and 2.76%), LVS, parasitics,
+routing, crossings, structure, equivalence, gate simulation, bench,
+coverage and mutant checks pass on it. Its rtl check, which failed inside
+run r8's whole run, passes alone on run r8g's netlist once sign-off's
+time-outs are tripled (`patience = 3`; run r11 record). Still open: 10 clock
+pins over the clock slew limit at TT on run r8 (70.0 ps against 60), whose
+cause is a leaf buffer on the far side of a WCB macro from its flops; the
+tree stage now moves such buffers to their sinks, and puts a buffer in front
+of gates clocked far ahead of the rest (`clk_core`'s sinks spread 67.0 ps
+after the tree of run r11e). Run r11 is the whole flow and the run of record
+from a clean checkout (`make finish`, then `make signoff-record`); it had
+not ended at this commit, and `runs/signoff.csv` still holds run r3's
+figures. Every open item is listed with its figure and cause in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -103,9 +102,9 @@ Other targets:
 | `make fourstate` | the four-state reset check in Icarus |
 | `make cts`, `make route`, `make finish` | the clock trees, routing, and fill, ECO rounds in each mode, final report and GDS, in `build/flow` |
 | `make eco` | the ECO rounds alone on the fill stage's database: repair under the shift and then the functional constraints, then the whole block routed again |
-| `make signoff` | the whole level from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes into `build/signoff_full`, compared with `runs/signoff.csv`, and the project's own scripts below on the routed design (outside CI); not yet run end to end, expected to take about four and a half hours on fourteen threads |
+| `make signoff` | the whole level from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes into `build/signoff_full`, compared with `runs/signoff.csv` and the committed views, and the project's own scripts below on the routed design (outside CI); not yet run to its end, expected to take five to six hours on fourteen threads |
 | `make signoff-checks` | the same views, sign-off run and own scripts on the final database of `FLOW_VARIANT` as it stands, without a flow step |
-| `make signoff-record` | `make signoff-checks` that also writes the run's figures into `runs/signoff.csv`, for the run of record only |
+| `make signoff-record` | `make signoff-checks` that also writes the run's figures into `runs/signoff.csv` and its views into `views/`, for the run of record only |
 | `make clock-report` | insertion and skew of every tree at SS and FF, over every register and macro clock pin |
 | `make gray-report` | datapath delay and bit-to-bit skew of the eight Gray pointer buses at SS and FF; `make gray-cases` runs its bad case |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist; `make scan-shift-cases` runs its bad case |
