@@ -69,8 +69,11 @@ Open items
 
 Every item that sign-off or our own scripts do not yet pass is listed in
 ``signoff/pending``, one a row, with its figure and cause. The release needs that
-list empty. For now it holds the open items of run r8, routed to the
-detailed router's end, and its whole sign-off run.
+list empty. For now it holds the clock slew item of run r8 and its ECO runs
+r8f and r8g, the record of the run of record, and the whole flow from a
+clean checkout (run r11), which had not ended when this was written. No
+release has been made: there is no run of record yet, and the commit, run
+and verdict above stay unfilled.
 
 Rebuilding from a clean checkout
 --------------------------------
@@ -84,7 +87,10 @@ rebuilt and judged from a clean checkout of the release commit by::
 ``make signoff`` runs the flow to GDS, writes the views into ``build/views``,
 and then runs the whole sign-off run in both modes and our own scripts. Its
 rebuilt check compares the committed views with those just written, so the
-committed views must be those of the run of record.
+committed views must be those of the run of record: ``make
+signoff-record``, run once on the run of record, copies them into
+``views/`` before its sign-off run and writes the run's figures into
+``runs/signoff.csv``.
 
 To prepare the release on the run of record, the committed views, the
 checksums and the scan hand-off are written again, and the figures of the
