@@ -120,3 +120,31 @@ setup at SS, hold at FF (clk_core)             \-           \-           +19.1 /
   (BUFx12, SLVT) in front of each gate, free-branch buffer or macro buffer
   whose sinks are clocked more than 70 ps before the clock's latest sink, one
   a round for three rounds (36, 13 and 1 buffers).
+
+Run r11 from the tree on (commit caf3d05)
+-----------------------------------------
+
+Run r11 started again at 02:21 from a clean checkout of commit caf3d05 in a
+folder of its own, with the build folder of its first start, from which
+the tree stage's and later results were removed. Synthesis, floorplan and
+placement were not repeated: their inputs are the same in both commits, and
+the checkout's files were dated before those results, so that make took
+them as up to date. Fourteen threads throughout (``NUM_CORES=14``).
+
+=====================  ============  ================================================
+Stage                  Elapsed       Figures
+=====================  ============  ================================================
+synthesis              7 min         first start, commit 6f6d5d1
+floorplan              2.5 min       first start
+placement              21.5 min      first start, beside the rtl check on run r8g
+clock tree             11.4 min      as run r11e: 55 leaf buffers moved, 50 early
+                                     gates given a buffer; spread 67.0 ps; setup
+                                     +19.1 ps at SS, hold +9.4 ps at FF
+global route           14.5 min      no overflow, 1,148,661 um; setup +18.45 ps,
+                                     hold -6.02 ps (not repaired here)
+detailed route         33 min        26,556, 2,213, 773, 7 and 0 violations after
+                                     the five iterations (31.5 min), peak 21.6 GB
+=====================  ============  ================================================
+
+The tree and global route stages gave the same figures as run r11e, which
+ran them on seven threads.
