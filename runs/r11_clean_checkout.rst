@@ -148,3 +148,49 @@ detailed route         33 min        26,556, 2,213, 773, 7 and 0 violations afte
 
 The tree and global route stages gave the same figures as run r11e, which
 ran them on seven threads.
+
+=====================  ============  ================================================
+Stage (from 03:24)     Elapsed       Figures
+=====================  ============  ================================================
+fill                   2 min
+ECO round, shift       8 min         37 nets touched; no miss before or after
+ECO round, func        47 min        before: setup +9.4 ps at SS, hold -53.6 ps at
+                                     SS (3 endpoints) and -57.7 ps at FF (40); 212
+                                     hold buffers, 558 nets touched; the block
+                                     routed again in 35.4 min (26,397, 2,044, 784,
+                                     10, 4, 1, 1 and 0 violations), peak 24.9 GB;
+                                     after: setup +10.9 ps, hold +5.0 ps at FF
+final report           14 min
+threshold-voltage ECO  8 min         one swap (``u_tracker/_20756_``, OR2x2 RVT to
+                                     SLVT), every wired net keeps its wires
+final report, GDS      15 min        setup +12.9 ps at SS, hold +2.7 ps at FF
+                                     (clk_core); 114,190 cells, 19,343.3 um2,
+                                     60.6%, SLVT 19.5%
+views                  4 min
+=====================  ============  ================================================
+
+From the tree to the GDS the flow took 2 h 37 min, and with synthesis,
+floorplan and placement 3 h 8 min. Which endpoints carried the 57.7 ps hold
+misses before the functional ECO round, after the global route stage's
+setup-only repair, was not read.
+
+What the final report shows against the trees' targets:
+
+- ``clk_core``'s registers are clocked at 267.7 to 352.4 ps at SS and its
+  macros at 270.7 to 330.0 ps, so its insertion (352.4 ps against 350) and
+  its spread (84.6 ps against 80) both miss, where run r8's routed tree met
+  both (331.6 and 73.5 ps). The latest sink, ``u_wcb/g_entry[2]``'s mask
+  flops, is reached through ``clkbuf_leaf_19_clk_core``, a BUFx12 of the top
+  tree driving 22 gates and 35.8 fF (56.7 ps of delay at SS), and then
+  through one of the moved leaf buffers, whose net from the gate's root
+  buffer now runs round the WCB macro (41.3 ps, BUFx24).
+- An own timing session at TT on the first final report's database and
+  parasitics finds the register clock pins at 52.1 ps at most, against 60
+  (run r8: 70.0 ps), but 110 clock-gate CLK pins over 50 ps, the worst 90.0
+  ps, on the same overloaded top-tree leaves: they drive 13 to 28 gates each.
+  Sign-off's clock slew check reads the 23,697 register clock pins only.
+
+Both point at the top tree's leaf clusters: the gates of one bank stand
+within a few microns of each other, so a 25 um cluster holds up to 28 of
+them. A limit on the cluster's size is the next change to judge, at the
+tree stage and then routed.
