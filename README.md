@@ -8,73 +8,73 @@ whenever a read cannot be answered in time. It is hardened flat in ASAP7 with
 OpenROAD-flow-scripts and our own Tcl hooks, with twelve SRAM macros, a 1.25 ns
 core clock, four 400 MHz receive clocks and an APB register bank.
 
-![Routed Maia-MMB, run r8](doc/images/maia_mmb_routed.png)
+![Routed Maia-MMB, run r11](doc/images/maia_mmb_routed.png)
 
-*The routed design of run r8 (255 x 184 um), routed to the detailed router's
-end with no violation: the data ways and the ROB pair along the south edge,
-the tag block above them, the WCB pair at the north edge and the lane logic
-at the west edge. Drawn by `make finish` (`flow/layout_image.tcl`) and scaled
-by `make doc-images`; the placed picture of run r6 (padded cells) is
+*The routed design of run r11 (255 x 184 um), the whole flow from a clean
+checkout, routed clean twice (after the route stage and after the ECO
+rounds): the data ways and the ROB pair along the south edge, the tag block
+above them, the WCB pair at the north edge and the lane logic at the west
+edge. Drawn by `make finish` (`flow/layout_image.tcl`) and scaled by `make
+doc-images`; the placed picture of the same run is
 `doc/images/maia_mmb_placed.png`.*
 
 **Status: not signed off.** The RTL is frozen (commit 5f92e0a; see the plan,
-Floorplan). Run r8 routed it to the detailed router's end with no violation
-in 33 minutes (see `runs/r8_router_room.rst`), and with the ECO rounds, one
-threshold-voltage swap and 0.64 um M7 straps (runs r8f and r8g) sign-off's
-slack, electrical, DRC, static drop (2.34% and 2.76%), LVS, parasitics,
-routing, crossings, structure, equivalence, gate simulation, bench,
-coverage and mutant checks pass on it. Its rtl check, which failed inside
-run r8's whole run, passes alone on run r8g's netlist once sign-off's
-time-outs are tripled (`patience = 3`; run r11 record). Still open: 10 clock
-pins over the clock slew limit at TT on run r8 (70.0 ps against 60), whose
-cause is a leaf buffer on the far side of a WCB macro from its flops; the
-tree stage now moves such buffers to their sinks, and puts a buffer in front
-of gates clocked far ahead of the rest (`clk_core`'s sinks spread 67.0 ps
-after the tree of run r11e). Run r11 is the whole flow and the run of record
-from a clean checkout (`make finish`, then `make signoff-record`); it had
-not ended at this commit, and `runs/signoff.csv` still holds run r3's
-figures. Every open item is listed with its figure and cause in
-`signoff/pending`.
+Floorplan). Run r11 is the whole flow from a clean checkout of commit
+caf3d05 (`make finish`, then `make signoff-record`, fourteen threads): GDS in
+3 h 8 min, routed clean in 31.5 minutes and again after the ECO rounds, setup
++12.9 ps at SS and hold +2.7 ps at FF in the final report. Its whole
+sign-off run in both modes passed every check that had ended when this commit
+was made, among them rtl (with sign-off's time-outs tripled, `patience = 3`),
+clocks (register clock slew at TT now under 60 ps), slack, electrical, DRC,
+LVS, static drop (2.34% and 2.76%), crossings, gate simulation and mutants;
+its routing check and verdict are in `runs/r11_clean_checkout.rst` if they
+came in time. Still open: the project's own clock report fails on run r11,
+since `clk_core` reaches 352.4 ps with 84.6 ps of skew at SS against 350 and
+80, behind overloaded top-tree leaf buffers; and 110 clock-gate CLK pins,
+which sign-off does not judge, reach 90 ps of slew at TT by our own probe.
+`runs/signoff.csv` and `views/` are not yet those of a run of record. Every
+open item is listed with its figure and cause in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that gave it (see `runs/`) and the commit of its
-sources. Every run from p5 on is of the frozen RTL (commit 5f92e0a). Run r8
-is run r6's placed netlist (commit 1d36898) with the grid and tree settings
-of commit 672fd20, routed to the router's end, and its whole sign-off run is
-of that configuration; it had no ECO round. Run r3's figures, in
-`runs/signoff.csv`, are of a route stopped after one router iteration.
+sources. Every run from p5 on is of the frozen RTL (commit 5f92e0a). Run
+r11 is the whole flow of commit caf3d05 from a clean checkout, with its whole
+sign-off run. Run r8 is run r6's placed netlist (commit 1d36898) with the
+grid and tree settings of commit 672fd20, routed to the router's end. Run
+r3's figures, in `runs/signoff.csv`, are of a route stopped after one router
+iteration.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | clk_core period at SS, placed (WNS) | 1.25 ns, WNS -62 ps or better | +7.5 ps; +4.8 ps | p5, 5f92e0a; r6, 1d36898 |
-| setup at SS and hold at FF after the clock tree | met | -4.0 ps and +9.6 ps (`clk_core`, placement parasitics) | r8, 672fd20 |
-| setup at SS and hold at FF, global route | met | +20.1 ps and +10.0 ps | r8, 672fd20 |
-| routed setup at SS, func (WNS, TNS) | met | -8.0 ps, -0.021 ns on 8 endpoints (no ECO round); met after the ECO rounds and one threshold-voltage swap, +12.0 ps in the final report | r8 sign-off, 672fd20; r8f sign-off (slack), r8g, 64df2bc |
-| routed hold at FF, func | met | +2.9 ps | r8 sign-off |
-| routed hold and removal, shift | met | met; hold +12.6 ps at FF | r8 sign-off |
+| setup at SS and hold at FF after the clock tree | met | +19.1 ps and +9.4 ps (`clk_core`, placement parasitics) | r11, caf3d05 |
+| setup at SS and hold at FF, global route | met | +18.5 ps; hold -6.0 ps, repaired after routing (global route repairs setup alone) | r11, caf3d05 |
+| routed setup at SS, func (WNS, TNS) | met | +12.9 ps in the final report; sign-off's slack check passes | r11, caf3d05 |
+| routed hold at FF, func | met | +2.7 ps in the final report; sign-off's slack check passes | r11, caf3d05 |
+| routed hold and removal, shift | met | sign-off's slack check passes in both modes | r11 sign-off |
 | rx_clk_0..3 and pclk, routed | met | setup +63.4 ps and hold +5.9 ps or more | r8, final report |
 | hit_cycles_per_line | 4.0 at most | 4.000 | r3 sign-off (bench) |
 | link_rx_gbps | 102.4 at least | 102.400 | r3 sign-off (bench) |
 | link_tx_gbps | 102.4 at least | 102.400 | r3 sign-off (bench) |
 | freeze within five cycles of a read that does not hit | every read | held in every run | bench assertion, 5f92e0a |
 | synthesized cells | 150,000 at most (1.5 x 100,000) | 108,117 (without the six complex gates) | r6, 1d36898 |
-| cells (no taps) | planned 130,000 to 140,000 | 114,226 routed | r8 |
-| utilization (cells over the free core) | 52% at synthesis | 60.7% routed | r8, final report |
+| cells (no taps) | planned 130,000 to 140,000 | 114,190 routed | r11, final report |
+| utilization (cells over the free core) | 52% at synthesis | 60.6% routed | r11, final report |
 | aspect ratio | 1.4:1 | 1.400 | r3 (`make check-floorplan`) |
-| SLVT share | 25% of cells at most | 19.6% routed | r8, final report |
+| SLVT share | 25% of cells at most | 19.5% routed | r11, final report |
 | mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | r3 sign-off, 5f92e0a; r8 sign-off passes |
 | line and branch coverage | 90% each | 98.2%, 98.2% | r3 sign-off, 5f92e0a; r8 sign-off passes |
-| clk_core insertion and skew at SS | 350 ps and 80 ps at most | 258.1 to 331.6 ps, 73.5 ps | r8, `make clock-report` |
+| clk_core insertion and skew at SS | 350 ps and 80 ps at most | 267.7 to 352.4 ps, 84.6 ps: missed (run r8: 258.1 to 331.6 ps, 73.5 ps) | r11, `make clock-report` with sign-off's parasitics |
 | rx_clk_0..3 insertion and skew, pclk skew | 350 ps and 80 ps at most | 177.7 ps and 15.2 ps at most; 8.0 ps | r8, `make clock-report` |
-| clock slew at TT | 60 ps at most | 70.0 ps on 10 of 23,697 clock pins (`u_wcb`) | r8 sign-off |
+| clock slew at TT | 60 ps at most | register clock pins pass sign-off's clocks check (52.1 ps at most by own probe); clock-gate CLK pins up to 90.0 ps by own probe, not judged by sign-off | r11 sign-off; own probe on r11's first final report |
 | Gray buses: datapath and bit-to-bit skew | 1,000 ps and 300 ps at most | 120.5 ps and 91.4 ps at most (SS) | r3, `make gray-report` |
 | scan chains shift their pattern | all 32 | all 32, final netlist | r3, `make scan-shift` |
 | no control output unknown after reset | none | none | four-state check, 5f92e0a |
 | global route overflow to M7 | none | none | r8 |
-| detailed route | clean | clean after five iterations, 33 minutes | r8 |
-| DRC, LVS | clean | M7.W.2 at 84 places (1.088 um M7 straps), the rest clean, LVS clean; DRC clean with 0.64 um straps | r8 sign-off; r8f sign-off (drc) |
-| IR drop, static | 3% at most | 2.00% VDD, 2.63% VSS; 2.34% and 2.76% with the 0.64 um M7 straps | r8 sign-off; r8f sign-off (ir) |
+| detailed route | clean | clean after five iterations, 31.5 minutes; clean again after the ECO rounds, 35.4 minutes | r11 |
+| DRC, LVS | clean | both pass | r11 sign-off |
+| IR drop, static | 3% at most | 2.34% VDD, 2.76% VSS, at `u_cache/u_tag2` | r11 sign-off |
 | power at TT, workload | (reported) | 94.9 mW, of it 67.8 mW in the macros | r3 sign-off |
 
 ## Using the repository
