@@ -194,3 +194,29 @@ Both point at the top tree's leaf clusters: the gates of one bank stand
 within a few microns of each other, so a 25 um cluster holds up to 28 of
 them. A limit on the cluster's size is the next change to judge, at the
 tree stage and then routed.
+
+The whole sign-off run (``make signoff-record``)
+------------------------------------------------
+
+``make signoff-record`` wrote the views at 05:00 to 05:04 (4 minutes), copied
+the LEF, Liberty and SDC into ``views/``, and ran the whole sign-off run in
+both modes with ``--record`` from 05:04 to 06:40 (96 minutes; the routing
+check was the last, at 5,682 s). Its verdict::
+
+   SIGNOFF PASS maia_mmb: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``lock`` is not applicable there because the clean checkout stood in a folder
+with no locked limits beside it; the lock check passes in the working
+checkout and in CI. ``record`` wrote its 16 figures into ``runs/signoff.csv``
+(setup +12.9 ps, hold +2.7 ps, 101.1 mW, 19,343 um2 of cells, 906,625 um of
+wire, 108,117 synthesized cells) without comparing them. Among the checks:
+rtl passes in 3,770 s inside the whole run, with ``patience = 3``; clocks
+passes (the register clock slew at TT under 60 ps); static drop 2.34% on VDD
+and 2.76% on VSS at ``u_cache/u_tag2``.
+
+The project's own scripts then run on the same database. ``make
+clock-report`` with sign-off's parasitics of each corner, run beside them,
+fails: ``clk_core`` at 267.7 to 352.4 ps at SS (insertion and skew both
+missed) and 178.0 to 253.6 ps at FF (75.6 ps); the receive trees and
+``pclk`` pass. So ``make signoff-record`` ends in failure although sign-off
+passes, and run r11 is not yet a run that releases the block.

@@ -77,4 +77,8 @@ r11m   before     5_1 global       \-         \-         \-            \-       
 r11e   caf3d05    5_1 global       +0.0185    \-         -0.0060       0          \-     114k   19,284      early gates delayed: spread 67.0 ps;
                   route            (GRT)                 (GRT, no                               (tree)      setup alone repaired at GRT (r11 record)
                                                          hold repair)
+r11    caf3d05    GDS and whole    +0.0129    0          +0.0027       0          0      114k   19,343      SIGNOFF PASS in both modes; own
+                  sign-off run     (routed)              (FF, routed)                           (routed)    clock report misses clk_core 352.4 /
+                  (clean                                                                                    84.6 ps (r11 record)
+                  checkout)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================

@@ -18,21 +18,20 @@ edge. Drawn by `make finish` (`flow/layout_image.tcl`) and scaled by `make
 doc-images`; the placed picture of the same run is
 `doc/images/maia_mmb_placed.png`.*
 
-**Status: not signed off.** The RTL is frozen (commit 5f92e0a; see the plan,
-Floorplan). Run r11 is the whole flow from a clean checkout of commit
-caf3d05 (`make finish`, then `make signoff-record`, fourteen threads): GDS in
-3 h 8 min, routed clean in 31.5 minutes and again after the ECO rounds, setup
-+12.9 ps at SS and hold +2.7 ps at FF in the final report. Its whole
-sign-off run in both modes passed every check that had ended when this commit
-was made, among them rtl (with sign-off's time-outs tripled, `patience = 3`),
-clocks (register clock slew at TT now under 60 ps), slack, electrical, DRC,
-LVS, static drop (2.34% and 2.76%), crossings, gate simulation and mutants;
-its routing check and verdict are in `runs/r11_clean_checkout.rst` if they
-came in time. Still open: the project's own clock report fails on run r11,
-since `clk_core` reaches 352.4 ps with 84.6 ps of skew at SS against 350 and
-80, behind overloaded top-tree leaf buffers; and 110 clock-gate CLK pins,
-which sign-off does not judge, reach 90 ps of slew at TT by our own probe.
-`runs/signoff.csv` and `views/` are not yet those of a run of record. Every
+**Status: sign-off passes, own clock report open.** The RTL is frozen (commit
+5f92e0a; see the plan, Floorplan). Run r11 is the whole flow from a clean
+checkout of commit caf3d05 (`make finish`, then `make signoff-record`,
+fourteen threads): GDS in 3 h 8 min, routed clean in 31.5 minutes and again
+after the ECO rounds, setup +12.9 ps at SS and hold +2.7 ps at FF. Its whole
+sign-off run in both modes ended in **SIGNOFF PASS** (28 checks passed; lock,
+frozen, antenna, levels, faults and record not applicable, see
+`runs/r11_clean_checkout.rst`), and `runs/signoff.csv` and `views/` now hold
+its figures and views. Still open: the project's own clock report fails on
+run r11, since `clk_core` reaches 352.4 ps with 84.6 ps of skew at SS
+against 350 and 80, behind overloaded top-tree leaf buffers; and 110
+clock-gate CLK pins, which sign-off does not judge, reach 90 ps of slew at TT
+by our own probe. So `make signoff` does not yet end in success, and no
+release is made. The integration notes' figures are still of run r8g. Every
 open item is listed with its figure and cause in `signoff/pending`.
 
 ## Targets and results
@@ -42,8 +41,7 @@ sources. Every run from p5 on is of the frozen RTL (commit 5f92e0a). Run
 r11 is the whole flow of commit caf3d05 from a clean checkout, with its whole
 sign-off run. Run r8 is run r6's placed netlist (commit 1d36898) with the
 grid and tree settings of commit 672fd20, routed to the router's end. Run
-r3's figures, in `runs/signoff.csv`, are of a route stopped after one router
-iteration.
+r11's figures are in `runs/signoff.csv`.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
