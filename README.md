@@ -100,7 +100,7 @@ Other targets:
 | `make fourstate` | the four-state reset check in Icarus |
 | `make cts`, `make route`, `make finish` | the clock trees, routing, and fill, ECO rounds in each mode, final report and GDS, in `build/flow` |
 | `make eco` | the ECO rounds alone on the fill stage's database: repair under the shift and then the functional constraints, then the whole block routed again |
-| `make signoff` | the whole level from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes into `build/signoff_full`, compared with `runs/signoff.csv` and the committed views, and the project's own scripts below on the routed design (outside CI); not yet run to its end, expected to take five to six hours on fourteen threads |
+| `make signoff` | the whole level from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes into `build/signoff_full`, compared with `runs/signoff.csv` and the committed views, and the project's own scripts below on the routed design (outside CI); run r11 took 3 h 8 min of flow and 1 h 40 min of views and sign-off on fourteen threads |
 | `make signoff-checks` | the same views, sign-off run and own scripts on the final database of `FLOW_VARIANT` as it stands, without a flow step |
 | `make signoff-record` | `make signoff-checks` that also writes the run's figures into `runs/signoff.csv` and its views into `views/`, for the run of record only |
 | `make clock-report` | insertion and skew of every tree at SS and FF, over every register and macro clock pin |
