@@ -92,6 +92,115 @@ foreach pin $::macro_clock_pins {
     [$best getName] [expr {$best_distance eq "" ? 0 : $best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Overloaded gate-level leaves split. The tree builder's clusters of clock
+# gates keep to neither its size limit of 20 nor its diameter: run r11's
+# tree had leaf buffers (BUFx12) driving 22, 26, 28 and 30 gates, whose CLK
+# pins read up to 90.0 ps of slew at TT, and behind the one with 22, 56.7 ps
+# of delay at SS made clk_core's latest sinks (352.4 ps against 350). Each
+# leaf buffer that drives clock gates, free-branch or macro buffers and has
+# more than CTS_GATE_LEAF_MAX loads (16) is cloned: its loads are cut in two
+# at the median of their longer spread, again until no part is over the
+# limit, and each buffer stands at its part's centroid, fed from the
+# original's input net.
+proc gate_leaf_loads {net} {
+  set driver ""
+  set loads {}
+  set gate_level 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      set master [[$iterm getInst] getMaster]
+      if {[string match ICG* [$master getName]] || [string match BUF* [$master getName]] || [$master isBlock]} {
+        set gate_level 1
+      }
+    }
+  }
+  if {$driver eq "" || !$gate_level || ![string match clkbuf_* [$driver getName]]} {
+    return {}
+  }
+  return [list $driver $loads]
+}
+
+proc iterm_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_in_parts {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set points {}
+  foreach iterm $loads {
+    lappend points [concat [iterm_center $iterm] [list $iterm]]
+  }
+  set xs [lsort -integer [lmap p $points {lindex $p 0}]]
+  set ys [lsort -integer [lmap p $points {lindex $p 1}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap p [lrange $sorted 0 [expr {$half - 1}]] {lindex $p 2}]
+  set second [lmap p [lrange $sorted $half end] {lindex $p 2}]
+  return [concat [split_in_parts $first $limit] [split_in_parts $second $limit]]
+}
+
+proc place_at_centroid {inst loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [iterm_center $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set master [$inst getMaster]
+  set x [expr {$sum_x / [llength $loads] - [$master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $loads] - [$master getHeight] / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc split_gate_leaves {block limit} {
+  set added 0
+  set targets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set found [gate_leaf_loads $net]
+    if {[llength $found] && [llength [lindex $found 1]] > $limit} {
+      lappend targets [list $net {*}$found]
+    }
+  }
+  foreach target $targets {
+    lassign $target net driver loads
+    set master [$driver getMaster]
+    set input_net [[$driver findITerm A] getNet]
+    set parts [split_in_parts $loads $limit]
+    place_at_centroid $driver [lindex $parts 0]
+    set index 0
+    foreach part [lrange $parts 1 end] {
+      incr index
+      set clone [odb::dbInst_create $block $master "[$driver getName]_split_$index"]
+      set clone_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect $input_net
+      [$clone findITerm Y] connect $clone_net
+      foreach iterm $part {
+        $iterm connect $clone_net
+      }
+      place_at_centroid $clone $part
+      incr added
+    }
+    puts [format "Gate-level leaf %s split: %d loads in parts of %s" [$driver getName] [llength $loads] \
+      [join [lmap part $parts {llength $part}] ", "]]
+  }
+  return $added
+}
+set gate_leaf_max [expr {[info exists ::env(CTS_GATE_LEAF_MAX)] ? $::env(CTS_GATE_LEAF_MAX) : 16}]
+puts "Gate-level leaf buffers added by splitting (more than $gate_leaf_max loads): [split_gate_leaves $block $gate_leaf_max]"
+
 # Leaf buffers across a macro from their sinks, moved to the sinks' centroid.
 # The tree builder leaves a leaf buffer near its branch point, and where a
 # gate's registers lie on both sides of a WCB macro, the buffer stood on the

@@ -23,8 +23,11 @@
 # WCB macro from its flops. cts_post.tcl then puts a leaf buffer in front of
 # each gate, free branch or macro buffer whose sinks are clocked over 70 ps
 # before the latest sink (run r11n: 100.4 ps of spread from one ROB gate and
-# two macros hung on trunk nets; 68.6 ps after). Not yet judged by a routed
-# run.
+# two macros hung on trunk nets; 68.6 ps after). Before both, it splits each
+# leaf buffer that drives more than 16 clock gates, free-branch or macro
+# buffers (run r11's tree: 22 to 30 gates on four BUFx12 leaves, up to
+# 90.0 ps of slew at TT on their gates' clock pins). Not yet judged by a
+# routed run.
 
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
