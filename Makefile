@@ -247,6 +247,21 @@ gray-cases:
 	$(call expect_failure,gray_skew,$(ORFS) run RUN_SCRIPT=scripts/gray_report.tcl RUN_LOG_NAME_STEM=case_gray_skew CORNERS=slow GRAY_ODB=$(GRAY_ODB) GRAY_CASE=tests/cases/gray_skew.tcl,lane 0 write pointer .*FAIL (.*skew))
 
 # ---------------------------------------------------------------------------
+# Clock slew at the clock gates' CLK pins at TT (outside CI, on a routed
+# database with its extraction), which sign-off's clocks check does not read
+GATE_SLEW_ODB ?= $(RESULTS)/6_final.odb
+GATE_SLEW_SPEF ?= $(RESULTS)/6_final.spef
+
+.PHONY: gate-slew gate-slew-cases
+gate-slew:
+	$(ORFS) run RUN_SCRIPT=scripts/gate_slew.tcl RUN_LOG_NAME_STEM=gate_slew \
+		GATE_SLEW_ODB=$(abspath $(GATE_SLEW_ODB)) GATE_SLEW_SPEF=$(abspath $(GATE_SLEW_SPEF))
+
+gate-slew-cases:
+	mkdir -p $(CASES)
+	$(call expect_failure,gate_slew_load,$(ORFS) run RUN_SCRIPT=scripts/gate_slew.tcl RUN_LOG_NAME_STEM=case_gate_slew GATE_SLEW_ODB=$(abspath $(GATE_SLEW_ODB)) GATE_SLEW_SPEF=$(abspath $(GATE_SLEW_SPEF)) GATE_SLEW_CASE=tests/cases/gate_slew_load.tcl,u_axi_if/u_ar_gate.u_icg/CLK  FAIL)
+
+# ---------------------------------------------------------------------------
 # Hand-off views into build/views: GDS, LEF, Liberty at each corner (one
 # session a corner), netlists, DEF, SPEF and the constraints of each mode
 VIEWS_DIR = build/views
@@ -385,6 +400,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory gray-report GRAY_ODB=$(RESULTS)/6_final.odb \
 		SPEF_slow=$(SIGNOFF_SPEF_slow) SPEF_fast=$(SIGNOFF_SPEF_fast) || status=1; \
 	$(MAKE) --no-print-directory gray-cases GRAY_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory gate-slew GATE_SLEW_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/TT.spef || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory scan-shift-cases || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \

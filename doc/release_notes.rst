@@ -69,11 +69,16 @@ Open items
 
 Every item that sign-off or our own scripts do not yet pass is listed in
 ``signoff/pending``, one a row, with its figure and cause. The release needs that
-list empty. For now it holds the clock slew item of run r8 and its ECO runs
-r8f and r8g, the record of the run of record, and the whole flow from a
-clean checkout (run r11), which had not ended when this was written. No
-release has been made: there is no run of record yet, and the commit, run
-and verdict above stay unfilled.
+list empty. At this commit it holds three rows: ``make signoff`` itself,
+which on run r11 ended its whole sign-off run in ``SIGNOFF PASS`` in both
+modes but fails as a target on the project's own clock report; that clock
+report, clk_core's insertion delay of 352.4 ps at SS against 350 ps and its
+skew of 84.6 ps against 80 ps; and the clock gates' clock pins, up to 90.0 ps
+of slew at TT against 60 ps, which sign-off's clocks check does not read.
+Runs r10 and r11 were the first two attempts at the clock figures; the third,
+which splits the tree's overloaded gate-level leaf buffers, is run r12. No
+release has been made: with those rows open, ``--release`` cannot pass, and
+the commit, run and verdict above stay unfilled.
 
 Rebuilding from a clean checkout
 --------------------------------

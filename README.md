@@ -105,6 +105,7 @@ Other targets:
 | `make signoff-record` | `make signoff-checks` that also writes the run's figures into `runs/signoff.csv` and its views into `views/`, for the run of record only |
 | `make clock-report` | insertion and skew of every tree at SS and FF, over every register and macro clock pin |
 | `make gray-report` | datapath delay and bit-to-bit skew of the eight Gray pointer buses at SS and FF; `make gray-cases` runs its bad case |
+| `make gate-slew` | clock slew at TT at the 433 clock gates' CLK pins, which sign-off's clocks check does not read; `make gate-slew-cases` runs its bad case |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist; `make scan-shift-cases` runs its bad case |
 | `make views` | the hand-off views in `build/views`: GDS, DEF, LEF, Liberty at SS and FF, both netlists, SPEF and each mode's constraints; `make views-commit` copies the LEF, Liberty and SDC into `views/`, `make views-checksums` lists every view's checksum, `make views-cases` runs the bad case |
 | `make scan-handoff` | every scan chain with its clock, length and ports, and the test settings, into `doc/scan_handoff.rst`; `make scan-handoff-cases` runs its bad case |
@@ -134,7 +135,7 @@ is missing.
 | `tests/` | the four-state check and the bad cases of the project's own checks |
 | `constraints/` | the flow's SDC and the two sign-off modes, func and shift |
 | `flow/` | the ORFS configuration and the hooks of each stage |
-| `scripts/` | the project's own checks: floorplan and scan targets with the SLVT share, clock insertion and skew, Gray buses, scan shift simulation |
+| `scripts/` | the project's own checks: floorplan and scan targets with the SLVT share, clock insertion and skew, clock-gate slew, Gray buses, scan shift simulation |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | the specification and the other chapters, in reStructuredText |
 | `runs/` | the table of runs and a record of each run that decided something |
