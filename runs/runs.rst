@@ -81,4 +81,8 @@ r11    caf3d05    GDS and whole    +0.0129    0          +0.0027       0        
                   sign-off run     (routed)              (FF, routed)                           (routed)    clock report misses clk_core 352.4 /
                   (clean                                                                                    84.6 ps (r11 record)
                   checkout)
+r12    f1744a7    GDS and whole    +0.0081    0          +0.0006       0          0      114k   19,337      gate leaves split: gate slew 46.4 ps,
+                  sign-off run     (routed)              (FF, routed)                           (routed)    clk_core 340.9 / 80.7 ps; SIGNOFF FAIL
+                  (clean                                                                                    on one flop's clock slew (r12 record)
+                  checkout)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================

@@ -18,7 +18,7 @@ edge. Drawn by `make finish` (`flow/layout_image.tcl`) and scaled by `make
 doc-images`; the placed picture of the same run is
 `doc/images/maia_mmb_placed.png`.*
 
-**Status: sign-off passes, own clock report open.** The RTL is frozen (commit
+**Status: sign-off passes on run r11, own clock report open; run r12 (gate leaves split) fails sign-off on one clock pin, see `runs/r12_gate_leaves.rst`.** The RTL is frozen (commit
 5f92e0a; see the plan, Floorplan). Run r11 is the whole flow from a clean
 checkout of commit caf3d05 (`make finish`, then `make signoff-record`,
 fourteen threads): GDS in 3 h 8 min, routed clean in 31.5 minutes and again
