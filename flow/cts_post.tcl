@@ -253,7 +253,11 @@ proc move_leaf_buffers {block mode limit_um} {
         set leaf 0
         break
       }
-      lappend sinks $inst
+      if {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } else {
+        lappend sinks $inst
+      }
     }
     if {!$leaf || $driver eq "" || [llength $sinks] == 0 || ![string match clkbuf_* [$driver getName]]} {
       continue
@@ -278,7 +282,16 @@ proc move_leaf_buffers {block mode limit_um} {
       continue
     }
     set master [$driver getMaster]
+    set old_location [$driver getLocation]
     $driver setLocation [expr {$center_x - [$master getWidth] / 2}] [expr {$center_y - [$master getHeight] / 2}]
+    # the tree builder's dummy loads on the net go with their buffer: left
+    # behind, each kept a wire across the macro
+    set new_location [$driver getLocation]
+    foreach load $dummies {
+      set location [$load getLocation]
+      $load setLocation [expr {[lindex $location 0] + [lindex $new_location 0] - [lindex $old_location 0]}] \
+        [expr {[lindex $location 1] + [lindex $new_location 1] - [lindex $old_location 1]}]
+    }
     puts [format "Leaf buffer %s moved %.1f um to its %d sinks' centroid" [$driver getName] $distance [llength $sinks]]
     incr moved
   }
@@ -286,6 +299,189 @@ proc move_leaf_buffers {block mode limit_um} {
 }
 set leaf_move [expr {[info exists ::env(CTS_LEAF_MOVE)] ? $::env(CTS_LEAF_MOVE) : "macro"}]
 puts "Leaf buffers moved to their sinks' centroid ($leaf_move): [move_leaf_buffers $block $leaf_move 10]"
+detailed_placement
+
+# Register sinks across a macro from their leaf buffer. The tree builder's
+# clusters keep neither their diameter nor the macros: on run r12's tree,
+# u_wcb/g_entry[24]'s mask leaf buffer stood west of both WCB macros with six
+# of its sinks, and its seventh flop lay east of them, 39 um away. Either
+# L-shaped route from the buffer to that flop crossed a macro, the router
+# took the wire round the macros' end, and sign-off read 69.5 ps of clock
+# slew at TT on that flop (the only register clock pin over 60 ps), which was
+# also clk_core's latest sink (340.9 ps at SS, 80.7 ps of skew). Each
+# register sink whose both L-shaped routes from its leaf buffer cross a macro
+# moves to the nearest other leaf net fed from the same net (the same gate's
+# tree, so the same clock and enable), whose buffer reaches it within
+# CTS_SINK_REACH um (25, the clusters' diameter) without crossing a macro;
+# the sinks that no such leaf takes get a copy of their leaf buffer at their
+# centroid, fed from the same net, one copy for the sinks of each side.
+proc box_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc route_crosses {from to boxes} {
+  # 1 when both L-shaped routes between the two points cross a macro
+  lassign $from x0 y0
+  lassign $to x1 y1
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner cx cy
+    set hit 0
+    foreach segment [list [list $x0 $y0 $cx $cy] [list $cx $cy $x1 $y1]] {
+      lassign $segment sx sy ex ey
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {max($sx, $ex) > $bx0 && min($sx, $ex) < $bx1 && max($sy, $ey) > $by0 && min($sy, $ey) < $by1} {
+          set hit 1
+        }
+      }
+    }
+    if {!$hit} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc register_leaf_nets {block} {
+  # leaf net -> {driver {register clock iterms}} for every clock net that
+  # drives registers only, from a tree buffer
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]] || [$master isBlock]} {
+        set leaf 0
+        break
+      }
+      if {[$master isSequential]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$leaf && $driver ne "" && [llength $sinks] && [string match clkbuf_* [$driver getName]]} {
+      dict set leaves $net [list $driver $sinks]
+    }
+  }
+  return $leaves
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc mend_crossing_sinks {block reach_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set leaves [register_leaf_nets $block]
+  # the leaf nets fed from each net
+  set fed [dict create]
+  dict for {net item} $leaves {
+    set feed [[[lindex $item 0] findITerm A] getNet]
+    if {$feed ne "NULL"} {
+      dict lappend fed $feed $net
+    }
+  }
+  set moved 0
+  set copies 0
+  dict for {net item} $leaves {
+    lassign $item driver sinks
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      continue
+    }
+    set origin [box_center $driver]
+    set orphans {}
+    foreach iterm $sinks {
+      set point [box_center [$iterm getInst]]
+      if {![route_crosses $origin $point $boxes]} {
+        continue
+      }
+      set best ""
+      set best_distance ""
+      foreach sibling [dict get $fed $input] {
+        if {$sibling eq $net} {
+          continue
+        }
+        set other [box_center [lindex [dict get $leaves $sibling] 0]]
+        set distance [manhattan $other $point]
+        if {$distance <= $reach && ![route_crosses $other $point $boxes] && \
+            ($best eq "" || $distance < $best_distance)} {
+          set best $sibling
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        $iterm connect $best
+        puts [format "Crossing sink %s moved from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+          [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+        incr moved
+      } else {
+        lappend orphans $iterm
+      }
+    }
+    # the rest by side: a copy of the leaf buffer for each group of sinks
+    # that no route from an earlier group's copy reaches without a macro; a
+    # buffer across from all its sinks moves to the first group instead
+    set index 0
+    set keep_driver [expr {[llength $orphans] < [llength $sinks]}]
+    while {[llength $orphans]} {
+      set seed [box_center [[lindex $orphans 0] getInst]]
+      set group {}
+      set rest {}
+      foreach iterm $orphans {
+        if {[route_crosses $seed [box_center [$iterm getInst]] $boxes]} {
+          lappend rest $iterm
+        } else {
+          lappend group $iterm
+        }
+      }
+      if {!$keep_driver} {
+        place_at_centroid $driver $group
+        puts [format "Crossing sinks of %s: its buffer moved to %d of them" [$net getName] [llength $group]]
+        set keep_driver 1
+        set orphans $rest
+        continue
+      }
+      incr index
+      set master [$driver getMaster]
+      set copy [odb::dbInst_create $block $master "[$driver getName]_side_$index"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_side_$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $copy_net
+      foreach iterm $group {
+        $iterm connect $copy_net
+      }
+      place_at_centroid $copy $group
+      puts [format "Crossing sinks of %s: %d on a copy of its buffer, %s" [$net getName] [llength $group] [$copy getName]]
+      incr copies
+      set orphans $rest
+    }
+  }
+  return [list $moved $copies]
+}
+set sink_reach [expr {[info exists ::env(CTS_SINK_REACH)] ? $::env(CTS_SINK_REACH) : 25}]
+lassign [mend_crossing_sinks $block $sink_reach] crossing_moved crossing_copies
+puts "Register sinks across a macro from their leaf buffer: $crossing_moved moved to another leaf, $crossing_copies buffer copies"
+
 detailed_placement
 
 # Port budgets count from the built tree

@@ -26,8 +26,13 @@
 # two macros hung on trunk nets; 68.6 ps after). Before both, it splits each
 # leaf buffer that drives more than 16 clock gates, free-branch or macro
 # buffers (run r11's tree: 22 to 30 gates on four BUFx12 leaves, up to
-# 90.0 ps of slew at TT on their gates' clock pins). Not yet judged by a
-# routed run.
+# 90.0 ps of slew at TT on their gates' clock pins; run r12: the gates' pins
+# at 46.4 ps at most). After the leaf buffers' move, each register sink that
+# both L-shaped routes from its leaf buffer would take across a macro moves
+# to a sibling leaf of the same gate's tree, or onto a copy of its buffer on
+# its own side (run r12: one such flop east of both WCB macros, 69.5 ps of
+# clock slew at TT and clk_core's latest sink; on run r12's placement, 34
+# sinks moved and one copy, and no register sink is left across a macro).
 
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
