@@ -6,7 +6,10 @@ set block [ord::get_db_block]
 # the macro, fed from the top-level tree net nearest to it (a net that drives
 # clock gates or free-branch buffers), stands in for the gate and leaf
 # levels of the registers. On a leaf net instead, the macros were clocked 40
-# ps after the latest register.
+# ps after the latest register. Each clock pin has a buffer of its own: the
+# WCB register files have two (rclk and wclk, 25 fF each), and one BUFx4 for
+# both gave them 73.5 ps of clock slew at TT in run r12 (the other macros'
+# single pins: 38.7 ps at most).
 proc gate_level_nets {root} {
   set found {}
   set nets [list $root]
@@ -50,15 +53,10 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
 set nets_of [dict create]
-set macro_nets [dict create]
 foreach pin $::macro_clock_pins {
   lassign $pin inst_name pin_name net_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
-  if {[dict exists $macro_nets $inst_name]} {
-    $iterm connect [dict get $macro_nets $inst_name]
-    continue
-  }
   if {![dict exists $nets_of $net_name]} {
     dict set nets_of $net_name [gate_level_nets [$block findNet $net_name]]
   }
@@ -77,8 +75,8 @@ foreach pin $::macro_clock_pins {
   }
 
   # the macro's own buffer beside its clock pin, legalized below
-  set buffer [odb::dbInst_create $block $macro_buffer "${inst_name}_clock_buffer"]
-  set buffered [odb::dbNet_create $block "${inst_name}_clock"]
+  set buffer [odb::dbInst_create $block $macro_buffer "${inst_name}_${pin_name}_clock_buffer"]
+  set buffered [odb::dbNet_create $block "${inst_name}_${pin_name}_clock"]
   $buffered setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $buffered
@@ -87,7 +85,6 @@ foreach pin $::macro_clock_pins {
   set y [expr {max([$core yMin], min([$core yMax] - [$macro_buffer getHeight], [$box yMin]))}]
   $buffer setLocation [expr {$x / $site_width * $site_width}] [expr {$y / $row_height * $row_height}]
   $buffer setPlacementStatus PLACED
-  dict set macro_nets $inst_name $buffered
   puts [format "Macro clock %s/%s on %s through its buffer, %.1f um from the net's driver" $inst_name $pin_name \
     [$best getName] [expr {$best_distance eq "" ? 0 : $best_distance / double([$block getDbUnitsPerMicron])}]]
 }
@@ -241,6 +238,7 @@ proc move_leaf_buffers {block mode limit_um} {
     }
     set driver ""
     set sinks {}
+    set dummies {}
     set leaf 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]

@@ -32,7 +32,9 @@
 # to a sibling leaf of the same gate's tree, or onto a copy of its buffer on
 # its own side (run r12: one such flop east of both WCB macros, 69.5 ps of
 # clock slew at TT and clk_core's latest sink; on run r12's placement, 34
-# sinks moved and one copy, and no register sink is left across a macro).
+# sinks moved and one copy, and no register sink is left across a macro). Each
+# macro clock pin has a buffer of its own (run r12: the WCB register files'
+# two clock pins on one BUFx4, 73.5 ps of clock slew at TT).
 
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
