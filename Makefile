@@ -344,6 +344,7 @@ scan-handoff-cases:
 		GOOD_ODB=$(SCAN_HANDOFF_ODB) BAD_ODB=$(abspath $(CASES))/scan_chain_cut.odb > $(CASES)/scan_chain_cut_odb.log 2>&1
 	$(call expect_failure,scan_chain_cut,$(ORFS) run RUN_SCRIPT=scripts/scan_handoff.tcl RUN_LOG_NAME_STEM=case_scan_chain_cut SCAN_HANDOFF_ODB=$(CASES)/scan_chain_cut.odb SCAN_HANDOFF_RST=$(abspath $(CASES))/scan_chain_cut.rst,SCAN HANDOFF FAIL: chain 26: the scan path from scan_in.26. reaches 0 scan inputs)
 	@test ! -e $(CASES)/scan_chain_cut.rst || { echo "scan-handoff-cases: the page was written for a broken chain"; exit 1; }
+	$(call expect_failure,scan_chain_cut_floorplan,$(MAKE) --no-print-directory check-floorplan PLACED=$(CASES)/scan_chain_cut.odb,CHECK FAIL scan_chains)
 
 # Port timing of each interface at SS setup and FF hold in the functional
 # mode, with the pin map, one session a corner (outside CI, routed database)

@@ -313,9 +313,12 @@ foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
   }
-  # through the port buffers to the first flop's SI
+  # through the port buffers and the repair's repeaters to the first flop's
+  # SI: run r12's final database had eight buffers in front of two chains'
+  # first flops (north-edge ports to the WCB entries), which a walk of eight
+  # hops took for unstitched chains
   set net [$bterm getNet]
-  for {set hop 0} {$hop < 8 && $net ne ""} {incr hop} {
+  for {set hop 0} {$hop < 64 && $net ne ""} {incr hop} {
     set next ""
     foreach iterm [$net getITerms] {
       set name [[$iterm getMTerm] getName]
