@@ -1,8 +1,9 @@
-# Clock slew at the clock gates' CLK pins, at TT
+# Clock slew at the clock gates' CLK pins and the macros' clock pins, at TT
 #
-# Sign-off's clocks check reads the slew at the register clock pins only; the
-# specification's clock slew limit (60 ps at TT) holds at every clock pin, so
-# this script reads the integrated clock gates' CLK pins. It loads the kit's
+# Sign-off's clocks check reads the slew at the register clock pins only; its
+# clock slew limit (60 ps at TT) is read here as holding at every clock pin,
+# so this script reads the integrated clock gates' CLK pins and the SRAM
+# macros' clock pins (clk, rclk and wclk). It loads the kit's
 # TT libraries and the SRAMs' one view (ADDITIONAL_LIBS), the database with
 # its trees built (GATE_SLEW_ODB), the flow's constraints with propagated
 # clocks and the extracted parasitics (GATE_SLEW_SPEF). GATE_SLEW_CASE names
@@ -41,21 +42,31 @@ if {[info exists ::env(GATE_SLEW_CASE)] && $::env(GATE_SLEW_CASE) ne ""} {
 
 set rows {}
 set failures 0
+set gates 0
+set macro_pins 0
 foreach inst [get_cells -hierarchical *] {
-  if {![string match ICG* [get_property $inst ref_name]]} {
+  set ref [get_property $inst ref_name]
+  if {[string match ICG* $ref]} {
+    set pins [get_pins [get_full_name $inst]/CLK]
+    incr gates
+  } elseif {[string match fake* $ref]} {
+    set pins [get_pins -quiet [get_full_name $inst]/*clk]
+    incr macro_pins [llength $pins]
+  } else {
     continue
   }
-  set pin [get_pins [get_full_name $inst]/CLK]
-  set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew]} {
-    puts "GATE SLEW FAIL: no slew at [get_full_name $pin]"
-    incr failures
-    continue
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      puts "GATE SLEW FAIL: no slew at [get_full_name $pin]"
+      incr failures
+      continue
+    }
+    lappend rows [list $slew [get_full_name $pin]]
   }
-  lappend rows [list $slew [get_full_name $pin]]
 }
-if {![llength $rows]} {
-  puts "GATE SLEW FAIL: no clock gate in the design"
+if {!$gates || !$macro_pins} {
+  puts "GATE SLEW FAIL: $gates clock gates and $macro_pins macro clock pins found, both wanted"
   exit 1
 }
 set rows [lsort -real -decreasing -index 0 $rows]
@@ -65,8 +76,8 @@ foreach row $rows {
     incr over
   }
 }
-puts [format "clock gates: %d, worst CLK slew at TT %.1f ps, %d over %.0f ps" \
-  [llength $rows] [lindex $rows 0 0] $over $limit_ps]
+puts [format "clock gates: %d, macro clock pins: %d, worst clock slew at TT %.1f ps, %d over %.0f ps" \
+  $gates $macro_pins [lindex $rows 0 0] $over $limit_ps]
 foreach row [lrange $rows 0 9] {
   puts [format "%8.1f ps  %s%s" {*}$row [expr {[lindex $row 0] > $limit_ps ? "  FAIL" : ""}]]
 }
