@@ -410,7 +410,8 @@ signoff-checks:
 
 # The same, writing the run's figures into runs/signoff.csv and its views into
 # views/: only for the run of record, since every other run is compared with
-# that file and those views
+# that file and those views. Sign-off refuses --release in the same run
+# ("write it in a run of your own"), so the release run is a run of its own.
 .PHONY: signoff-record
 signoff-record:
 	$(MAKE) --no-print-directory views

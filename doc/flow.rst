@@ -210,9 +210,18 @@ buffers, with M5 clock parasitics. Their root nets route with the default
 wire rule (``-apply_ndr none``): every gate and free-branch buffer roots a
 tree, so the builder's double-spaced root nets lay among the cells, and they
 touched 3,198 of run r3's first-iteration violations (run r8 record). After the tree,
-``cts_post.tcl`` gives each macro its own ``BUFx4`` beside its clock pin, fed
+``cts_post.tcl`` gives each macro clock pin its own ``BUFx4`` beside it, fed
 from the top-level tree net nearest to it, so the macros sit at the gates'
-level as well. Two corrections of the built tree follow:
+level as well (one ``BUFx4`` for both clock pins of a WCB register file read
+73.5 ps of clock slew at TT, run r12; one a pin, 47.7 ps at most on every
+gate and macro clock pin, run r14). Four corrections of the built tree
+follow:
+
+- A leaf buffer that drives more than 16 clock gates, free-branch or macro
+  buffers is split: its loads are cut at the median of their longer spread
+  until no part is over 16, and each part gets a copy of the buffer at its
+  centroid (run r11's tree had BUFx12 leaves with 22 to 30 gates and up to
+  90.0 ps of clock slew at TT on the gates' pins).
 
 - A leaf buffer that stands across a macro from its sinks moves to their
   centroid. The builder leaves each leaf buffer near its branch point, and
@@ -222,6 +231,14 @@ level as well. Two corrections of the built tree follow:
   those flops, against 60 (run r8). A straight line from the buffer to the
   centroid that crosses a macro marks the leaf: 44 on run r10's tree, 55 on
   run r11's.
+- A register sink that both L-shaped routes from its leaf buffer would take
+  across a macro moves to the nearest leaf of the same gate's tree whose
+  buffer reaches it within 25 um without crossing a macro, or onto a copy of
+  its leaf buffer on its own side. On run r12's route one WCB mask flop east
+  of both WCB macros, on a buffer west of them, read 69.5 ps of clock slew
+  at TT and was ``clk_core``'s latest sink (80.7 ps of skew); with 34 sinks
+  moved and one copy, run r14 reads 46.8 ps on every register clock pin and
+  72.8 ps of skew at SS.
 - A gate, free-branch buffer or macro buffer whose sinks are clocked more
   than 70 ps before the clock's latest sink gets a leaf buffer (BUFx12, SLVT)
   in front of its clock input, one a round for up to three rounds. The

@@ -1,4 +1,4 @@
-.. |run| replace:: r8g
+.. |run| replace:: r14
 
 Integration notes
 =================
@@ -10,18 +10,19 @@ interface chapter, the views and their checksums in the release notes, and the
 scan chains in the scan hand-off.
 
 Every figure here names the run and the report that gave it. Most are of
-run |run|: run r8's route (routed to the detailed router's end with no
-violation) after the ECO rounds, one threshold-voltage swap and the grid
-with 0.64 um M7 straps, measured with the parasitics that sign-off extracted
-from it. Power is of run r8's whole sign-off run, whose layout differs from
-run |run|'s by the ECO rounds' cells, and the static drop is of run r8f, whose
-grid is run |run|'s. The views committed under ``views/`` are those of run
-r8f, which differs from run |run| by one buffer's threshold voltage. Run
-|run| is not the run of record: its tree predates the leaf buffers' move
-(see the flow chapter), so its clock figures will move a little once the
-run of record is measured. To swap the figures for another run, we run the
-commands named below with ``FLOW_VARIANT`` set to it, copy the numbers into
-the tables and change the run at the top of this file.
+run |run|, the run whose sign-off run is recorded in
+``runs/r13_crossing_sinks.rst``. Run |run| is the flow of commit dc78e07,
+restarted at the clock tree stage from run r13's placement, with fourteen
+threads. Run r13 was the whole flow from a clean checkout of commit 9045896,
+and between commits 9045896 and dc78e07 the flow changes only in
+``flow/cts_post.tcl``, the clock tree hook. The timing figures of run |run|
+are measured on its final database with the parasitics that sign-off
+extracted from it (``build/signoff_full/parasitics/SS.spef``, ``FF.spef`` and
+``TT.spef``). ASAP7 has one set of extraction rules, and the SS and FF files
+are the same byte for byte. Power and the static drop are those of run
+|run|'s whole sign-off run. To swap the figures for another run, we run
+the commands named below with ``FLOW_VARIANT`` set to it, copy the numbers
+into the tables and change the run at the top of this file.
 
 Views
 -----
@@ -108,30 +109,31 @@ chip grid with a wider M8 pitch than 50 um will see more drop inside the block.
 =====  ================  =========================  =======  =======================
 Rail   Static drop       Worst place                Limit    Source
 =====  ================  =========================  =======  =======================
-VDD    2.34% (16.4 mV)   ``u_cache/u_tag2`` macro   3%       sign-off of run r8f
-VSS    2.76% (19.3 mV)   ``u_cache/u_tag2`` macro   3%       sign-off of run r8f
+VDD    2.33% (16.3 mV)   ``u_cache/u_tag2`` macro   3%       sign-off of run r14
+VSS    2.76% (19.3 mV)   ``u_cache/u_tag2`` macro   3%       sign-off of run r14
 =====  ================  =========================  =======  =======================
 
 Both rails meet the limit. The tag block, whose macros draw their current
 through the straps above them, stays the worst place on both.
 
-Sign-off's power check of run r8 gave 101.4 mW at TT for the bench's workload
-at the 1.25 ns period. The check's table of power by instance, from the same
-activity, adds up to 65.4 mW. Of that, 33.5 mW is in the cells and 31.9 mW is
-what the macros' Liberty views give. The whole run's 101.4 mW is that sum plus
-the specification's figures for the macros, 36.0 mW for the twelve (5 mW a
-fakeram_256x128, 3 mW a fakeram_256x64 and a fakeregfile_128x64, 1 mW a
-fakeram7_64x28), so 67.9 mW of it is counted in the macros. By unit, the table
-of run r8 (sign-off's power check, ``power/instances.tsv``) gives:
+Sign-off's power check of run |run| gave 101.0 mW at TT for the bench's
+workload at the 1.25 ns period. The check's table of power by instance, from
+the same activity, adds up to 65.0 mW. Of that, 33.1 mW is in the cells and
+31.9 mW is what the macros' Liberty views give. The whole run's 101.0 mW is
+that sum plus the specification's figures for the macros, 36.0 mW for the
+twelve (5 mW a fakeram_256x128, 3 mW a fakeram_256x64 and a
+fakeregfile_128x64, 1 mW a fakeram7_64x28), so 67.9 mW of it is counted in
+the macros. By unit, the table of run |run| (sign-off's power check,
+``power/instances.tsv``, summed by the instance path's first level) gives:
 
 ================  ====================  ======================
 Unit              Cells                 Macros, Liberty views
 ================  ====================  ======================
-``u_cache``       1.25 mW               18.34 mW
-``u_wcb``         1.65 mW               8.93 mW
-``u_rob``         2.99 mW               4.63 mW
-``u_deskew``      1.34 mW
-``u_tracker``     1.30 mW
+``u_cache``       1.26 mW               18.34 mW
+``u_wcb``         1.66 mW               8.93 mW
+``u_rob``         3.01 mW               4.63 mW
+``u_deskew``      1.33 mW
+``u_tracker``     1.31 mW
 ``u_link_tx``     1.14 mW
 ``u_axi_if``      0.73 mW
 ``u_lane0..3``    0.51 to 0.71 mW each
@@ -140,53 +142,53 @@ Unit              Cells                 Macros, Liberty views
 ``u_csr``         0.40 mW
 ``u_prefetch``    0.37 mW
 ``u_link_rx``     0.31 mW
-top level         18.47 mW
-Total             33.46 mW              31.90 mW
+top level         18.03 mW
+Total             33.07 mW              31.90 mW
 ================  ====================  ======================
 
 The top level holds the upper levels of the clock trees, which are SLVT, the
-hold buffers and the port buffers. The SLVT cells take 19.8 mW of the cells'
-33.5 mW. The split is to be taken again from the whole sign-off run of the
-run of record.
+hold buffers and the port buffers. The SLVT cells take 19.4 mW of the cells'
+33.1 mW.
 
 Leakage does not depend on the workload, and ``make leakage-report`` reads it at
-TT (0.7 V, 25 C) from the kit's typical Liberty. For run |run| it gives 659.5 uW
+TT (0.7 V, 25 C) from the kit's typical Liberty. For run |run| it gives 656.2 uW
 in the cells and 1,546.8 uW in the twelve macros, whose Liberty views give every
 macro the same placeholder of 128.9 uW. The SLVT cells are 19.6% of the cells
-and leak 87.4% of the cells' leakage:
+and leak 87.3% of the cells' leakage:
 
 ===========  ============  =====================  ====================
 Threshold    Cells         Leakage at TT          Share of the cells'
 ===========  ============  =====================  ====================
-LVT          34,297        78.9 uW                12.0%
-RVT          57,590        4.5 uW                 0.7%
-SLVT         22,363        576.2 uW               87.4%
+LVT          34,364        79.0 uW                12.0%
+RVT          57,379        4.5 uW                 0.7%
+SLVT         22,314        572.7 uW               87.3%
 Macros       12            1,546.8 uW
-Total                      2,206.3 uW
+Total                      2,203.0 uW
 ===========  ============  =====================  ====================
 
-Eight bridges therefore add 17.7 mW of leakage at TT to the chip. Of that, 5.3
-mW is in the cells and 12.4 mW is the macros' placeholder, which the chip team
-should replace by the leakage of its real SRAMs. By unit, the leakage of run
+Eight bridges therefore add 8 x 2,203.0 uW = 17.6 mW of leakage at TT to the
+chip. Of that, 8 x 656.2 uW = 5.2 mW is in the cells and 8 x 1,546.8 uW =
+12.4 mW is the macros' placeholder, which the chip team should replace by the
+leakage of its real SRAMs. By unit, the leakage of run
 |run| at TT is:
 
 ================  ====================  ===========
 Unit              Cells                 Macros
 ================  ====================  ===========
 ``u_cache``       18.1 uW               1,031.2 uW
-``u_rob``         43.0 uW               257.8 uW
-``u_wcb``         35.1 uW               257.8 uW
-``u_tracker``     32.5 uW
+``u_rob``         43.2 uW               257.8 uW
+``u_wcb``         34.8 uW               257.8 uW
+``u_tracker``     32.7 uW
 ``u_link_tx``     18.0 uW
-``u_crc_check``   16.3 uW
+``u_crc_check``   16.2 uW
 ``u_deskew``      13.4 uW
 ``u_lane0..3``    10.4 to 12.5 uW each
 ``u_prefetch``    8.4 uW
 ``u_axi_if``      7.6 uW
 ``u_csr``         6.1 uW
-``u_lookup``      5.9 uW
+``u_lookup``      6.1 uW
 ``u_link_rx``     2.1 uW
-top level         407.9 uW
+top level         404.6 uW
 ================  ====================  ===========
 
 Clocks
@@ -207,31 +209,33 @@ every port. Insertion is the latest arrival and skew the spread over all sinks.
 =============  ======  ==================  =========  ==================  =========  ==============
 Clock          Sinks   Arrival at SS       Skew, SS   Arrival at FF       Skew, FF   Limit at SS
 =============  ======  ==================  =========  ==================  =========  ==============
-``clk_core``   19,066  257.2 to 332.4 ps   75.2 ps    169.0 to 233.4 ps   64.4 ps    350 / 80 ps
-``rx_clk_0``   1,122   143.9 to 156.4 ps   12.5 ps    95.3 to 106.8 ps    11.6 ps    350 / 80 ps
-``rx_clk_1``   1,122   147.6 to 157.7 ps   10.1 ps    98.0 to 108.4 ps    10.4 ps    350 / 80 ps
-``rx_clk_2``   1,122   160.2 to 175.1 ps   14.9 ps    103.7 to 118.4 ps   14.7 ps    350 / 80 ps
-``rx_clk_3``   1,122   166.6 to 177.4 ps   10.7 ps    110.2 to 120.8 ps   10.6 ps    350 / 80 ps
-``pclk``       155     68.5 to 76.1 ps     7.7 ps     45.2 to 53.2 ps     8.0 ps     80 ps skew
+``clk_core``   19,066  264.4 to 337.2 ps   72.8 ps    176.2 to 241.8 ps   65.5 ps    350 / 80 ps
+``rx_clk_0``   1,122   144.5 to 156.1 ps   11.6 ps    96.3 to 106.7 ps    10.4 ps    350 / 80 ps
+``rx_clk_1``   1,122   146.9 to 163.0 ps   16.0 ps    97.0 to 112.0 ps    14.9 ps    350 / 80 ps
+``rx_clk_2``   1,122   159.7 to 173.0 ps   13.3 ps    104.1 to 116.9 ps   12.7 ps    350 / 80 ps
+``rx_clk_3``   1,122   165.6 to 178.5 ps   12.9 ps    109.8 to 122.1 ps   12.4 ps    350 / 80 ps
+``pclk``       155     69.3 to 72.5 ps     3.2 ps     46.0 to 49.4 ps     3.4 ps     80 ps skew
 =============  ======  ==================  =========  ==================  =========  ==============
 
-Every tree meets its limits at SS, ``clk_core`` with 17.6 ps of insertion
-and 4.8 ps of skew to spare.
+Every tree meets its limits at SS, ``clk_core`` with 12.8 ps of insertion
+and 7.2 ps of skew to spare.
 
 The Liberty models carry each tree's insertion in their clock tree arcs, which
 count from an ideal edge at the pin because the models are written without a
-driving cell. For run r8f, whose views are the committed ones, they give these
-rising-edge values, the first entry of each table (``make views``):
+driving cell. Run |run|'s views, as ``make views`` wrote them into
+``build/views`` from the final database with the flow's own extraction
+(``6_final.spef``), give these rising-edge values, the first entry of each
+table:
 
 =============  =====================  =====================
 Clock          Tree at SS, min/max    Tree at FF, min/max
 =============  =====================  =====================
-``clk_core``   210.0 / 289.7 ps       145.2 / 211.5 ps
-``rx_clk_0``   118.1 / 135.8 ps       81.3 / 95.8 ps
-``rx_clk_1``   120.9 / 136.8 ps       83.8 / 97.2 ps
-``rx_clk_2``   124.7 / 144.6 ps       86.8 / 104.2 ps
-``rx_clk_3``   128.6 / 146.8 ps       92.3 / 106.7 ps
-``pclk``       49.7 / 61.4 ps         35.3 / 45.5 ps
+``clk_core``   218.1 / 295.9 ps       152.3 / 220.5 ps
+``rx_clk_0``   119.2 / 136.3 ps       82.4 / 96.0 ps
+``rx_clk_1``   119.6 / 140.6 ps       82.5 / 100.1 ps
+``rx_clk_2``   124.2 / 142.6 ps       86.9 / 102.6 ps
+``rx_clk_3``   128.3 / 148.5 ps       91.6 / 108.2 ps
+``pclk``       50.8 / 58.4 ps         36.2 / 42.2 ps
 =============  =====================  =====================
 
 The chip should build the trees that feed ``clk_core`` and ``rx_clk_i`` so that
@@ -252,27 +256,28 @@ timed with a BUFx4_ASAP7_75t_L driver and every output with a 10 fF load.
 The slack is what is left inside the block with those budgets (run |run|,
 ``make port-budget``, with sign-off's extracted parasitics and the functional
 mode's constraints as sign-off reads them). Setup is at SS and hold at FF.
+Both sessions read ``SS.spef``, which is the same file as ``FF.spef``.
 
 ================  ============  ===========  =====================  ===========  ==========
 Ports             Direction     Clock        Budget (min / max)     Setup, SS    Hold, FF
 ================  ============  ===========  =====================  ===========  ==========
-PHY receive       in            rx_clk_i     150 / 1,250 ps         +982.3 ps    +161.1 ps
-PHY transmit      out           clk_core     0 / 560 ps             +394.9 ps    +55.8 ps
-AXI4              in            clk_core     0 / 500 ps             +39.4 ps     +7.4 ps
-AXI4              out           clk_core     0 / 500 ps             +39.4 ps     +55.7 ps
-``freeze``        out           clk_core     0 / 680 ps             +313.0 ps    +92.8 ps
-APB               in            pclk         0 / 4,000 ps           +5,182.5 ps  +11.8 ps
-APB               out           pclk         0 / 4,000 ps           +5,466.4 ps  +51.4 ps
-``scan_in``       in            chain's      0 / 40% of period      +384.2 ps    +9.2 ps
-``scan_out``      out           chain's      0 / 40% of period      +413.3 ps    +56.1 ps
-resets            in            own domain   1,000 ps at most       +384.5 ps    no check
+PHY receive       in            rx_clk_i     150 / 1,250 ps         +989.9 ps    +155.4 ps
+PHY transmit      out           clk_core     0 / 560 ps             +426.0 ps    +43.3 ps
+AXI4              in            clk_core     0 / 500 ps             +12.8 ps     +17.0 ps
+AXI4              out           clk_core     0 / 500 ps             +12.8 ps     +54.9 ps
+``freeze``        out           clk_core     0 / 680 ps             +292.4 ps    +96.3 ps
+APB               in            pclk         0 / 4,000 ps           +5,189.8 ps  +11.3 ps
+APB               out           pclk         0 / 4,000 ps           +5,447.7 ps  +50.5 ps
+``scan_in``       in            chain's      0 / 40% of period      +326.0 ps    +16.5 ps
+``scan_out``      out           chain's      0 / 40% of period      +419.9 ps    +51.6 ps
+resets            in            own domain   1,000 ps at most       +460.2 ps    no check
 ================  ============  ===========  =====================  ===========  ==========
 
 The worst AXI4 input and output path is the one combinational arc of the
 block, from ``axi_arvalid`` to ``axi_awready``, which is low in a cycle in
 which a read address is taken. Between the two budgets of 500 ps that path has
 210 ps inside the block at SS, after the 40 ps of setup uncertainty, and it
-leaves 39.4 ps of them.
+leaves 12.8 ps of them.
 
 Eight AXI4 inputs are unread (``axi_araddr[3:0]`` and ``axi_awaddr[3:0]``), two
 AXI4 outputs are constant (``axi_bresp[0]`` and ``axi_rresp[0]``) and 16 APB
@@ -292,14 +297,14 @@ latency included. The limits are 1,000 ps of datapath and 300 ps of skew (run
 =======================  ==================  ============  ==================  ============
 Bus                      Datapath, SS        Skew, SS      Datapath, FF        Skew, FF
 =======================  ==================  ============  ==================  ============
-lane 0 write pointer     116.4 ps            68.9 ps       60.4 ps             38.6 ps
-lane 0 read pointer      110.6 ps            86.1 ps       57.5 ps             52.1 ps
-lane 1 write pointer     111.6 ps            63.2 ps       59.3 ps             36.6 ps
-lane 1 read pointer      110.0 ps            81.1 ps       57.2 ps             48.4 ps
-lane 2 write pointer     125.7 ps            78.8 ps       64.8 ps             42.5 ps
-lane 2 read pointer      114.3 ps            87.0 ps       59.0 ps             50.7 ps
-lane 3 write pointer     102.6 ps            57.2 ps       53.3 ps             32.6 ps
-lane 3 read pointer      109.6 ps            82.4 ps       57.1 ps             49.6 ps
+lane 0 write pointer     117.8 ps            69.7 ps       61.1 ps             38.6 ps
+lane 0 read pointer      108.9 ps            80.8 ps       56.7 ps             51.3 ps
+lane 1 write pointer     112.4 ps            62.5 ps       59.9 ps             36.0 ps
+lane 1 read pointer      113.3 ps            85.1 ps       58.8 ps             51.4 ps
+lane 2 write pointer     127.5 ps            81.6 ps       65.8 ps             45.0 ps
+lane 2 read pointer      118.7 ps            90.5 ps       61.0 ps             53.3 ps
+lane 3 write pointer     103.7 ps            57.7 ps       53.9 ps             32.8 ps
+lane 3 read pointer      109.8 ps            82.7 ps       57.1 ps             49.7 ps
 =======================  ==================  ============  ==================  ============
 
 All eight buses meet both limits at both corners.
@@ -312,13 +317,13 @@ any time without a clock. The block synchronizes assertion and release itself,
 so the chip only has to keep a reset low for at least four edges of the domain's
 clock. In the functional mode the reset ports reach only the synchronizers'
 first two flops, with a bound of 1,000 ps from the port and no hold check, and
-run |run| meets that bound with 384.5 ps to spare at SS (``make port-budget``,
+run |run| meets that bound with 460.2 ps to spare at SS (``make port-budget``,
 from ``rst_core_n`` into a lane's synchronizer).
 
 ``freeze`` is driven straight from a flop on ``clk_core``, and the chip's target
 clock generator has 680 ps of each 1.25 ns period for it, up to the next edge at
-the block's registers. The block delivers it with 313.0 ps to spare at SS, and
-it holds 92.8 ps longer than the hold budget asks at FF (run |run|, ``make
+the block's registers. The block delivers it with 292.4 ps to spare at SS, and
+it holds 96.3 ps longer than the hold budget asks at FF (run |run|, ``make
 port-budget``).
 
 ``scan_mode`` must be held low in functional operation. In scan it hands each

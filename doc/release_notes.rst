@@ -1,6 +1,6 @@
-.. |commit| replace:: **[commit of record, to be filled at release]**
-.. |run_of_record| replace:: **[run of record, to be filled at release]**
-.. |verdict| replace:: **[sign-off verdict of that run, to be filled at release]**
+.. |commit| replace:: the commit tagged v1.0, whose flow sources equal those of commit dc78e07
+.. |run_of_record| replace:: r14
+.. |verdict| replace:: SIGNOFF PASS in its whole sign-off run (29 checks passed) and SIGNOFF PASS in its release run (30 checks passed)
 
 Release 1.0
 ===========
@@ -31,9 +31,9 @@ Views
 ``make views`` writes every view from the final database of one run into
 ``build/views``. The LEF, the two Liberty files and the two SDC files are also
 committed under ``views/``, each with a first line that names its generator
-and its run, and sign-off's rebuilt check compares those copies with the ones
-just built. The GDS, the DEF, the netlists and the parasitics stay in
-``build/views`` and go to the chip team as files of the release.
+(the run is named in these notes), and sign-off's rebuilt check
+compares those copies with the ones just built. The GDS, the DEF, the
+netlists and the parasitics stay in ``build/views`` and go to the chip team as files of the release.
 
 ==============================  ==============================================================
 File                            Content
@@ -60,7 +60,8 @@ Checksums
 ~~~~~~~~~
 
 ``make views-checksums`` writes the table below and ``build/views/SHA256SUMS``.
-It is to be written again from the views of the run of record at release.
+It is written from the views of run r14, the run of record (``build/views/RUN``
+holds the flow variant, ``base``).
 
 .. include:: views_checksums.inc
 
@@ -69,16 +70,32 @@ Open items
 
 Every item that sign-off or our own scripts do not yet pass is listed in
 ``signoff/pending``, one a row, with its figure and cause. The release needs that
-list empty. At this commit it holds three rows: ``make signoff`` itself,
-which on run r11 ended its whole sign-off run in ``SIGNOFF PASS`` in both
-modes but fails as a target on the project's own clock report; that clock
-report, clk_core's insertion delay of 352.4 ps at SS against 350 ps and its
-skew of 84.6 ps against 80 ps; and the clock gates' clock pins, up to 90.0 ps
-of slew at TT against 60 ps, which sign-off's clocks check does not read.
-Runs r10 and r11 were the first two attempts at the clock figures; the third,
-which splits the tree's overloaded gate-level leaf buffers, is run r12. No
-release has been made: with those rows open, ``--release`` cannot pass, and
-the commit, run and verdict above stay unfilled.
+list empty. At this commit it holds no row: the three rows open on
+run r11 (``make signoff`` failing on the own clock report,
+clk_core's insertion and skew, and the clock gates' clock slew) are closed
+by run r14, whose own clock report reads 264.4 to 337.2 ps and 72.8 ps of
+skew at SS, and whose clock gates and macro clock pins read 47.7 ps at most
+at TT. The release run on run r14 (``signoff run signoff/maia_mmb.toml
+--release -D variant=base --out build/signoff_release -j 14``, 21:17 to
+22:01, after the record run had written ``runs/signoff.csv``) ended in::
+
+   SIGNOFF PASS maia_mmb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its record check compared the run's 18 figures with ``runs/signoff.csv`` and
+passed. The commit that holds these notes is tagged v1.0.
+
+How run r14 was made
+--------------------
+
+Run r13 is the whole flow from a clean checkout of commit 9045896
+(``make finish``, fourteen threads). Run r14 is the flow of commit dc78e07,
+whose flow differs from it only in the clock tree hook (``flow/cts_post.tcl``), restarted at
+the clock tree stage from run r13's databases up to placement, fourteen
+threads. Its whole sign-off run is ``make signoff-checks SIGNOFF_RECORD=--record
+VIEWS_BUILT=1`` on its final database, after ``make views`` and ``make
+views-commit``, and the release run is ``signoff run signoff/maia_mmb.toml
+--release`` on the same database. Sign-off does not accept ``--record`` and
+``--release`` in one run. The record is ``runs/r13_crossing_sinks.rst``.
 
 Rebuilding from a clean checkout
 --------------------------------

@@ -85,4 +85,12 @@ r12    f1744a7    GDS and whole    +0.0081    0          +0.0006       0        
                   sign-off run     (routed)              (FF, routed)                           (routed)    clk_core 340.9 / 80.7 ps; SIGNOFF FAIL
                   (clean                                                                                    on one flop's clock slew (r12 record)
                   checkout)
+r13    9045896    GDS (clean       +0.0051    0          +0.0040       0          0      114k   19,332      sinks across a macro moved: register
+                  checkout)        (routed)              (FF, routed)                           (routed)    clock slew 47.5 ps, clk_core 331.4 /
+                                                                                                            70.5 ps; WCB macro clock pins 73.5 ps
+                                                                                                            (r13 record)
+r14    dc78e07    GDS and whole    +0.0079    0          +0.0040       0          0      114k   19,337      a buffer per macro clock pin: 47.7 ps;
+                  sign-off run     (routed)              (FF, routed)                           (routed)    clk_core 337.2 / 72.8 ps; SIGNOFF PASS,
+                  (from r13's                                                                               run of record (r13 record)
+                  placement)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================

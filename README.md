@@ -8,72 +8,70 @@ whenever a read cannot be answered in time. It is hardened flat in ASAP7 with
 OpenROAD-flow-scripts and our own Tcl hooks, with twelve SRAM macros, a 1.25 ns
 core clock, four 400 MHz receive clocks and an APB register bank.
 
-![Routed Maia-MMB, run r11](doc/images/maia_mmb_routed.png)
+![Routed Maia-MMB, run r14](doc/images/maia_mmb_routed.png)
 
-*The routed design of run r11 (255 x 184 um), the whole flow from a clean
-checkout, routed clean twice (after the route stage and after the ECO
-rounds): the data ways and the ROB pair along the south edge, the tag block
-above them, the WCB pair at the north edge and the lane logic at the west
-edge. Drawn by `make finish` (`flow/layout_image.tcl`) and scaled by `make
-doc-images`; the placed picture of the same run is
-`doc/images/maia_mmb_placed.png`.*
+*The routed design of run r14 (255 x 184 um), the run of record, routed
+clean after the route stage and again after the ECO rounds: the data ways
+and the ROB pair along the south edge, the tag block above them, the WCB
+pair at the north edge and the lane logic at the west edge. Drawn by `make
+finish` (`flow/layout_image.tcl`) and scaled by `make doc-images`; the
+placed picture of the same placement is `doc/images/maia_mmb_placed.png`.*
 
-**Status: sign-off passes on run r11, own clock report open; run r12 (gate leaves split) fails sign-off on one clock pin, see `runs/r12_gate_leaves.rst`.** The RTL is frozen (commit
-5f92e0a; see the plan, Floorplan). Run r11 is the whole flow from a clean
-checkout of commit caf3d05 (`make finish`, then `make signoff-record`,
-fourteen threads): GDS in 3 h 8 min, routed clean in 31.5 minutes and again
-after the ECO rounds, setup +12.9 ps at SS and hold +2.7 ps at FF. Its whole
-sign-off run in both modes ended in **SIGNOFF PASS** (28 checks passed; lock,
-frozen, antenna, levels, faults and record not applicable, see
-`runs/r11_clean_checkout.rst`), and `runs/signoff.csv` and `views/` now hold
-its figures and views. Still open: the project's own clock report fails on
-run r11, since `clk_core` reaches 352.4 ps with 84.6 ps of skew at SS
-against 350 and 80, behind overloaded top-tree leaf buffers; and 110
-clock-gate CLK pins, which sign-off does not judge, reach 90 ps of slew at TT
-by our own probe. So `make signoff` does not yet end in success, and no
-release is made. The integration notes' figures are still of run r8g. Every
-open item is listed with its figure and cause in `signoff/pending`.
+**Status: signed off. Run r14 ends its whole sign-off run in SIGNOFF PASS in
+both modes, and the project's own scripts pass on it; release 1.0 is made
+from it (see `doc/release_notes.rst`).** The RTL is frozen (commit 5f92e0a;
+see the plan, Floorplan). Run r13 is the whole flow from a clean checkout of
+commit 9045896 (`make finish`, fourteen threads, 1 h 41 min); run r14 is the
+flow of commit dc78e07, whose flow differs only in the clock tree hook, restarted at
+the clock tree stage from run r13's placement (1 h 27 min to GDS). Its whole
+sign-off run (`make signoff-checks` with `--record`, 56 min, then the
+project's own scripts) ended in **SIGNOFF PASS** (29 checks passed; frozen,
+antenna, levels, faults and record not applicable), and `runs/signoff.csv`
+and `views/` hold its figures and views. Its release run (`signoff run
+signoff/maia_mmb.toml --release`, a run of its own) ended in **SIGNOFF PASS**
+(30 checks passed, the record check among them), and the release commit is
+tagged v1.0. No item is open in `signoff/pending`. The record is `runs/r13_crossing_sinks.rst`.
 
 ## Targets and results
 
 Each figure names the run that gave it (see `runs/`) and the commit of its
-sources. Every run from p5 on is of the frozen RTL (commit 5f92e0a). Run
-r11 is the whole flow of commit caf3d05 from a clean checkout, with its whole
-sign-off run. Run r8 is run r6's placed netlist (commit 1d36898) with the
-grid and tree settings of commit 672fd20, routed to the router's end. Run
-r11's figures are in `runs/signoff.csv`.
+sources. Every run from p5 on is of the frozen RTL (commit 5f92e0a). Run r14
+is the flow of commit dc78e07 from the placement of run r13 (commit 9045896,
+clean checkout; the two commits differ in the clock tree hook alone), with
+its whole sign-off run, whose figures are in `runs/signoff.csv`.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | clk_core period at SS, placed (WNS) | 1.25 ns, WNS -62 ps or better | +7.5 ps; +4.8 ps | p5, 5f92e0a; r6, 1d36898 |
-| setup at SS and hold at FF after the clock tree | met | +19.1 ps and +9.4 ps (`clk_core`, placement parasitics) | r11, caf3d05 |
-| setup at SS and hold at FF, global route | met | +18.5 ps; hold -6.0 ps, repaired after routing (global route repairs setup alone) | r11, caf3d05 |
-| routed setup at SS, func (WNS, TNS) | met | +12.9 ps in the final report; sign-off's slack check passes | r11, caf3d05 |
-| routed hold at FF, func | met | +2.7 ps in the final report; sign-off's slack check passes | r11, caf3d05 |
-| routed hold and removal, shift | met | sign-off's slack check passes in both modes | r11 sign-off |
-| rx_clk_0..3 and pclk, routed | met | setup +63.4 ps and hold +5.9 ps or more | r8, final report |
-| hit_cycles_per_line | 4.0 at most | 4.000 | r3 sign-off (bench) |
-| link_rx_gbps | 102.4 at least | 102.400 | r3 sign-off (bench) |
-| link_tx_gbps | 102.4 at least | 102.400 | r3 sign-off (bench) |
+| setup at SS and hold at FF after the clock tree | met | +19.2 ps and +9.2 ps (`clk_core`, placement parasitics) | r14, dc78e07 |
+| setup at SS, global route | met | +13.8 ps after the stage's repair (global route repairs setup alone; hold is repaired after routing) | r14, dc78e07 |
+| routed setup at SS, func (WNS, TNS) | met | +12.8 ps, TNS 0 (sign-off's slack check); +7.9 ps in the flow's final report | r14 sign-off |
+| routed hold at FF, func | met | +4.0 ps (sign-off's slack check and the final report) | r14 sign-off |
+| routed hold and removal, shift | met | sign-off's slack check passes in both modes (hold +4.0 ps at FF) | r14 sign-off |
+| rx_clk_0..3 and pclk, routed | met | setup +30.1 ps and hold +4.1 ps or more | r14, final report |
+| hit_cycles_per_line | 4.0 at most | 4.000 | r14 sign-off (bench) |
+| link_rx_gbps | 102.4 at least | 102.400 | r14 sign-off (bench) |
+| link_tx_gbps | 102.4 at least | 102.400 | r14 sign-off (bench) |
 | freeze within five cycles of a read that does not hit | every read | held in every run | bench assertion, 5f92e0a |
-| synthesized cells | 150,000 at most (1.5 x 100,000) | 108,117 (without the six complex gates) | r6, 1d36898 |
-| cells (no taps) | planned 130,000 to 140,000 | 114,190 routed | r11, final report |
-| utilization (cells over the free core) | 52% at synthesis | 60.6% routed | r11, final report |
-| aspect ratio | 1.4:1 | 1.400 | r3 (`make check-floorplan`) |
-| SLVT share | 25% of cells at most | 19.5% routed | r11, final report |
-| mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | r3 sign-off, 5f92e0a; r8 sign-off passes |
-| line and branch coverage | 90% each | 98.2%, 98.2% | r3 sign-off, 5f92e0a; r8 sign-off passes |
-| clk_core insertion and skew at SS | 350 ps and 80 ps at most | 267.7 to 352.4 ps, 84.6 ps: missed (run r8: 258.1 to 331.6 ps, 73.5 ps) | r11, `make clock-report` with sign-off's parasitics |
-| rx_clk_0..3 insertion and skew, pclk skew | 350 ps and 80 ps at most | 177.7 ps and 15.2 ps at most; 8.0 ps | r8, `make clock-report` |
-| clock slew at TT | 60 ps at most | register clock pins pass sign-off's clocks check (52.1 ps at most by own probe); clock-gate CLK pins up to 90.0 ps by own probe, not judged by sign-off | r11 sign-off; own probe on r11's first final report |
-| Gray buses: datapath and bit-to-bit skew | 1,000 ps and 300 ps at most | 120.5 ps and 91.4 ps at most (SS) | r3, `make gray-report` |
-| scan chains shift their pattern | all 32 | all 32, final netlist | r3, `make scan-shift` |
+| synthesized cells | 150,000 at most (1.5 x 100,000) | 108,117 (without the six complex gates) | r14 sign-off |
+| cells (no taps) | planned 130,000 to 140,000 | 114,057 routed | r14, final report |
+| utilization (cells over the free core) | 52% at synthesis | 60.6% routed | r14, final report |
+| die area | 46,876 um2 at most | 46,875.3 um2 (255.312 x 183.600 um) | r14 sign-off |
+| aspect ratio | 1.4:1 | 1.400 | r14 (`make check-floorplan`) |
+| SLVT share | 25% of cells at most | 19.6% routed | r14, final report |
+| mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | r3 sign-off, 5f92e0a; r14 sign-off passes |
+| line and branch coverage | 90% each | 98.2%, 98.2% | r3 sign-off, 5f92e0a; r14 sign-off passes |
+| clk_core insertion and skew at SS | 350 ps and 80 ps at most | 264.4 to 337.2 ps, 72.8 ps (FF: 176.2 to 241.8 ps, 65.5 ps) | r14, `make clock-report` with sign-off's parasitics |
+| rx_clk_0..3 insertion and skew, pclk skew | 350 ps and 80 ps at most | 178.5 ps and 16.0 ps at most; 3.2 ps | r14, `make clock-report` |
+| clock slew at TT | 60 ps at most | register clock pins 46.8 ps (sign-off's clocks check); clock gates' and macros' clock pins 47.7 ps (`make gate-slew`) | r14 sign-off and own check |
+| Gray buses: datapath and bit-to-bit skew | 1,000 ps and 300 ps at most | 127.5 ps and 90.5 ps at most (SS) | r14, `make gray-report` |
+| scan chains shift their pattern | all 32 | all 32, final netlist | r14, `make scan-shift` |
 | no control output unknown after reset | none | none | four-state check, 5f92e0a |
-| global route overflow to M7 | none | none | r8 |
-| detailed route | clean | clean after five iterations, 31.5 minutes; clean again after the ECO rounds, 35.4 minutes | r11 |
-| DRC, LVS | clean | both pass | r11 sign-off |
-| IR drop, static | 3% at most | 2.34% VDD, 2.76% VSS, at `u_cache/u_tag2` | r11 sign-off |
-| power at TT, workload | (reported) | 94.9 mW, of it 67.8 mW in the macros | r3 sign-off |
+| global route overflow to M7 | none | none | r14 |
+| detailed route | clean | clean after five iterations, 19.0 minutes; clean again after the ECO rounds | r14 |
+| DRC, LVS | clean | both pass | r14 sign-off |
+| IR drop, static | 3% at most | 2.33% VDD, 2.76% VSS, at `u_cache/u_tag2` | r14 sign-off |
+| power at TT, workload | (reported) | 101.0 mW, of it 67.9 mW in the macros | r14 sign-off |
 
 ## Using the repository
 
@@ -100,12 +98,12 @@ Other targets:
 | `make fourstate` | the four-state reset check in Icarus |
 | `make cts`, `make route`, `make finish` | the clock trees, routing, and fill, ECO rounds in each mode, final report and GDS, in `build/flow` |
 | `make eco` | the ECO rounds alone on the fill stage's database: repair under the shift and then the functional constraints, then the whole block routed again |
-| `make signoff` | the whole level from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes into `build/signoff_full`, compared with `runs/signoff.csv` and the committed views, and the project's own scripts below on the routed design (outside CI); run r11 took 3 h 8 min of flow and 1 h 40 min of views and sign-off on fourteen threads |
+| `make signoff` | the whole level from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes into `build/signoff_full`, compared with `runs/signoff.csv` and the committed views, and the project's own scripts below on the routed design (outside CI); run r11, the last run of it end to end, took 3 h 8 min of flow and 1 h 40 min of views and sign-off on fourteen threads; run r13's flow took 1 h 41 min and run r14's views, sign-off run and own scripts 1 h 15 min on this machine |
 | `make signoff-checks` | the same views, sign-off run and own scripts on the final database of `FLOW_VARIANT` as it stands, without a flow step |
 | `make signoff-record` | `make signoff-checks` that also writes the run's figures into `runs/signoff.csv` and its views into `views/`, for the run of record only |
 | `make clock-report` | insertion and skew of every tree at SS and FF, over every register and macro clock pin |
 | `make gray-report` | datapath delay and bit-to-bit skew of the eight Gray pointer buses at SS and FF; `make gray-cases` runs its bad case |
-| `make gate-slew` | clock slew at TT at the 433 clock gates' CLK pins, which sign-off's clocks check does not read; `make gate-slew-cases` runs its bad case |
+| `make gate-slew` | clock slew at TT at the 433 clock gates' CLK pins and the 14 macro clock pins, which sign-off's clocks check does not read; `make gate-slew-cases` runs its bad case |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist; `make scan-shift-cases` runs its bad case |
 | `make views` | the hand-off views in `build/views`: GDS, DEF, LEF, Liberty at SS and FF, both netlists, SPEF and each mode's constraints; `make views-commit` copies the LEF, Liberty and SDC into `views/`, `make views-checksums` lists every view's checksum, `make views-cases` runs the bad case |
 | `make scan-handoff` | every scan chain with its clock, length and ports, and the test settings, into `doc/scan_handoff.rst`; `make scan-handoff-cases` runs its bad case |
