@@ -15,7 +15,10 @@ run |run|, the run whose sign-off run is recorded in
 restarted at the clock tree stage from run r13's placement, with fourteen
 threads. Run r13 was the whole flow from a clean checkout of commit 9045896,
 and between commits 9045896 and dc78e07 the flow changes only in
-``flow/cts_post.tcl``, the clock tree hook. The timing figures of run |run|
+``flow/cts_post.tcl``, the clock tree hook. Run r15, ``make signoff`` from a
+clean checkout of commit 8113596, rebuilt run |run|'s final database with
+the same figures and the same views byte for byte
+(``runs/r15_clean_checkout.rst``). The timing figures of run |run|
 are measured on its final database with the parasitics that sign-off
 extracted from it (``build/signoff_full/parasitics/SS.spef``, ``FF.spef`` and
 ``TT.spef``). ASAP7 has one set of extraction rules, and the SS and FF files

@@ -97,6 +97,18 @@ views-commit``, and the release run is ``signoff run signoff/maia_mmb.toml
 --release`` on the same database. Sign-off does not accept ``--record`` and
 ``--release`` in one run. The record is ``runs/r13_crossing_sinks.rst``.
 
+Run r15 is ``make signoff NUM_CORES=14`` from a clean checkout of commit
+8113596, which holds run r14's flow sources, views and figures, with an
+empty ``build``: the flow to GDS, the views and the whole sign-off run in
+both modes, then the project's own scripts, in one command. It ended with
+status 0 in 4 h 37 min (2 h 48 min of flow, 6 min of views, 79 min of
+sign-off, 25 min of own scripts), its sign-off run in ``SIGNOFF PASS`` (29
+passed) with the record check against ``runs/signoff.csv`` and the rebuilt
+check against ``views/`` passing. Every figure of its final report and of
+sign-off equals run r14's, and the views it wrote are the same byte for
+byte, so the release is rebuilt from committed files alone. The record is
+``runs/r15_clean_checkout.rst``.
+
 Rebuilding from a clean checkout
 --------------------------------
 

@@ -31,6 +31,12 @@ and `views/` hold its figures and views. Its release run (`signoff run
 signoff/maia_mmb.toml --release`, a run of its own) ended in **SIGNOFF PASS**
 (30 checks passed, the record check among them), and the release commit is
 tagged v1.0. No item is open in `signoff/pending`. The record is `runs/r13_crossing_sinks.rst`.
+Run r15 is `make signoff` end to end from a clean checkout of commit
+8113596 (fourteen threads): it ended with status 0 in 4 h 37 min (flow to GDS
+2 h 48 min, views 6 min, sign-off run 79 min in SIGNOFF PASS with its record
+check against `runs/signoff.csv` passing, own scripts 25 min), rebuilt run
+r14's figures and views exactly, and is recorded in
+`runs/r15_clean_checkout.rst`.
 
 ## Targets and results
 
@@ -98,7 +104,7 @@ Other targets:
 | `make fourstate` | the four-state reset check in Icarus |
 | `make cts`, `make route`, `make finish` | the clock trees, routing, and fill, ECO rounds in each mode, final report and GDS, in `build/flow` |
 | `make eco` | the ECO rounds alone on the fill stage's database: repair under the shift and then the functional constraints, then the whole block routed again |
-| `make signoff` | the whole level from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes into `build/signoff_full`, compared with `runs/signoff.csv` and the committed views, and the project's own scripts below on the routed design (outside CI); run r11, the last run of it end to end, took 3 h 8 min of flow and 1 h 40 min of views and sign-off on fourteen threads; run r13's flow took 1 h 41 min and run r14's views, sign-off run and own scripts 1 h 15 min on this machine |
+| `make signoff` | the whole level from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes into `build/signoff_full`, compared with `runs/signoff.csv` and the committed views, and the project's own scripts below on the routed design (outside CI); run r15, end to end from a clean checkout of commit 8113596 on fourteen threads, took 4 h 37 min: 2 h 48 min of flow (its first hour beside a CI run), 6 min of views, 79 min of sign-off and 25 min of own scripts |
 | `make signoff-checks` | the same views, sign-off run and own scripts on the final database of `FLOW_VARIANT` as it stands, without a flow step |
 | `make signoff-record` | `make signoff-checks` that also writes the run's figures into `runs/signoff.csv` and its views into `views/`, for the run of record only |
 | `make clock-report` | insertion and skew of every tree at SS and FF, over every register and macro clock pin |
