@@ -106,7 +106,10 @@ sign-off, 25 min of own scripts), its sign-off run in ``SIGNOFF PASS`` (29
 passed) with the record check against ``runs/signoff.csv`` and the rebuilt
 check against ``views/`` passing. Every figure of its final report and of
 sign-off equals run r14's, and the views it wrote are the same byte for
-byte, so the release is rebuilt from committed files alone. The record is
+byte, so the release is rebuilt from committed files alone. The release
+run was then repeated on run r15's database, from the working checkout at
+commit 373b348 (81 min), and ended in ``SIGNOFF PASS maia_mmb: 30 passed``
+with its record, lock and rebuilt checks passing. The record is
 ``runs/r15_clean_checkout.rst``.
 
 Rebuilding from a clean checkout

@@ -42,8 +42,8 @@ flow to GDS            2 h 48 min          the first hour beside the CI run
 views                  6.2 min             the LEF, both Liberty models and both
                                            SDC files equal the committed ones byte
                                            for byte
-sign-off run           78.7 min      SIGNOFF PASS, 29 passed
-own scripts            24.6 min          all pass
+sign-off run           78.7 min            SIGNOFF PASS, 29 passed
+own scripts            24.6 min            all pass
 =====================  ==================  ==========================================
 
 The stage times are those of the logs' last writes; the machine has fifteen
@@ -101,3 +101,20 @@ success (status 0), with SIGNOFF PASS and every own script passing, in
 database: every figure of the flow's final report and of sign-off equals run
 r14's, and the views are the same byte for byte, so run r14 stays the run of
 record, and release 1.0's views are those that this command rebuilds.
+
+Release run on the rebuilt database
+-----------------------------------
+
+After the run, ``signoff run signoff/maia_mmb.toml --release -D
+variant=base --out build/signoff_release -j 14`` was run in the working
+checkout at commit 373b348 (records only after commit 8113596), with
+``build`` holding run r15's final database and views. It took 81 min 37 s of
+wall time and ended in::
+
+   SIGNOFF PASS maia_mmb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its record check compared the 18 figures with ``runs/signoff.csv`` (run r14)
+and passed; its lock check passed against the locked limits; its rebuilt
+check passed against ``views/``. Setup +12.8 ps and hold +4.0 ps, as in run
+r14. The mutant check left the four survivors listed under the bench's
+limits in the verification chapter.

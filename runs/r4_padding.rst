@@ -1,5 +1,5 @@
 Run r4: padded placement, judged at global route and by the router's first iteration
-===================================================================================
+====================================================================================
 
 Run r3's detailed router left 42,737 violations after its first iteration,
 spread over the whole cell area. Read against run r3's placement in 10 um

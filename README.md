@@ -36,7 +36,8 @@ Run r15 is `make signoff` end to end from a clean checkout of commit
 2 h 48 min, views 6 min, sign-off run 79 min in SIGNOFF PASS with its record
 check against `runs/signoff.csv` passing, own scripts 25 min), rebuilt run
 r14's figures and views exactly, and is recorded in
-`runs/r15_clean_checkout.rst`.
+`runs/r15_clean_checkout.rst`. The release run on run r15's database (81 min)
+also ended in **SIGNOFF PASS** (30 checks passed).
 
 ## Targets and results
 
