@@ -132,10 +132,24 @@ reasons:
 
 None of this state can go without breaking a requirement (the ticket count, the
 WCB size, the elastic buffer depth and the deskew margin are derived above), so
-we correct the planned size instead: about 113,000 cells at synthesis and, with
-15 to 25% added by placement, repair and hold buffers, 130,000 to 140,000 placed.
-The specification's cell budget of 100,000 allows 1.5 times that at synthesis,
-which 113,133 meets. The core grows to match, as the floorplan below states.
+we corrected the planned size instead: about 113,000 cells at synthesis and,
+with 15 to 25% added by placement, repair and hold buffers, 130,000 to 140,000
+placed. The specification's cell budget of 100,000 allows 1.5 times that at
+synthesis, which 113,133 meets. The core grows to match, as the floorplan below
+states.
+
+The measured size came out below that estimate. Run r14, the run of record,
+has 108,117 cells after synthesis and 114,057 routed (taps, end caps and fill
+not counted), so the flow added 5.5% where we had allowed 15 to 25%. Leaving
+six complex gates out of synthesis (run r6) took the synthesized count from
+113,711 to 108,117. The larger part is the hold repair. The estimate took run
+r1's 15,996 hold buffers, which came from clock gates buried two and three
+levels down the tree. With every clock gate made one level of the tree (run
+r2), run r14's hold repair put in 3,542 buffers (3,330 after the clock tree
+and 212 in the ECO rounds). The 8,254 buffers that synthesis wrote and the
+flow removes before placement also offset most of the 5,247 repair buffers
+and 853 port buffers that placement puts back (run r15's logs, which equal
+run r14's).
 
 Freeze latency. The lookup pipeline takes the request in A0, reads the tags in A1,
 decides in A2 and sets the freeze register in A3. The output changes at A4, four

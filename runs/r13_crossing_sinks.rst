@@ -194,3 +194,82 @@ had written ``runs/signoff.csv``, 21:17 to 22:01 (43.8 min)::
 
 Its record check compared the run's 18 figures with ``runs/signoff.csv``
 (within 2%) and passed.
+
+Worst paths
+-----------
+
+Sign-off's slack check keeps the worst paths of each path group in
+``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. Run r14's own logs are no
+longer on the machine, so the excerpts below are from the whole sign-off run of
+run r15 (``build/signoff_full``), whose database is run r14's rebuilt byte for
+byte with the same figures. Slacks are in ns, sorted across the path groups.
+
+Setup at SS, functional mode:
+
+=======  ======================================  ======================================
+Slack    Startpoint                              Endpoint
+=======  ======================================  ======================================
+0.0128   ``axi_arvalid`` (input port)            ``axi_awready`` (output port)
+0.0132   ``u_tracker/tag_write_entry[0]``        ``u_rob/slot_owned[44]``
+0.0138   ``u_tracker/tag_write_entry[0]``        ``u_rob/slot_owned[12]`` and ``[28]``
+=======  ======================================  ======================================
+
+The first is the block's one combinational arc. Its budgets count from the
+register clock pin that the constraints take as the mean arrival,
+``u_rob/slot_readers[24]``'s CLK at 302.9 ps, so the input arrives at
+802.9 ps, and the output is required at 1,012.9 ps::
+
+                              0.5000    0.8029 v input external delay
+     2    8.2133    0.0438    0.0383    0.8758 v input161/Y (BUFx2_ASAP7_75t_L)
+     2    1.3375    0.0449    0.0360    0.9119 ^ u_axi_if/_3932_/Y (AOI21x1_ASAP7_75t_R)
+     1    2.0704    0.0247    0.0449    0.9567 ^ u_axi_if/_4068_/Y (AND2x2_ASAP7_75t_R)
+     1   10.3525    0.0584    0.0413    0.9981 ^ output662/Y (BUFx2_ASAP7_75t_SL)
+                    0.0586    0.0021    1.0002 ^ axi_awready (out)
+                             -0.5000    1.0129   output external delay
+                                        0.0128   slack (MET)
+
+Of its 197 ps inside the block, 112 ps are the input and output port
+buffers and a hold buffer on ``axi_arvalid``. The second path runs from the
+tracker's tag write pointer to the ROB slot that the new ticket owns, 20
+cells in ``u_tracker`` and six in ``u_rob``. It is launched at 295.7 ps of
+clock and captured at 252.5 ps, so the capture flop's earlier clock costs it
+43.2 ps, more than three times its slack.
+
+Hold at FF, functional mode (the shift mode's hold paths are the same):
+
+=======  =============================================  =============================================
+Slack    Startpoint                                     Endpoint
+=======  =============================================  =============================================
+0.0040   ``u_rob/g_ticket[42].place_field[1]``          ``u_rob/g_ticket[36].way_field[0]`` (SI)
+0.0040   ``u_wcb/g_entry[14].line_field[0]``            ``u_wcb/g_entry[12].line_field[1]``
+0.0041   ``u_lane3/g_entry[2].entry_word[43]``          ``u_lane3/g_entry[8].entry_word[24]``
+=======  =============================================  =============================================
+
+The first is a scan path from one flop's QN straight into the next flop's SI,
+between two ROB tickets behind different clock gates, whose clock pins read
+177.4 and 213.7 ps. The library checks hold at SI whatever ``scan_en`` holds,
+so the functional mode sees the scan paths too, here with 36.3 ps of clock
+skew against a 45.4 ps data path::
+
+     4    6.8374    0.0406    0.0435    0.2209 v u_rob/g_ticket[42].place_field[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+                    0.0409    0.0019    0.2228 v u_rob/g_ticket[36].way_field[0]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                              0.0100    0.2237   clock uncertainty
+                             -0.0113    0.2124   clock reconvergence pessimism
+                              0.0064    0.2188   library hold time
+                                        0.0040   slack (MET)
+
+Setup in the shift mode has its worst paths in the resets' maximum delay
+group (+549.8 ps at SS, ``rx_rst_n_0`` to ``u_lane0/write_pointer[2]``), and
+every clock group of that mode has more than 1.3 ns to spare at the 10 ns
+shift period.
+
+For more margin we would try these next, in this order. The AXI4 arc gains
+most by taking ``axi_awready`` from a register, which removes the arc but
+changes the interface's timing. Short of that, the hold buffer on
+``axi_arvalid`` could give way to hold margin taken from the clock side. The
+tracker-to-ROB path can gain from a useful-skew pass that
+gives ``u_rob/slot_owned`` a later clock, since the flops' clock pins sit
+on different leaves of the tree. The hold margin at FF rests on the scan
+stitching: chains ordered by clock gate keep QN to SI paths inside one gate's
+leaves, and a stitch order that crosses clock gates less often within a
+chain would remove the worst hold paths that the ROB and the WCB show.
