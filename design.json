@@ -113,7 +113,8 @@
       "+test=core_reset",
       "+test=lane_reset",
       "+test=link_errors",
-      "+test=registers"
+      "+test=registers",
+      "+test=rob_slots"
     ],
     "timescale": "1ns/1ps"
   },

@@ -149,6 +149,17 @@ entry is freed or retired. A place taken for an entry that is already gone is
 ready at once. A re-entering read is looked up again from A1 and gives back its
 place when it hits, joins or allocates.
 
+A read that waits for a WCB acknowledge or a prefetch is looked up again only
+after its entry is freed or retired, and it takes exactly one bubble for that.
+If the entry is freed or retires in cycle F, the place is ready in F + 1. With
+no other bubble pending it reserves one in that cycle, the port's ready outputs
+are low in F + 2, and the read is in A1 in F + 3. For a place taken for an entry
+that was already gone, F is the cycle of its A3. Before F the waiting read takes
+no bubble. For example, with no fill, prefetch or credit wait in the core,
+``axi_arready`` stays high while a single read waits for the acknowledge of its
+line's flush, and it is low for exactly one cycle between the acknowledge and
+the read request that the re-lookup sends.
+
 Tracker
 -------
 

@@ -125,7 +125,10 @@ Reads
 ``axi_arready`` is high when the bridge can take a read now. It is low in reset,
 when all 64 read tickets are held,
 when no ROB slot is free, and when the retry or replay queue could not hold every
-read still being looked up. A read holds its ticket from its AR handshake to its
+read still being looked up. It is also low for one cycle ahead of every bubble
+that the core takes for a tag write, a re-lookup of a waiting read or a
+prefetch (see the core chapter, Retry and replay queues). A read holds its
+ticket from its AR handshake to its
 last R beat, so a master that stops taking R will see ``axi_arready`` fall after at
 most 64 reads. ``axi_arready`` does not depend on ``axi_arvalid``.
 

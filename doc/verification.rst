@@ -129,6 +129,14 @@ each repeated init with the next sequence number
 read and flush sent again after one to 1.25       Registers (``READ_TIMEOUT``,
 timeouts                                          ``WRITE_TIMEOUT``)
 flushes of one line in order                      Requests that meet (flush against re-write)
+AR ready in every cycle while reads wait for an   Reads, and the core chapter's Retry and
+acknowledge or are parked on a held prefetch,     replay queues
+and not ready in exactly one cycle from the
+acknowledge to the re-lookup's read request
+no slot of a held read given to another read,     Reads
+and every ROB slot free again after reads joined
+one slot while others were read (64 reads taken
+with RREADY low)
 register values, errors, counters, STATUS         Registers
 every open request finished at the end            (watchdog and end of run)
 ================================================  ==============================================
@@ -275,12 +283,12 @@ Run (plusargs)             Drives                                Checks         
                            is dropped at 16 offsets after its    with RREADY low (hits and misses),    R5, R6, M2, M3
                            last R beat, a read of the only       freeze low while AR waits, freeze
                            unpinned line of a set at 32 offsets  high while the WCB is full or reads
-                           after the host sends the first beat   wait, MISS_COUNT of each sweep step
-                           of a miss to that set, back-to-back
-                           AR with RREADY low 100 cycles, 90
-                           cached reads with RREADY low, 160
-                           reads of one line, demand read
-                           joining a held prefetch, 200-line
+                           after the host sends the first beat   wait, MISS_COUNT of each sweep step,
+                           of a miss to that set, back-to-back   AR ready while reads are parked or
+                           AR with RREADY low 100 cycles, 90     wait for an acknowledge, AR not
+                           cached reads with RREADY low, 160     ready in one cycle for the re-lookup
+                           reads of one line, demand reads
+                           parked on held prefetches, 200-line
                            sequential run, second reads joining
                            demand misses on ROB slots 0 to 61,
                            reads of one ID held in the ROB
@@ -289,7 +297,9 @@ Run (plusargs)             Drives                                Checks         
                            held while frozen, WCB full with
                            acknowledges held, three misses in
                            consecutive cycles with every credit
-                           used, six reads of lines in the WCB
+                           used, six reads of lines in the WCB,
+                           one read waiting for a held
+                           acknowledge
 ``+test=core_reset``       core reset in cycles with AR, W or R  no handshake from the third edge of   L4, L5, L6, R3,
                            handshakes high, with 32 reads and 8  reset, first-cycle accesses,          R4
                            flushes held, during a flush, with    poisoned old answers dropped, reads
@@ -312,6 +322,16 @@ Run (plusargs)             Drives                                Checks         
                            and 200, write timeout of 256, every
                            legal and illegal burst shape,
                            ``presetn`` in mid-access
+``+test=rob_slots``        from a fresh bridge: 56 reads of one  scoreboard, exactly 64 reads taken    ROB slots
+                           ID held in the ROB on slots 1 to 56   with RREADY low and the prefetcher
+                           behind a held line while other IDs    off after the joins
+                           hit on every set and miss, then
+                           eight times one-beat reads of eight
+                           lines (three a line) leaving their
+                           slots while up to 39 reads of a
+                           ninth line at the host join it, with
+                           0 to 48 (in steps of eight) and 55
+                           reads held below them
 =========================  ====================================  ====================================  ================
 
 Every run has a watchdog (80 us of simulated time, 150 us in the ordering and
@@ -328,6 +348,10 @@ check (``signoff run --only lock,design,bench``) passes all ten, and they took
 14.3 s of simulation together in that check (252 us of simulated time). That
 check ran before M2 was moved ahead of M3 in the freeze run. The final bench
 was run with ``make bench`` only, and all ten runs pass there in 11.9 s.
+The re-lookup checks and the ``rob_slots`` run were added after that. All
+eleven runs then passed on the unchanged RTL in an unoptimised Verilator build
+(``-O0``, 95 s of simulation together, 22 s for the longest run, ordering). Neither
+``make bench`` nor sign-off's bench check has been run on them yet.
 
 ==========================  ============  =====  ==================
 Figure                      Run           Value  Goal
@@ -394,6 +418,32 @@ the left of an assignment, which Yosys writes as a select with a negative index
 that Verilator reads as index zero, so only beat 0 of a write was marked valid.
 The merge now uses constant part-selects, with the same function.
 
+The four survivors of that run are answered by new checks. Each was tried on
+a copy of the RTL with the mutant written in by hand, in the same unoptimised
+build, with the mutant's place taken from sign-off's mutated netlist (replay
+place 5 for ``place_done``, slot 52 and slot 42 for the two ``slot_readers``
+mutants):
+
+=================================  ==========  ============================================
+Mutant                             Run         Result on the mutated copy
+=================================  ==========  ============================================
+``place_done`` of place 5 set in   freeze      fails: O2, AR not ready in 50 of 300
+every cycle                                    cycles while two reads are parked on held
+                                               prefetches, 0 expected
+slot 52's reader count taken down  rob_slots   fails: a held read of ID 0 (line
+in every cycle that the current                044063c0) returns another line's data
+burst points at slot or set 52
+slot 42 keeps its count when a     rob_slots   passes (see Limits)
+join on another slot comes with
+its last-beat issue
+``place_inflight`` cleared at      rob_slots   passes, proved to change no output (see
+every A3                                       Limits)
+=================================  ==========  ============================================
+
+Sign-off's mutant check has not been run on the new bench, so there are no
+counts for it yet. The command for it is ``signoff run signoff/maia_mmb.toml
+--only bench,mutants,coverage --out build/signoff_mut -j 4``.
+
 Sign-off's coverage check (``signoff run --only coverage``, RTL of commit
 5f92e0a, no exclusions) gives 98.2% of lines (1,542 of 1,570) and 98.2% of
 branches (611 of 622), again in the whole sign-off run of run r3. CI runs it on every landing from RTL freeze on. The lines and branches not
@@ -427,13 +477,35 @@ Limits of the bench
   edge of a reset. Metastability and a reset edge inside the setup window do
   not exist in RTL simulation, and the synchronizer structure is a matter for
   sign-off's crossing check.
-- The mutants that survive are a lookup re-entry flag cleared at every A3
-  (``place_inflight``), a WCB-wait place marked done in every cycle
-  (``place_done``), and two faults in one ROB slot's reader count
-  (``slot_readers``). The first two only make a waiting read look itself up
-  again more often, which shows at the ports only as lost bubbles. The slot
-  count faults were aimed at with joins on every slot and with reads held in
-  the ROB behind a blocked read, and neither showed them.
+- The lookup's re-entry flags cleared at every A3 (``place_inflight``, the
+  condition of ``if (place_pop)`` stuck at 1) change no output. The flags are
+  read only through ``place_ready``, which is masked by ``reentry_inflight``
+  except at a grant. Only a grant sets a flag, and it sets ``reentry_inflight``
+  too. The re-entry's own A3 clears both and carries the granted place in
+  ``a3_queue_index``, so whenever ``reentry_inflight`` is low every flag is
+  zero, with or without the mutant. A k-induction proof shows this
+  (``make formal-inflight``: SymbiYosys, smtbmc with yices, depth 12, on a
+  copy of ``mmb_lookup`` read with ``read_slang``). The copy is
+  ``rtl/mmb_lookup.sv`` with ``tests/formal/lookup_inflight.patch`` applied:
+  it holds the mutant, a register that follows the unmutated flags, the place
+  fields free in every cycle, and assertions that outside a re-entry both flag
+  vectors are zero, with five strengthening assertions on the single re-entry
+  in A1 to A3. It passes in about a second (``DONE (PASS``, successful proof
+  by k-induction). ``make formal-inflight-cases`` applies
+  ``tests/formal/lookup_inflight_uncleared.patch``, whose flags are never
+  cleared, and that proof fails at step 8, as it must. Two cover properties (a
+  re-entry that waits again, one that pops) were reached in seven steps in a
+  run that is not in the repository.
+- One slot-count mutant survives: slot 42 keeps its count when one of its
+  reads issues its last beat in the same cycle as a join on another slot
+  (``slot_readers``, ``ticket_slot == 6'(index)`` inverted on the decrement).
+  The ``rob_slots`` run sets up that cycle. A debug build of the mutated copy
+  showed it once, in the step with 40 reads held below, and slot 42 was left
+  with one reader and never freed. The capacity check after it still took 64
+  reads with RREADY low, because one of its misses was given slot 0 again,
+  and the data of that read did not show the reuse. Why the reservation
+  count let the 64th read in was not found, and this was not looked at on
+  the unmutated RTL. The mutant stays a listed miss.
 - The model counterexamples M1 to M4 are swept around their critical cycles,
   but the bench cannot see that a step met the cycle. M2 and M3 show from
   MISS_COUNT on which side of the victim choice or of the retirement a step

@@ -277,6 +277,12 @@ module maia_mmb_tb;
     end
   end
 
+  // cycles with AR not ready, out of reset
+  longint ar_not_ready = 0;
+  always @(posedge clk_core) begin
+    ar_not_ready += longint'(rst_core_n && !axi_arready);
+  end
+
   // settings of the run
   string  test_name;
   int     seed = 0;
@@ -307,6 +313,7 @@ module maia_mmb_tb;
       "lane_reset": test_lane_reset();
       "link_errors": test_link_errors();
       "registers": test_registers();
+      "rob_slots": test_rob_slots();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -1662,6 +1669,7 @@ module maia_mmb_tb;
     full_rob_holds_arready();
     full_buffer_holds_freeze();
     reads_while_credit_used();
+    read_waiting_for_one_acknowledge();
   endtask
 
   // Four lines of an empty set are read one after the other, so they take
@@ -1940,6 +1948,7 @@ module maia_mmb_tb;
   // O2: a demand read joins a prefetch whose last beats the host holds
   task automatic read_joining_prefetch();
     line_t start;
+    longint not_ready;
     int shape_start;
     int len;
     logic [1:0] burst;
@@ -1953,6 +1962,14 @@ module maia_mmb_tb;
     void'(read_line(3, start + 3));
     void'(read_line(4, start + 4));
     wait_cycles(150);
+
+    // A parked read takes no bubble before its prefetch retires.
+    not_ready = ar_not_ready;
+    wait_cycles(300);
+    if (ar_not_ready != not_ready) begin
+      fail($sformatf("O2: AR not ready in %0d of 300 cycles while two reads are parked on held prefetches, 0 expected",
+                     ar_not_ready - not_ready));
+    end
     u_host.hold_unread_tail = 1'b0;
     u_host.release_answers();
     wait_all(5000, "O2 joined reads");
@@ -2231,6 +2248,152 @@ module maia_mmb_tb;
                    reads[5].accept_cycle));
     wait_all(5000, "case 6 acknowledges");
     expect_freeze_low(2000, "case 6 acknowledges");
+  endtask
+
+  // A read of a line whose flush waits for its acknowledge is looked up again
+  // only after the acknowledge. It takes no bubble while it waits, so AR
+  // stays ready, and exactly one for the re-lookup before its read request.
+  task automatic read_waiting_for_one_acknowledge();
+    axi_transaction read;
+    line_t line;
+    longint not_ready;
+    int flushes;
+    int waited;
+    apb_write(REG_CONTROL, 32'd0);
+    u_host.hold_acks = 1'b1;
+    flushes = u_host.flushes_completed;
+    line = fresh_line();
+    void'(write_line(3, line));
+    wait_all(3000, "re-lookup, write");
+    waited = 0;
+    while (u_host.flushes_completed == flushes && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_cycles(100);
+
+    read = read_line(4, line);
+    waited = 0;
+    while (!read.accepted && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    not_ready = ar_not_ready;
+    wait_cycles(400);
+    if (ar_not_ready != not_ready) begin
+      fail($sformatf("re-lookup: AR not ready in %0d of 400 cycles while one read waits for an acknowledge, 0 expected",
+                     ar_not_ready - not_ready));
+    end
+    if (read.finished()) begin
+      fail("re-lookup: read answered before its flush was acknowledged");
+    end
+
+    not_ready = ar_not_ready;
+    u_host.hold_acks = 1'b0;
+    u_host.release_acks();
+    waited = 0;
+    while (!u_host.line_requested(line)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 3000) begin
+        abort("re-lookup: no read request for the line after its acknowledge");
+      end
+    end
+    if (ar_not_ready - not_ready != 1) begin
+      fail($sformatf("re-lookup: AR not ready in %0d cycles from the acknowledge to the read request, 1 expected",
+                     ar_not_ready - not_ready));
+    end
+    note($sformatf("re-lookup: read request %0d cycles after the acknowledge was released, AR not ready in %0d of them",
+                   waited, ar_not_ready - not_ready));
+    wait_done(read, 5000, "re-lookup");
+    apb_write(REG_CONTROL, 32'd1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ROB slots: reuse, reader counts and capacity
+  // ---------------------------------------------------------------------------
+
+  // Runs in a fresh bridge, so that every slot starts free and unread.
+  task automatic test_rob_slots();
+    int ppm[4];
+    int skew[4];
+    ppm = '{120, -80, 0, 250};
+    skew = '{2, 0, 3, 1};
+    set_lane_clocks(ppm, 0, skew);
+    bring_up();
+    slots_behind_a_blocked_head(0, 56);
+    for (int below = 0; below < 56; below += 8) begin
+      joins_while_slots_are_read(below);
+    end
+    joins_while_slots_are_read(55);
+
+    // With the prefetcher off every read of the check is a plain miss, so
+    // the ROB slots and not the tickets limit it.
+    apb_write(REG_CONTROL, 32'd0);
+    wait_cycles(200);
+    slot_capacity("joins while slots are read");
+    apb_write(REG_CONTROL, 32'd1);
+  endtask
+
+  // One-beat reads of eight lines, three a line, leave their ROB slots while
+  // reads of a ninth line, still at the host, join its own slot in the same
+  // cycles. Reads held with RREADY low take the slots below, so the eight
+  // lines take the next ones up.
+  task automatic joins_while_slots_are_read(input int below);
+    axi_transaction held[$];
+    axi_transaction readers[$];
+    line_t streamed[8];
+    line_t joined;
+    bit seen;
+    int waited;
+    apb_write(REG_CONTROL, 32'd0);
+    u_axi.rready_forced_low = 1'b1;
+    for (int n = 0; n < below; n++) begin
+      held.push_back(read_line(n % 16, fresh_line()));
+    end
+    wait_cycles(40 + 12 * below);
+    foreach (streamed[line]) begin
+      streamed[line] = fresh_line();
+      u_host.held_lines[streamed[line]] = 1'b1;
+      readers.push_back(read_line(line, streamed[line]));
+    end
+    joined = fresh_line();
+    u_host.held_lines[joined] = 1'b1;
+    void'(read_line(8, joined));
+    wait_cycles(100);
+    u_axi.rready_forced_low = 1'b0;
+    foreach (held[n]) begin
+      wait_done(held[n], 8000, "joins while slots are read, held reads");
+    end
+
+    for (int n = 0; n < 16; n++) begin
+      readers.push_back(issue(new_read(n % 8, streamed[n % 8], (n / 8) % 4, 0, BURST_INCR)));
+    end
+    wait_cycles(100);
+    foreach (streamed[line]) begin
+      u_host.release_line(streamed[line]);
+    end
+    seen = 1'b0;
+    waited = 0;
+    while (!seen) begin
+      @(posedge clk_core);
+      waited++;
+      foreach (readers[n]) begin
+        seen |= readers[n].first_beat_cycle >= 0;
+      end
+      if (waited > 4000) begin
+        abort("joins while slots are read: no R beat of the streamed lines");
+      end
+    end
+
+    // every ticket left, so that the joins keep coming while the slots are read
+    for (int n = 0; n < TICKETS - 25; n++) begin
+      void'(issue(new_read(8 + n % 8, joined, n % 4, 0, BURST_INCR)));
+    end
+    wait_cycles(200);
+    u_host.release_line(joined);
+    wait_all(8000, "joins while slots are read");
+    apb_write(REG_CONTROL, 32'd1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2572,6 +2735,7 @@ module maia_mmb_tb;
       quiet = u_axi.ar_handshakes == last_count ? quiet + 1 : 0;
       last_count = u_axi.ar_handshakes;
     end
+    note($sformatf("%s: %0d reads taken with RREADY low", what, u_axi.ar_handshakes - base));
     if (u_axi.ar_handshakes - base != 64) begin
       fail($sformatf("%s: %0d reads taken with RREADY low, 64 expected", what, u_axi.ar_handshakes - base));
     end
