@@ -15,13 +15,19 @@ REPORTS = build/flow/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
 	OA211x2_ASAP7* AO221x*_ASAP7* OA33x2_ASAP7* AO33x2_ASAP7* OA222x2_ASAP7* AO32x*_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	FLOW_VARIANT=$(FLOW_VARIANT) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+# The flow runs at a fixed thread count. The detailed router's result depends
+# on it, so another count gives another database, still valid but not the
+# released one (run r14 and its rebuild r15 ran at fourteen). The sign-off
+# command's SIGNOFF_JOBS is free.
+FLOW_THREADS = 14
+SIGNOFF_JOBS ?= 8
+
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	FLOW_VARIANT=$(FLOW_VARIANT) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' NUM_CORES=$(FLOW_THREADS)
 
 PLACED ?= $(RESULTS)/3_place.odb
 GLOBAL_PLACED = $(RESULTS)/3_3_place_gp.odb
 EARLY_OUT = build/signoff_early
-NUM_CORES ?= 8
 
 .PHONY: synth floorplan place cts route finish early check-floorplan ci-flow check-cases clean
 
@@ -59,29 +65,36 @@ finish: route
 		IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_FILE=$(abspath $(REPORTS))/6_final.png QT_QPA_PLATFORM=offscreen
 
 early:
-	signoff run signoff/$(DESIGN).toml --early $(PLACED) --out $(EARLY_OUT) -j $(NUM_CORES)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED) --out $(EARLY_OUT) -j $(SIGNOFF_JOBS)
+
+CHECK_FLOORPLAN_LOG ?= check_floorplan
 
 check-floorplan:
-	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(PLACED)
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(CHECK_FLOORPLAN_LOG) CHECK_ODB=$(PLACED)
 
-# CI: the flow through global placement, its own gate on that database in
-# each mode, signoff's early check and the floorplan check, each failing the
-# target. Every step prints its start time for the budget.
+# CI: the flow through global placement, then its own gate on that database
+# in each mode, signoff's early check, the floorplan check and the bad cases
+# side by side, each failing the target. Every step prints its start time.
 ci-flow:
 	@date +"ci-flow: synthesis and floorplan from %T"
 	$(MAKE) --no-print-directory floorplan
 	@date +"ci-flow: global placement from %T"
 	$(ORFS) 3_3_place_gp
-	@date +"ci-flow: gate from %T"
-	for sdc in constraints/maia_mmb.sdc constraints/func.sdc constraints/shift.sdc; do \
-		$(ORFS) run RUN_SCRIPT=flow/gate.tcl RUN_LOG_NAME_STEM=gate_$$(basename $$sdc .sdc) \
-			GATE_ODB=$(GLOBAL_PLACED) GATE_SDC=$$sdc || exit 1; \
-	done
-	@date +"ci-flow: early sign-off from %T"
-	signoff run signoff/$(DESIGN).toml --early $(GLOBAL_PLACED) --out $(EARLY_OUT) -j $(NUM_CORES)
-	@date +"ci-flow: floorplan check from %T"
-	$(MAKE) --no-print-directory check-floorplan PLACED=$(GLOBAL_PLACED)
+	@date +"ci-flow: gate, early sign-off, floorplan check and bad cases from %T"
+	$(MAKE) --no-print-directory -j $(CI_CHECK_JOBS) --output-sync=target ci-placed-checks PLACED=$(GLOBAL_PLACED)
 	@date +"ci-flow: done at %T"
+
+CI_CHECK_JOBS = 6
+GATE_SDCS = maia_mmb func shift
+
+.PHONY: ci-placed-checks ci-early $(addprefix gate-,$(GATE_SDCS))
+ci-placed-checks: $(addprefix gate-,$(GATE_SDCS)) ci-early check-floorplan check-cases
+
+$(addprefix gate-,$(GATE_SDCS)): gate-%:
+	$(ORFS) run RUN_SCRIPT=flow/gate.tcl RUN_LOG_NAME_STEM=gate_$* GATE_ODB=$(GLOBAL_PLACED) GATE_SDC=constraints/$*.sdc
+
+ci-early:
+	signoff run signoff/$(DESIGN).toml --early $(GLOBAL_PLACED) --out $(EARLY_OUT) -j $(SIGNOFF_JOBS)
 
 # Bad inputs from tests/cases. Each must make its check fail with the line
 # given, or the target fails.
@@ -96,21 +109,40 @@ define expect_failure
 	@echo "case $(1): failed as expected with: $$(grep -m1 -e "$(3)" $(CASES)/$(1).log)"
 endef
 
-check-cases:
+# Each case builds its bad database from the good one where it needs one.
+CASE_NAMES = clocks_only unmatched_query macro_overlap supply_open macro_turned slvt_heavy rx_tree_outside
+BAD_ODB_CASES = macro_overlap supply_open macro_turned slvt_heavy rx_tree_outside
+
+.PHONY: check-cases $(addprefix case-,$(CASE_NAMES)) $(addprefix bad-odb-,$(BAD_ODB_CASES))
+check-cases: $(addprefix case-,$(CASE_NAMES))
+	@echo "check-cases: every bad input failed as expected"
+
+$(addprefix bad-odb-,$(BAD_ODB_CASES)): bad-odb-%:
+	mkdir -p $(CASES)
+	$(ORFS) run RUN_SCRIPT=tests/cases/$*.tcl RUN_LOG_NAME_STEM=case_$*_odb GOOD_ODB=$(GOOD_ODB) BAD_ODB=$(abspath $(CASES))/$*.odb > $(CASES)/$*_odb.log 2>&1
+
+case-clocks_only:
 	mkdir -p $(CASES)
 	$(call expect_failure,clocks_only,$(GATE) RUN_LOG_NAME_STEM=case_clocks_only GATE_ODB=$(GOOD_ODB) GATE_SDC=tests/cases/clocks_only.sdc,GATE FAIL: check_setup reports problems)
+
+case-unmatched_query:
+	mkdir -p $(CASES)
 	$(call expect_failure,unmatched_query,$(GATE) RUN_LOG_NAME_STEM=case_unmatched_query GATE_ODB=$(GOOD_ODB) GATE_SDC=tests/cases/unmatched_query.sdc,GATE FAIL: SDC: get_pins u_no_such_unit/no_such_flop/D matches nothing)
-	$(ORFS) run RUN_SCRIPT=tests/cases/macro_overlap.tcl RUN_LOG_NAME_STEM=case_macro_overlap_odb GOOD_ODB=$(GOOD_ODB) BAD_ODB=$(abspath $(CASES))/macro_overlap.odb > $(CASES)/macro_overlap_odb.log 2>&1
+
+case-macro_overlap: bad-odb-macro_overlap
 	$(call expect_failure,macro_overlap,$(GATE) RUN_LOG_NAME_STEM=case_macro_overlap GATE_ODB=$(CASES)/macro_overlap.odb GATE_SDC=constraints/maia_mmb.sdc,GATE FAIL: macros .* overlap)
-	$(ORFS) run RUN_SCRIPT=tests/cases/supply_open.tcl RUN_LOG_NAME_STEM=case_supply_open_odb GOOD_ODB=$(GOOD_ODB) BAD_ODB=$(abspath $(CASES))/supply_open.odb > $(CASES)/supply_open_odb.log 2>&1
+
+case-supply_open: bad-odb-supply_open
 	$(call expect_failure,supply_open,$(GATE) RUN_LOG_NAME_STEM=case_supply_open GATE_ODB=$(CASES)/supply_open.odb GATE_SDC=constraints/maia_mmb.sdc,GATE FAIL: supply pin u_cache/u_tag3/u_macro/VDD is not on a POWER net)
-	$(ORFS) run RUN_SCRIPT=tests/cases/macro_turned.tcl RUN_LOG_NAME_STEM=case_macro_turned_odb GOOD_ODB=$(GOOD_ODB) BAD_ODB=$(abspath $(CASES))/macro_turned.odb > $(CASES)/macro_turned_odb.log 2>&1
-	$(call expect_failure,macro_turned,$(MAKE) --no-print-directory check-floorplan PLACED=$(CASES)/macro_turned.odb,CHECK FAIL pair_wcb_lo)
-	$(ORFS) run RUN_SCRIPT=tests/cases/slvt_heavy.tcl RUN_LOG_NAME_STEM=case_slvt_heavy_odb GOOD_ODB=$(GOOD_ODB) BAD_ODB=$(abspath $(CASES))/slvt_heavy.odb > $(CASES)/slvt_heavy_odb.log 2>&1
-	$(call expect_failure,slvt_heavy,$(MAKE) --no-print-directory check-floorplan PLACED=$(CASES)/slvt_heavy.odb,CHECK FAIL slvt_share)
-	$(ORFS) run RUN_SCRIPT=tests/cases/rx_tree_outside.tcl RUN_LOG_NAME_STEM=case_rx_tree_outside_odb GOOD_ODB=$(GOOD_ODB) BAD_ODB=$(abspath $(CASES))/rx_tree_outside.odb > $(CASES)/rx_tree_outside_odb.log 2>&1
-	$(call expect_failure,rx_tree_outside,$(MAKE) --no-print-directory check-floorplan PLACED=$(CASES)/rx_tree_outside.odb,CHECK FAIL rx_tree_0)
-	@echo "check-cases: every bad input failed as expected"
+
+case-macro_turned: bad-odb-macro_turned
+	$(call expect_failure,macro_turned,$(MAKE) --no-print-directory check-floorplan PLACED=$(CASES)/macro_turned.odb CHECK_FLOORPLAN_LOG=case_macro_turned,CHECK FAIL pair_wcb_lo)
+
+case-slvt_heavy: bad-odb-slvt_heavy
+	$(call expect_failure,slvt_heavy,$(MAKE) --no-print-directory check-floorplan PLACED=$(CASES)/slvt_heavy.odb CHECK_FLOORPLAN_LOG=case_slvt_heavy,CHECK FAIL slvt_share)
+
+case-rx_tree_outside: bad-odb-rx_tree_outside
+	$(call expect_failure,rx_tree_outside,$(MAKE) --no-print-directory check-floorplan PLACED=$(CASES)/rx_tree_outside.odb CHECK_FLOORPLAN_LOG=case_rx_tree_outside,CHECK FAIL rx_tree_0)
 
 clean:
 	rm -rf build/flow/logs/asap7/$(DESIGN) build/flow/objects/asap7/$(DESIGN) \
@@ -157,11 +189,33 @@ bench: $(BENCH_DIR)/Vmaia_mmb_tb
 # cases that each own check must reject.
 SIGNOFF_CI_OUT = build/signoff_ci
 
-.PHONY: ci signoff-source
+.PHONY: ci ci-source signoff-source
 signoff-source:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI_OUT)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI_OUT) -j $(SIGNOFF_JOBS)
 
-ci: signoff-source fourstate fourstate-cases ci-flow check-cases
+# The source checks and the flow run side by side, eleven threads for the flow
+# and four jobs for sign-off. The source checks write their own log, which is
+# shown in full only when they fail.
+CI_FLOW_THREADS = 11
+CI_SIGNOFF_JOBS = 4
+
+ci:
+	@date +"ci: from %T"
+	$(MAKE) --no-print-directory -j 2 ci-source ci-flow FLOW_THREADS=$(CI_FLOW_THREADS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+	@date +"ci: done at %T"
+
+ci-source:
+	@date +"ci-source: sign-off source checks, the four-state check and the lookup proof from %T"
+	@mkdir -p build
+	@if $(MAKE) --no-print-directory signoff-source fourstate fourstate-cases formal-inflight formal-inflight-cases \
+			> build/ci_source.log 2>&1; then \
+		grep -E '^SIGNOFF|^FOURSTATE|^fourstate-cases:|^formal-inflight' build/ci_source.log; \
+		date +"ci-source: passed at %T"; \
+	else \
+		tail -80 build/ci_source.log; \
+		date +"ci-source: FAILED at %T"; \
+		exit 1; \
+	fi
 
 # ---------------------------------------------------------------------------
 # Four-state reset check in Icarus: no control output is unknown from the third
@@ -221,13 +275,18 @@ CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 SPEF_slow ?=
 SPEF_fast ?=
 
-.PHONY: clock-report
+.PHONY: clock-report clock-report-cases
 clock-report:
 	status=0; for corner in slow fast; do \
 		spef=$$(test $$corner = slow && echo "$(SPEF_slow)" || echo "$(SPEF_fast)"); \
 		$(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
 			CORNERS=$$corner CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$$spef || status=1; \
 	done; exit $$status
+
+# Bad case: 500 fF more on one clk_core leaf net, so insertion and skew fail
+clock-report-cases:
+	mkdir -p $(CASES)
+	$(call expect_failure,clock_late_leaf,$(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=case_clock_late_leaf CORNERS=slow CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(SPEF_slow) CLOCK_CASE=tests/cases/clock_late_leaf.tcl,^clk_core  *all .*FAIL (insertion.*skew))
 
 # ---------------------------------------------------------------------------
 # Gray pointer buses of the elastic buffers, one session a corner (outside CI,
@@ -263,13 +322,20 @@ gate-slew-cases:
 
 # ---------------------------------------------------------------------------
 # Hand-off views into build/views: GDS, LEF, Liberty at each corner (one
-# session a corner), netlists, DEF, SPEF and the constraints of each mode
+# session a corner), netlists, DEF, SPEF, the constraints of each mode and
+# the clock reports
 VIEWS_DIR = build/views
 VIEWS_ODB = $(RESULTS)/6_final.odb
+VIEWS_PARASITICS = $(VIEWS_DIR)_parasitics
 
-# The LEF, Liberty and SDC are committed under views/ by views-commit, and
-# sign-off's rebuilt check compares those copies with the ones in build/views.
-COMMITTED_VIEWS = $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+# The LEF, Liberty, SDC and clock reports are committed under views/ by
+# views-commit, and sign-off's rebuilt check compares those copies with the
+# ones in build/views.
+COMMITTED_VIEWS = $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
+	$(DESIGN)_clocks_slow.rpt $(DESIGN)_clocks_fast.rpt
+
+# A view SDC read in OpenSTA with only the Liberty, the view netlist and the SPEF
+VIEW_SDC_CHECK = $(ORFS) run OPENROAD_EXE=$(shell command -v sta) RUN_SCRIPT=scripts/view_sdc_check.tcl CORNERS=slow
 
 .PHONY: views views-commit views-checksums views-cases
 views:
@@ -281,25 +347,55 @@ views:
 		$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=constraints/func.sdc || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	# The GDS and SPEF carry their write time, fixed here so that a rebuild
+	# gives the same bytes.
+	python3 scripts/view_dates.py gds $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(RESULTS)/6_final.def $(VIEWS_DIR)/$(DESIGN).def
 	# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN)_slow.spef
+	python3 scripts/view_dates.py spef $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN)_slow.spef
 	ln -f $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
-	# Each mode's SDC as one file, with the shared constraints in place of their source line
+	# Clock insertion and skew at each corner, from sign-off's own extraction,
+	# which sets the via resistances first and so differs from 6_final.spef
+	signoff run signoff/$(DESIGN).toml -D variant=$(FLOW_VARIANT) --only parasitics \
+		--out $(VIEWS_PARASITICS) -j $(SIGNOFF_JOBS)
+	for corner in slow fast; do \
+		spef=$(abspath $(VIEWS_PARASITICS))/parasitics/$$(test $$corner = slow && echo SS || echo FF).spef; \
+		$(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=views_clocks_$$corner \
+			CORNERS=$$corner CLOCK_ODB=$(VIEWS_ODB) CLOCK_SPEF=$$spef CLOCK_RUN=$(FLOW_VARIANT) \
+			CLOCK_REPORT=$(abspath $(VIEWS_DIR))/$(DESIGN)_clocks_$$corner.rpt || exit 1; \
+	done
+	# Each mode's SDC as one file that reads alone, with the shared constraints
+	# in place of their source line and each at_mean_arrival resolved into the
+	# register clock pin that flow/views.tcl chose at SS and FF together
 	for mode in func shift; do \
 		view=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc; \
-		{ echo "# Generated by make views (Makefile) from constraints/$$mode.sdc and constraints/$(DESIGN).sdc, do not edit"; \
-			sed -e '\|^source constraints/$(DESIGN).sdc$$|{r constraints/$(DESIGN).sdc' -e 'd' -e '}' constraints/$$mode.sdc; } > $$view; \
-		grep -q '^create_clock' $$view && ! grep -q '^source constraints/' $$view \
-			|| { echo "views: constraints/$$mode.sdc does not source constraints/$(DESIGN).sdc as expected"; exit 1; }; \
+		pins=$(VIEWS_DIR)/model/$(DESIGN)_$${mode}_reference_pins.sdc; \
+		$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_pins_$$mode 'CORNERS=slow fast' \
+			VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=constraints/$$mode.sdc \
+			VIEWS_REFERENCES=$(abspath $(VIEWS_DIR))/model/$(DESIGN)_$${mode}_reference_pins.sdc || exit 1; \
+		{ echo "# Generated by make views (Makefile, flow/views.tcl) from constraints/$$mode.sdc and constraints/$(DESIGN).sdc on the final database, do not edit"; \
+			sed -e '\|^source constraints/$(DESIGN).sdc$$|{r constraints/$(DESIGN).sdc' -e 'd' -e '}' constraints/$$mode.sdc \
+			| sed -e '\|^source /opt/signoff/sdc.tcl$$|{r '$$pins -e 'd' -e '}' \
+				-e 's/\[at_mean_arrival \([^]]*\)\]/[list -clock \1 -reference_pin [get_pins $$reference_pin(\1)]]/'; } > $$view; \
+		grep -q '^create_clock' $$view && grep -q '^set reference_pin' $$view \
+			|| { echo "views: constraints/$$mode.sdc and constraints/$(DESIGN).sdc are not laid out as expected"; exit 1; }; \
+		$(VIEW_SDC_CHECK) RUN_LOG_NAME_STEM=views_check_$$mode VIEW_SDC=$$view \
+			VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef || exit 1; \
 	done
 	ls -l $(VIEWS_DIR)
 
-# Bad case: a driving cell on clk_core in the model's constraints
+# Bad cases: a driving cell on clk_core in the model's constraints and a view
+# SDC that sources a file. The date fix must refuse a DEF given as a GDS, a
+# GDS without its BGNLIB record and a SPEF header without *DATE.
 views-cases:
 	mkdir -p $(CASES)
 	$(call expect_failure,views_driven_clock,$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=case_views_driven_clock CORNERS=slow VIEWS_DIR=$(abspath $(CASES))/views_driven_clock VIEWS_SDC=tests/cases/views_driven_clock.sdc,views: the model's constraints give the clock port clk_core a driving cell)
+	$(call expect_failure,views_sourced,$(VIEW_SDC_CHECK) RUN_LOG_NAME_STEM=case_views_sourced VIEW_SDC=tests/cases/views_sourced.sdc VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef,VIEW FAIL: tests/cases/views_sourced.sdc line 10 sources a file)
+	$(call expect_failure,views_not_gds,python3 scripts/view_dates.py gds $(RESULTS)/6_final.def $(CASES)/views_not_gds.gds,view_dates: .*: not a GDSII stream)
+	python3 tests/cases/views_no_bgnlib.py $(RESULTS)/6_final.gds $(CASES)/views_no_bgnlib.gds
+	$(call expect_failure,views_no_bgnlib,python3 scripts/view_dates.py gds $(CASES)/views_no_bgnlib.gds $(CASES)/views_no_bgnlib_fixed.gds,view_dates: .*: no BGNLIB record)
+	head -n 40 $(RESULTS)/6_final.spef | sed '/^\*DATE /d' > $(CASES)/views_undated.spef
+	$(call expect_failure,views_undated,python3 scripts/view_dates.py spef $(CASES)/views_undated.spef $(CASES)/views_undated_fixed.spef,view_dates: .*: no \*DATE line in the header)
 
 views-commit:
 	mkdir -p views
@@ -318,11 +414,11 @@ views-checksums:
 	cd $(VIEWS_DIR) && find . -type f ! -name SHA256SUMS ! -name RUN -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS || exit 1; \
 	{ echo ".. Generated by make views-checksums (Makefile) from $(VIEWS_DIR), do not edit."; echo; \
 		echo "The views of run $$run, as \`\`make views\`\` wrote them, have these sizes and checksums."; echo; \
-		echo "==============================  ============  ================================================================"; \
-		echo "File                            Bytes         SHA-256"; \
-		echo "==============================  ============  ================================================================"; \
-		while read sum file; do printf '%-30s  %12s  %s\n' "$$file" "$$(stat -c %s $$file)" "$$sum"; done < SHA256SUMS; \
-		echo "==============================  ============  ================================================================"; \
+		echo "============================================  ============  ================================================================"; \
+		echo "File                                          Bytes         SHA-256"; \
+		echo "============================================  ============  ================================================================"; \
+		while read sum file; do printf '%-44s  %12s  %s\n' "$$file" "$$(stat -c %s $$file)" "$$sum"; done < SHA256SUMS; \
+		echo "============================================  ============  ================================================================"; \
 	} > $(abspath $(VIEWS_CHECKSUMS)).partial || exit 1; \
 	mv $(abspath $(VIEWS_CHECKSUMS)).partial $(abspath $(VIEWS_CHECKSUMS))
 	@echo "views-checksums: $$(wc -l < $(VIEWS_DIR)/SHA256SUMS) files in $(VIEWS_CHECKSUMS) and $(VIEWS_DIR)/SHA256SUMS"
@@ -394,10 +490,12 @@ signoff: finish
 signoff-checks:
 	status=0; \
 	if [ -z "$(VIEWS_BUILT)" ]; then $(MAKE) --no-print-directory views || status=1; fi; \
-	signoff run signoff/$(DESIGN).toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(NUM_CORES) \
+	signoff run signoff/$(DESIGN).toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 		$(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb \
 		SPEF_slow=$(SIGNOFF_SPEF_slow) SPEF_fast=$(SIGNOFF_SPEF_fast) || status=1; \
+	$(MAKE) --no-print-directory clock-report-cases CLOCK_ODB=$(RESULTS)/6_final.odb \
+		SPEF_slow=$(SIGNOFF_SPEF_slow) || status=1; \
 	$(MAKE) --no-print-directory gray-report GRAY_ODB=$(RESULTS)/6_final.odb \
 		SPEF_slow=$(SIGNOFF_SPEF_slow) SPEF_fast=$(SIGNOFF_SPEF_fast) || status=1; \
 	$(MAKE) --no-print-directory gray-cases GRAY_ODB=$(RESULTS)/6_final.odb || status=1; \
@@ -405,6 +503,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory scan-shift-cases || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory formal-inflight formal-inflight-cases || status=1; \
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
@@ -457,3 +556,30 @@ eco-vt:
 
 # Scan shift simulation of the final netlist
 include scripts/scan_shift/scan_shift.mk
+
+# ---------------------------------------------------------------------------
+# Proof that the lookup's re-entry flags cleared at every A3 (a mutant that the
+# bench cannot kill) change no output: a copy of mmb_lookup with that mutant,
+# the unmutated update beside it and the invariants that tie them, proved by
+# k-induction. The bad case leaves the flags set, which must fail.
+FORMAL_DIR = build/formal
+
+.PHONY: formal-inflight formal-inflight-cases
+formal-inflight:
+	$(MAKE) --no-print-directory formal-inflight-run FORMAL_PATCH=tests/formal/lookup_inflight.patch FORMAL_NAME=lookup_inflight
+	grep -q 'DONE (PASS' $(FORMAL_DIR)/lookup_inflight/lookup_inflight/logfile.txt
+	@echo "formal-inflight: proved"
+
+formal-inflight-cases:
+	! $(MAKE) --no-print-directory formal-inflight-run FORMAL_PATCH=tests/formal/lookup_inflight_uncleared.patch FORMAL_NAME=lookup_uncleared
+	grep -q 'DONE (FAIL' $(FORMAL_DIR)/lookup_uncleared/lookup_inflight/logfile.txt
+	@echo "formal-inflight-cases: the proof failed on flags that are never cleared, as it must"
+
+.PHONY: formal-inflight-run
+formal-inflight-run:
+	rm -rf $(FORMAL_DIR)/$(FORMAL_NAME)
+	mkdir -p $(FORMAL_DIR)/$(FORMAL_NAME)
+	cp rtl/mmb_pkg.sv tests/formal/lookup_inflight.sby $(FORMAL_DIR)/$(FORMAL_NAME)/
+	cp rtl/mmb_lookup.sv $(FORMAL_DIR)/$(FORMAL_NAME)/lookup_inflight.sv
+	cd $(FORMAL_DIR)/$(FORMAL_NAME) && patch -s lookup_inflight.sv < $(CURDIR)/$(FORMAL_PATCH)
+	cd $(FORMAL_DIR)/$(FORMAL_NAME) && timeout 1800 sby -f lookup_inflight.sby

@@ -8,7 +8,7 @@ export PLATFORM = asap7
 export DESIGN_NAME = maia_mmb
 export DESIGN_NICKNAME = maia_mmb
 export WORK_HOME ?= build/flow
-export NUM_CORES ?= 8
+export NUM_CORES ?= 14
 
 MACRO_DIR = $(FLOW_HOME)/platforms/asap7
 MACROS = fakeram_256x128 fakeram7_64x28 fakeram_256x64 fakeregfile_128x64

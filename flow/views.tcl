@@ -6,11 +6,48 @@
 # netlists. Only one corner is loaded, since with both the fast model took the
 # slow clock-to-output. The constraints are read without the input driving
 # cell, which the model would otherwise count into every arc of the clock port.
+# With VIEWS_REFERENCES set, the session only writes the reference pins of the
+# SDC views.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Reference pins for the stand-alone SDC views
+#
+# at_mean_arrival picks the register clock pin nearest the mean clock arrival
+# at every corner loaded. One corner a session, as below and in make
+# port-budget, SS and FF can pick different pins, but a view SDC names one
+# pin for both. This step therefore loads SS and FF together and takes the
+# pin nearest the mean at both, as a session with both corners does. The
+# SPEF is read before the constraints, so that the arrivals include the wires.
+if {[info exists ::env(VIEWS_REFERENCES)]} {
+  if {[lsort $::env(CORNERS)] ne {fast slow}} {
+    error "views: the reference pins need both corners, slow and fast, not '$::env(CORNERS)'"
+  }
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEWS_SDC)
+  if {[info commands ::at_mean_arrival] eq ""} {
+    error "views: $::env(VIEWS_SDC) does not define at_mean_arrival"
+  }
+
+  set stream [open $::env(VIEWS_REFERENCES).partial w]
+  puts $stream "# Register clock pins nearest the mean arrival at SS and FF, on the final database"
+  foreach clock [all_clocks] {
+    set words [at_mean_arrival [get_name $clock]]
+    if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
+      error "views: at_mean_arrival gives no reference pin for [get_name $clock]: $words"
+    }
+    set pin [get_full_name [lindex $words 3]]
+    puts $stream "set reference_pin([lindex $words 1]) {$pin}"
+    puts "views: [lindex $words 1] counts from $pin"
+  }
+  close $stream
+  file rename -force $::env(VIEWS_REFERENCES).partial $::env(VIEWS_REFERENCES)
+  exit
+}
 
 set corner $::env(CORNERS)
 if {$corner ni {slow fast}} {

@@ -204,3 +204,11 @@ built = "build/views/maia_mmb_func.sdc"
 [[rebuilt]]
 committed = "views/maia_mmb_shift.sdc"
 built = "build/views/maia_mmb_shift.sdc"
+
+[[rebuilt]]
+committed = "views/maia_mmb_clocks_slow.rpt"
+built = "build/views/maia_mmb_clocks_slow.rpt"
+
+[[rebuilt]]
+committed = "views/maia_mmb_clocks_fast.rpt"
+built = "build/views/maia_mmb_clocks_fast.rpt"
