@@ -40,8 +40,88 @@ constraints of each mode are also committed under ``views/``.
 The Liberty models are written from the functional mode's constraints, one
 corner a session, without the driving cell on any input and with the clock
 source latency at zero, so they carry the block's own tree insertion and no
-more. The constraints of each mode are given as sign-off reads them, one file a
-mode. The SRAM macros have no layout in the kit, so the GDS leaves them empty.
+more. The constraints come as one file a mode (see below). The SRAM macros
+have no layout in the kit, so the GDS leaves them empty.
+
+Constraints views
+~~~~~~~~~~~~~~~~~
+
+``maia_mmb_func.sdc`` and ``maia_mmb_shift.sdc`` hold the constraints of the
+functional and the scan shift mode. Each is the mode's own file with the shared
+constraints written in, and neither sources another file or calls sign-off's
+clock-arrival procedures, so the views stand alone. OpenSTA reads either one with
+nothing but the Liberty of the cells and macros, the view netlist
+``maia_mmb.v`` and the SPEF. ``make views`` reads both that way at SS and fails
+on any error or warning and on an object that matches nothing.
+
+These files are for timing the block alone, flat, with its netlist and
+parasitics. The chip's own timing reads the Liberty models, not these files.
+
+The port budgets count from the mean clock arrival at the block's registers.
+The project's constraints find that arrival on whatever database is loaded,
+through sign-off's ``at_mean_arrival``, which names the register clock pin
+nearest the mean as the reference pin of every input and output delay. In the
+views each call is replaced by the pin that it chose on the final database,
+written by name near the top of the file, for example::
+
+   set reference_pin(clk_core) {u_wcb/g_entry[6].line_field[9]$_DFF_P_/CLK}
+   set core_clock [list -clock clk_core -reference_pin [get_pins $reference_pin(clk_core)]]
+
+The choice depends on the corners that are loaded. With one corner,
+``at_mean_arrival`` takes the pin nearest that corner's mean, so SS and FF can
+pick different registers, but a view names one pin for both. ``make views``
+therefore picks the pins in a session that loads SS and FF together and reads
+the final SPEF before the constraints. There ``at_mean_arrival`` takes the pin
+whose larger offset from the two corners' means is the smallest, so the one
+file counts from the mean at SS and at FF alike. On run r15's final database
+(the same as run |run|'s) the pins are as below. The offsets are the pin's
+arrival less the mean, measured in such a session with the final SPEF. Those
+of the shift mode's lane clocks were not measured. The shift mode takes other
+pins than the functional mode for five clocks, since its case analysis changes
+the means by up to 1.1 ps (``clk_core`` at FF) and many registers lie that close to
+the mean.
+
+============  ===========  ==============================================================  ==========  ==========
+Clock         Mode         Reference pin                                                   Offset at   Offset at
+                                                                                           SS          FF
+============  ===========  ==============================================================  ==========  ==========
+``clk_core``  func         ``u_wcb/g_entry[6].line_field[9]$_DFF_P_/CLK``                  +0.05 ps    +0.08 ps
+``rx_clk_0``  func         ``u_lane0/g_entry[14].entry_word[14]$_DFF_P_/CLK``              +0.13 ps    -0.17 ps
+``rx_clk_1``  func         ``u_lane1/g_entry[0].entry_word[23]$_DFF_P_/CLK``               +0.03 ps    +0.02 ps
+``rx_clk_2``  func         ``u_lane2/g_entry[6].entry_word[2]$_DFF_P_/CLK``                +0.08 ps    -0.15 ps
+``rx_clk_3``  func         ``u_lane3/g_entry[11].entry_word[33]$_DFF_P_/CLK``              -0.05 ps    +0.08 ps
+``pclk``      func, shift  ``u_csr/write_timeout_value[14]$_SDFF_PN0_/CLK``                +0.03 ps    -0.02 ps
+``clk_core``  shift        ``u_csr/counter[1][10]$_SDFFCE_PN0P_/CLK``                      +0.02 ps    +0.05 ps
+``rx_clk_0``  shift        ``u_lane0/write_hold_count[0]$_SDFFE_PN0N_/CLK``
+``rx_clk_1``  shift        ``u_lane1/input_data[36]$_DFF_P_/CLK``
+``rx_clk_2``  shift        ``u_lane2/input_data[52]$_DFF_P_/CLK``
+``rx_clk_3``  shift        ``u_lane3/u_write_reset_sync.release_stages[1]$_DFF_PN0_/CLK``
+============  ===========  ==============================================================  ==========  ==========
+
+Timed with the functional view in place of the project's constraints
+(``scripts/port_budget.tcl`` with ``PORT_SDC`` set to the view), run r15's
+final database gives the port slacks below, next to those of ``make
+port-budget``. Both read the flow's extraction, ``6_final.spef``. The two differ
+only through the reference pins. ``make port-budget`` loads one corner a
+session and reads the constraints before the SPEF, so its registers are the
+ones nearest each corner's mean without the wires. With the wires they are up
+to 6.6 ps off the mean (``clk_core`` at FF), and the view's pins are not.
+
+==============  =========  ================  ============  ==============  ============
+Ports           Direction  Setup, SS, make   Setup, SS,    Hold, FF, make  Hold, FF,
+                           port-budget       view          port-budget     view
+==============  =========  ================  ============  ==============  ============
+PHY receive     in         +989.9 ps         +987.1 ps     +155.4 ps       +158.4 ps
+PHY transmit    out        +426.0 ps         +432.6 ps     +43.3 ps        +50.1 ps
+AXI4            in         +12.8 ps          +12.8 ps      +17.0 ps        +10.2 ps
+AXI4            out        +12.8 ps          +12.8 ps      +54.9 ps        +61.7 ps
+``freeze``      out        +292.4 ps         +299.0 ps     +96.3 ps        +103.1 ps
+APB             in         +5,189.8 ps       +5,189.8 ps   +11.3 ps        +11.5 ps
+APB             out        +5,447.7 ps       +5,447.8 ps   +50.5 ps        +50.3 ps
+``scan_in``     in         +326.0 ps         +319.5 ps     +16.5 ps        +9.7 ps
+``scan_out``    out        +419.9 ps         +426.4 ps     +51.6 ps        +58.4 ps
+resets          in         +460.2 ps         +453.6 ps     no check        no check
+==============  =========  ================  ============  ==============  ============
 
 Outline and pins
 ----------------
@@ -203,16 +283,32 @@ and is either a synchronizer (the Gray pointers, the register bank's request and
 done toggles, the resets) or data held stable while such a synchronizer's
 output selects or loads it.
 
-The trees reach the registers and macros as below (run |run|, ``make
-clock-report`` on the final database with the parasitics that sign-off
-extracted for each corner). The
-arrivals count from a BUFx4 driving the clock pin, as the specification times
-every port. Insertion is the latest arrival and skew the spread over all sinks.
+The trees reach the registers and macros as below. A sink is a register clock
+pin or a macro clock pin (``clk`` on the SRAMs, ``rclk`` and ``wclk`` on the
+two WCB register files). The clock gates are stages of the tree and are not
+sinks. Every arrival counts from a BUFx4 driving the clock pin, as the
+specification times every port.
+
+Insertion and skew are read on the rising edge, on which every register and
+macro of the block is clocked, with the late derate of 5% on every cell and
+wire of the tree. Insertion is the latest of these arrivals and skew is their
+spread over all sinks of the clock. This is the measure that the
+specification's 350 ps of insertion and 80 ps of skew are held to. With the
+same derate at every sink, the skew is the tree's own imbalance. The variation
+between a launching and a capturing register is already in every setup and
+hold path, which sign-off times early on one side and late on the other, so it
+is not counted into the skew a second time.
+
+The figures are those of run |run|, measured on run r15's exact rebuild of its
+final database with the parasitics that sign-off extracts from it (``make
+views``, which writes ``maia_mmb_clocks_slow.rpt`` and
+``maia_mmb_clocks_fast.rpt``, or ``make clock-report`` with sign-off's
+``SS.spef`` and ``FF.spef``).
 
 =============  ======  ==================  =========  ==================  =========  ==============
 Clock          Sinks   Arrival at SS       Skew, SS   Arrival at FF       Skew, FF   Limit at SS
 =============  ======  ==================  =========  ==================  =========  ==============
-``clk_core``   19,066  264.4 to 337.2 ps   72.8 ps    176.2 to 241.8 ps   65.5 ps    350 / 80 ps
+``clk_core``   19,068  264.4 to 337.2 ps   72.8 ps    176.2 to 241.8 ps   65.5 ps    350 / 80 ps
 ``rx_clk_0``   1,122   144.5 to 156.1 ps   11.6 ps    96.3 to 106.7 ps    10.4 ps    350 / 80 ps
 ``rx_clk_1``   1,122   146.9 to 163.0 ps   16.0 ps    97.0 to 112.0 ps    14.9 ps    350 / 80 ps
 ``rx_clk_2``   1,122   159.7 to 173.0 ps   13.3 ps    104.1 to 116.9 ps   12.7 ps    350 / 80 ps
@@ -221,7 +317,33 @@ Clock          Sinks   Arrival at SS       Skew, SS   Arrival at FF       Skew, 
 =============  ======  ==================  =========  ==================  =========  ==============
 
 Every tree meets its limits at SS, ``clk_core`` with 12.8 ps of insertion
-and 7.2 ps of skew to spare.
+and 7.2 ps of skew to spare. The 19,068 sinks of ``clk_core`` are 19,054
+register clock pins and 14 macro clock pins. The macros' clock pins arrive
+at 265.9 to 299.2 ps at SS, inside the registers' range.
+
+The chip should build the trees that feed ``clk_core`` and ``rx_clk_i`` so that
+the neighbours' registers see about the same insertion as the block's own. The
+port budgets below count from the mean clock arrival at the block's registers,
+so the chip-level timing of an interface only adds up when both ends have
+matching insertion. For those trees the chip team also needs the whole window
+in which an edge can reach the block's sinks, from the earliest early-derated
+rising arrival to the latest late-derated one. That window is what OpenSTA's
+``report_clock_latency`` gives (230.8 to 337.2 ps for ``clk_core`` at SS). It
+is wider than the skew, mostly because of the 10% between the two derates, and
+it is not the measure that the limits are held to. The latest falling arrival
+is given beside it, although no register or macro of the block is clocked on
+that edge.
+
+=============  ==================  ==================  ============  ============
+Clock          Early to late, SS   Early to late, FF   Fall, SS      Fall, FF
+=============  ==================  ==================  ============  ============
+``clk_core``   230.8 to 337.2 ps   153.8 to 241.8 ps   361.4 ps      258.8 ps
+``rx_clk_0``   123.9 to 156.1 ps   83.2 to 106.7 ps    167.7 ps      109.5 ps
+``rx_clk_1``   126.5 to 163.0 ps   84.2 to 112.0 ps    175.1 ps      115.7 ps
+``rx_clk_2``   138.5 to 173.0 ps   90.8 to 116.9 ps    185.0 ps      121.2 ps
+``rx_clk_3``   141.7 to 178.5 ps   94.6 to 122.1 ps    191.9 ps      127.8 ps
+``pclk``       57.2 to 72.5 ps     38.7 to 49.4 ps     76.6 ps       51.3 ps
+=============  ==================  ==================  ============  ============
 
 The Liberty models carry each tree's insertion in their clock tree arcs, which
 count from an ideal edge at the pin because the models are written without a
@@ -240,12 +362,6 @@ Clock          Tree at SS, min/max    Tree at FF, min/max
 ``rx_clk_3``   128.3 / 148.5 ps       91.6 / 108.2 ps
 ``pclk``       50.8 / 58.4 ps         36.2 / 42.2 ps
 =============  =====================  =====================
-
-The chip should build the trees that feed ``clk_core`` and ``rx_clk_i`` so that
-the neighbours' registers see about the same insertion as the block's own. The
-port budgets below count from the mean clock arrival at the block's registers,
-so the chip-level timing of an interface only adds up when both ends have
-matching insertion.
 
 Port budgets
 ------------
@@ -281,6 +397,19 @@ block, from ``axi_arvalid`` to ``axi_awready``, which is low in a cycle in
 which a read address is taken. Between the two budgets of 500 ps that path has
 210 ps inside the block at SS, after the 40 ps of setup uncertainty, and it
 leaves 12.8 ps of them.
+
+Margins
+~~~~~~~
+
+The block alone closes with +12.8 ps of setup slack at SS and +4.0 ps of
+hold slack at FF in both modes (sign-off of run r14). The setup figure is the
+AXI4 arc above, and the worst paths inside the block are listed in run r14's
+record (``runs/r13_crossing_sinks.rst``, Worst paths). These are all the margin
+that the chip has. Flat timing at the chip reads hold a few picoseconds worse
+than the block alone, because the block's clock pins are then driven by the
+chip's trees with their own slew and variation in place of the BUFx4 that the
+block's constraints assume. That leaves little of the +4.0 ps, so the chip team
+should expect some hold repair inside the block's paths at the chip level.
 
 Eight AXI4 inputs are unread (``axi_araddr[3:0]`` and ``axi_awaddr[3:0]``), two
 AXI4 outputs are constant (``axi_bresp[0]`` and ``axi_rresp[0]``) and 16 APB

@@ -17,27 +17,29 @@ pair at the north edge and the lane logic at the west edge. Drawn by `make
 finish` (`flow/layout_image.tcl`) and scaled by `make doc-images`; the
 placed picture of the same placement is `doc/images/maia_mmb_placed.png`.*
 
-**Status: signed off. Run r14 ends its whole sign-off run in SIGNOFF PASS in
-both modes, and the project's own scripts pass on it; release 1.0 is made
-from it (see `doc/release_notes.rst`).** The RTL is frozen (commit 5f92e0a;
-see the plan, Floorplan). Run r13 is the whole flow from a clean checkout of
-commit 9045896 (`make finish`, fourteen threads, 1 h 41 min); run r14 is the
-flow of commit dc78e07, whose flow differs only in the clock tree hook, restarted at
-the clock tree stage from run r13's placement (1 h 27 min to GDS). Its whole
-sign-off run (`make signoff-checks` with `--record`, 56 min, then the
-project's own scripts) ended in **SIGNOFF PASS** (29 checks passed; frozen,
-antenna, levels, faults and record not applicable), and `runs/signoff.csv`
-and `views/` hold its figures and views. Its release run (`signoff run
-signoff/maia_mmb.toml --release`, a run of its own) ended in **SIGNOFF PASS**
-(30 checks passed, the record check among them), and the release commit is
-tagged v1.0. No item is open in `signoff/pending`. The record is `runs/r13_crossing_sinks.rst`.
-Run r15 is `make signoff` end to end from a clean checkout of commit
-8113596 (fourteen threads): it ended with status 0 in 4 h 37 min (flow to GDS
-2 h 48 min, views 6 min, sign-off run 79 min in SIGNOFF PASS with its record
-check against `runs/signoff.csv` passing, own scripts 25 min), rebuilt run
-r14's figures and views exactly, and is recorded in
-`runs/r15_clean_checkout.rst`. The release run on run r15's database (81 min)
-also ended in **SIGNOFF PASS** (30 checks passed).
+**Status: signed off. Release 1.0.1 is the current release and release 1.0
+(commit 439fba9) the one before it; both carry the
+design database of run r14, whose whole sign-off run ended in SIGNOFF PASS in
+both modes, with the project's own scripts passing (see
+`doc/release_notes.rst`).** Release 1.0.1 changes no cell or wire. It makes
+the SDC views stand alone, adds the per-clock insertion and skew reports to
+the views, writes the GDS and SPEF so that they rebuild to their checksums,
+pins the flow's thread count, adds bench checks for the mutants that survived
+release 1.0, and corrects the documents. The RTL is frozen (commit 5f92e0a;
+see the plan, Floorplan).
+
+Run r14 is the run of record: the flow of commit dc78e07 restarted at the
+clock tree stage from run r13's placement (run r13 being the whole flow from a
+clean checkout of commit 9045896), fourteen threads. Its whole sign-off run
+ended in **SIGNOFF PASS** (29 checks passed; frozen, antenna, levels, faults
+and record not applicable), and `runs/signoff.csv` holds its figures. Its
+release run (`signoff run signoff/maia_mmb.toml --release`) ended in
+**SIGNOFF PASS** (30 checks passed). The record is
+`runs/r13_crossing_sinks.rst`. Run r15, `make signoff` from a clean checkout of
+commit 8113596, rebuilt it exactly (`runs/r15_clean_checkout.rst`). The release run of release
+1.0.1 is recorded in the same file. Its own rebuild from a clean checkout
+(run r16) has not been run yet.
+No item is open in `signoff/pending`.
 
 ## Targets and results
 
@@ -68,8 +70,8 @@ its whole sign-off run, whose figures are in `runs/signoff.csv`.
 | SLVT share | 25% of cells at most | 19.6% routed | r14, final report |
 | mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | r3 sign-off, 5f92e0a; r14 sign-off passes |
 | line and branch coverage | 90% each | 98.2%, 98.2% | r3 sign-off, 5f92e0a; r14 sign-off passes |
-| clk_core insertion and skew at SS | 350 ps and 80 ps at most | 264.4 to 337.2 ps, 72.8 ps (FF: 176.2 to 241.8 ps, 65.5 ps) | r14, `make clock-report` with sign-off's parasitics |
-| rx_clk_0..3 insertion and skew, pclk skew | 350 ps and 80 ps at most | 178.5 ps and 16.0 ps at most; 3.2 ps | r14, `make clock-report` |
+| clk_core insertion and skew at SS | 350 ps and 80 ps at most | 264.4 to 337.2 ps, 72.8 ps (FF: 176.2 to 241.8 ps, 65.5 ps); late-derated rising edge at every register and macro clock pin | r14, `views/maia_mmb_clocks_slow.rpt` and `_fast.rpt` (`make views`, sign-off's parasitics) |
+| rx_clk_0..3 insertion and skew, pclk skew | 350 ps and 80 ps at most | 178.5 ps and 16.0 ps at most; 3.2 ps | r14, the same reports |
 | clock slew at TT | 60 ps at most | register clock pins 46.8 ps (sign-off's clocks check); clock gates' and macros' clock pins 47.7 ps (`make gate-slew`) | r14 sign-off and own check |
 | Gray buses: datapath and bit-to-bit skew | 1,000 ps and 300 ps at most | 127.5 ps and 90.5 ps at most (SS) | r14, `make gray-report` |
 | scan chains shift their pattern | all 32 | all 32, final netlist | r14, `make scan-shift` |
@@ -86,13 +88,23 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run signoff/maia_mmb.toml --only lock,design,bench,mutants,coverage`,
-the four-state reset check in Icarus with its bad case, and the flow from
-synthesis through global placement. On that database it runs the flow's own
-gate in each mode (unconstrained endpoints, constraints that match nothing,
-illegal macros, unconnected supplies), `signoff run --early` and the floorplan
-and scan target check, and then the bad cases in `tests/cases`, each of which
-its check must reject. It takes about 70 minutes on eight threads.
+It runs `signoff run signoff/maia_mmb.toml --only lock,design,bench,mutants,coverage`
+the four-state reset check in Icarus and the lookup proof (`make
+formal-inflight`), each with its bad case, and beside them
+the flow from synthesis through global placement. On that database it runs
+the flow's own gate in each mode (unconstrained endpoints, constraints that
+match nothing, illegal macros, unconnected supplies), `signoff run --early`,
+the floorplan and scan target check and the bad cases in `tests/cases`, each
+of which its check must reject, side by side. The flow runs at eleven
+threads and sign-off at four jobs while both are going.
+
+CI took 41 minutes in a trial of this arrangement (twelve flow threads and
+three sign-off jobs, on a machine that other work kept at a load of about 12),
+against 56 minutes for the same checks one after another on an idle machine
+with release 1.0. The requirements aim at 20 minutes. What is left cannot be
+cut without dropping a check: synthesis of the full design takes 13 to 15
+minutes on one thread and global placement 15 to 17 minutes, one after the
+other, and the flow through global placement is itself one of CI's checks.
 
 Other targets:
 
@@ -105,28 +117,36 @@ Other targets:
 | `make fourstate` | the four-state reset check in Icarus |
 | `make cts`, `make route`, `make finish` | the clock trees, routing, and fill, ECO rounds in each mode, final report and GDS, in `build/flow` |
 | `make eco` | the ECO rounds alone on the fill stage's database: repair under the shift and then the functional constraints, then the whole block routed again |
-| `make signoff` | the whole level from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes into `build/signoff_full`, compared with `runs/signoff.csv` and the committed views, and the project's own scripts below on the routed design (outside CI); run r15, end to end from a clean checkout of commit 8113596 on fourteen threads, took 4 h 37 min: 2 h 48 min of flow (its first hour beside a CI run), 6 min of views, 79 min of sign-off and 25 min of own scripts |
+| `make signoff` | the whole level from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes into `build/signoff_full`, compared with `runs/signoff.csv` and the committed views, and the project's own scripts below on the routed design (outside CI); run r15, end to end from a clean checkout of commit 8113596 on fourteen threads, took 4 h 37 min (2 h 48 min of flow, its first hour beside a CI run, 6 min of views, 79 min of sign-off, 25 min of own scripts); release 1.0.1's views step takes about 45 minutes more, for sign-off's extraction and the reference pins of the SDC views |
 | `make signoff-checks` | the same views, sign-off run and own scripts on the final database of `FLOW_VARIANT` as it stands, without a flow step |
 | `make signoff-record` | `make signoff-checks` that also writes the run's figures into `runs/signoff.csv` and its views into `views/`, for the run of record only |
-| `make clock-report` | insertion and skew of every tree at SS and FF, over every register and macro clock pin |
+| `make clock-report` | insertion and skew of every tree at SS and FF, over every register and macro clock pin; `make clock-report-cases` runs its bad case |
 | `make gray-report` | datapath delay and bit-to-bit skew of the eight Gray pointer buses at SS and FF; `make gray-cases` runs its bad case |
 | `make gate-slew` | clock slew at TT at the 433 clock gates' CLK pins and the 14 macro clock pins, which sign-off's clocks check does not read; `make gate-slew-cases` runs its bad case |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist; `make scan-shift-cases` runs its bad case |
-| `make views` | the hand-off views in `build/views`: GDS, DEF, LEF, Liberty at SS and FF, both netlists, SPEF and each mode's constraints; `make views-commit` copies the LEF, Liberty and SDC into `views/`, `make views-checksums` lists every view's checksum, `make views-cases` runs the bad case |
+| `make views` | the hand-off views in `build/views`: GDS, DEF, LEF, Liberty at SS and FF, both netlists, SPEF, each mode's constraints (read alone in OpenSTA as a check) and the clock insertion and skew reports at SS and FF; `make views-commit` copies the LEF, Liberty, SDC and clock reports into `views/`, `make views-checksums` lists every view's checksum, `make views-cases` runs the bad cases |
 | `make scan-handoff` | every scan chain with its clock, length and ports, and the test settings, into `doc/scan_handoff.rst`; `make scan-handoff-cases` runs its bad case |
 | `make port-budget` | each interface's port slack against its budget at SS and FF; `make port-budget-cases` runs its bad case |
 | `make leakage-report` | leakage by unit, threshold voltage and macro; `make leakage-report-cases` runs its bad case |
 | `make doc-images` | the committed pictures, scaled from the flow's layout images |
 | `make model` | the two Murphi models (outside CI) |
+| `make formal-inflight` | the k-induction proof that the lookup mutant which the bench cannot kill (re-entry flags cleared at every A3) changes no output; `make formal-inflight-cases` runs its bad case (outside CI) |
 
 `build/` is where every run writes. It may be a link to a cache folder.
+
+The flow always runs at fourteen threads (`FLOW_THREADS` in the Makefile), the
+count that made run r14, because the detailed router's result depends on the
+count. Another count (`make signoff FLOW_THREADS=8`) gives another database,
+still a valid one, but not the released one, and its figures and views will not
+match `runs/signoff.csv` and `views/`. The sign-off command's own jobs
+(`SIGNOFF_JOBS`, eight by default) do not change any result.
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the project's sign-off;
 only its SIGNOFF PASS signs the design off), OpenROAD-flow-scripts at
 `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus
-Verilog and KLayout. `make model` also needs Debian's `rumur` and a C compiler.
+Verilog, KLayout, and SymbiYosys with Yices. `make model` also needs Debian's `rumur` and a C compiler.
 `.ci/run` installs the Debian packages that the checks use and stops if a tool
 is missing.
 
@@ -137,7 +157,7 @@ is missing.
 | `rtl/` | the SystemVerilog of every unit, one module a file, and the macro wrappers |
 | `model/` | the transaction-level reference model, own models of two macros, the Murphi models |
 | `tb/` | the self-checking testbench |
-| `tests/` | the four-state check and the bad cases of the project's own checks |
+| `tests/` | the four-state check, the bad cases of the project's own checks and the patches of one formal proof |
 | `constraints/` | the flow's SDC and the two sign-off modes, func and shift |
 | `flow/` | the ORFS configuration and the hooks of each stage |
 | `scripts/` | the project's own checks: floorplan and scan targets with the SLVT share, clock insertion and skew, clock-gate slew, Gray buses, scan shift simulation |
