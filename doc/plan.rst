@@ -272,6 +272,26 @@ tree after it. Each ``rx_clk_i`` tree stays inside its lane's region at the west
 edge. Insertion is at most 350 ps at the slow corner and skew at most 80 ps at
 every corner, measured by our own script over every register and macro clock pin.
 
+The sinks are the register clock pins and the macro clock pins. A clock gate
+is a stage of the tree and not a sink. We read each sink's arrival of the
+rising edge, on which every register and macro is clocked, with the late
+derate of 5% on every cell and wire of the tree. Insertion is the latest of
+these arrivals and skew is their spread. The 350 ps and 80 ps are held to this
+measure. One derate at every sink leaves the skew as the tree's own imbalance,
+and the variation between a launching and a capturing register is already in
+every timing path, because sign-off times them early on one side and late on
+the other. On run r14's final database (rebuilt exactly by run r15, whose copy
+was measured) ``clk_core`` reads 264.4 to 337.2 ps at SS, so 337.2 ps of
+insertion and 72.8 ps of skew.
+
+The chip team builds the neighbours' trees to this insertion, and needs the
+whole window in which an edge can reach the block's sinks as well. That window
+runs from the earliest early-derated rising arrival to the latest late-derated
+one, 230.8 to 337.2 ps for ``clk_core`` at SS, which is what OpenSTA's
+``report_clock_latency`` gives. The latest falling arrival is 361.4 ps. The
+clock reports among the views give all three figures for every clock at SS
+and FF.
+
 Timing
 ------
 
