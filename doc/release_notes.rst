@@ -43,7 +43,11 @@ Changes from release 1.0
   the Makefile), the count that made run r14. Release 1.0's ``make signoff``
   ran it at eight unless told otherwise, which gives another database.
 - The bench has new checks for the surviving mutants of release 1.0
-  (verification chapter, Mutants and Limits of the bench). MUTANT_SUMMARY
+  (verification chapter, Results and Limits of the bench). Sign-off's
+  mutant check now catches 29 of 30 mutants (96.7%) and 19 of 20 in control
+  logic (95%). Of the two survivors, one is proved to change no output
+  (``make formal-inflight``) and one, a ROB slot's reader count, stays a
+  listed miss.
 - The documents give the worst paths of run r14, the block's own margins, the
   measured size against the plan's estimate and what the clock reports
   measure, and CI runs its checks side by side.

@@ -440,9 +440,18 @@ its last-beat issue
 every A3                                       Limits)
 =================================  ==========  ============================================
 
-Sign-off's mutant check has not been run on the new bench, so there are no
-counts for it yet. The command for it is ``signoff run signoff/maia_mmb.toml
---only bench,mutants,coverage --out build/signoff_mut -j 4``.
+Sign-off's mutant check on the new bench (``signoff run
+signoff/maia_mmb.toml --only bench,mutants,coverage --out build/signoff_mut
+-j 6``, release 1.0.1's bench on the frozen RTL, 28 minutes for the mutant
+check on a machine shared with other runs) caught 29 of the 30 mutants drawn
+over all modules (96.7%, 26 needed) and 19 of the 20 drawn in control logic
+(95%, 14 needed). The ``place_done`` mutant was caught by the freeze run and
+the slot 52 ``slot_readers`` mutant by the ``rob_slots`` run. The two
+survivors are ``place_inflight`` (mutant 2), which the proof under Limits
+shows to change no output, and the slot 42 ``slot_readers`` mutant (mutant
+96), which stays a listed miss. Sign-off counts mutant 2 as a survivor,
+since it proves no mutant equivalent in a design of this size. The bench
+runs and the coverage check passed in the same run.
 
 Sign-off's coverage check (``signoff run --only coverage``, RTL of commit
 5f92e0a, no exclusions) gives 98.2% of lines (1,542 of 1,570) and 98.2% of
@@ -547,9 +556,13 @@ Check                          What it measures                               Ba
                                start: no control output unknown from the      takes the freeze register's reset out;
                                third core edge of a reset on, with a read     ``freeze`` stays unknown
                                taken in the first cycle after it
-``make clock-report``          insertion and skew over every register and     none of its own: the first tree (run r1)
-                               macro clock pin of each clock, one corner a    failed it on ``clk_core``
-                               session (350 ps at SS and 80 ps)
+``make clock-report``          insertion and skew over every register and     ``tests/cases/clock_late_leaf.tcl`` puts
+                               macro clock pin of each clock, one corner a    500 fF more on one ``clk_core`` leaf net;
+                               session (350 ps at SS and 80 ps)               ``clk_core all ... FAIL (insertion, skew)``
+                                                                              (``make clock-report-cases``)
+``make formal-inflight``       k-induction: the lookup's re-entry flags       ``tests/formal/lookup_inflight_uncleared.patch``
+                               cleared at every A3 change no output (see      never clears the flags; the proof fails at
+                               Limits of the bench)                           step 8 (``make formal-inflight-cases``)
 ``make gray-report``           each of the eight Gray buses: datapath delay   ``tests/cases/gray_skew.tcl`` loads lane
                                from the launching clock pin to the first      0's write pointer bit 2 with 1,000 fF;
                                synchronizer stage (1,000 ps) and bit-to-bit   ``lane 0 write pointer ... FAIL

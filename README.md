@@ -68,7 +68,7 @@ its whole sign-off run, whose figures are in `runs/signoff.csv`.
 | die area | 46,876 um2 at most | 46,875.3 um2 (255.312 x 183.600 um) | r14 sign-off |
 | aspect ratio | 1.4:1 | 1.400 | r14 (`make check-floorplan`) |
 | SLVT share | 25% of cells at most | 19.6% routed | r14, final report |
-| mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | r3 sign-off, 5f92e0a; r14 sign-off passes |
+| mutants caught | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%); one survivor proved to change no output, one a listed miss | release 1.0.1's bench (sign-off's mutant check); r14 sign-off passed with 27 of 30 |
 | line and branch coverage | 90% each | 98.2%, 98.2% | r3 sign-off, 5f92e0a; r14 sign-off passes |
 | clk_core insertion and skew at SS | 350 ps and 80 ps at most | 264.4 to 337.2 ps, 72.8 ps (FF: 176.2 to 241.8 ps, 65.5 ps); late-derated rising edge at every register and macro clock pin | r14, `views/maia_mmb_clocks_slow.rpt` and `_fast.rpt` (`make views`, sign-off's parasitics) |
 | rx_clk_0..3 insertion and skew, pclk skew | 350 ps and 80 ps at most | 178.5 ps and 16.0 ps at most; 3.2 ps | r14, the same reports |
