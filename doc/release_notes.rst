@@ -135,7 +135,19 @@ at TT. The release run on run r14 (``signoff run signoff/maia_mmb.toml
    SIGNOFF PASS maia_mmb: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Its record check compared the run's 18 figures with ``runs/signoff.csv`` and
-passed. That was release 1.0, commit 439fba9. RELEASE_RUN_101
+passed. That was release 1.0, commit 439fba9.
+
+For release 1.0.1 the release run was repeated on run r15's final database,
+with release 1.0.1's views, bench and configuration (working checkout at
+commit 80fac1d, ``-j 8``, 93 min). It ended in::
+
+   SIGNOFF PASS maia_mmb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with its record check (18 figures against ``runs/signoff.csv``), its rebuilt
+check (seven committed views) and its lock check passing. The project's own
+scripts passed on the same database. The rebuild of release 1.0.1 from a
+clean checkout (run r16) has not been run yet. The record is
+``runs/r15_clean_checkout.rst``, Release 1.0.1 on the same database.
 
 How run r14 was made
 --------------------

@@ -118,3 +118,57 @@ and passed; its lock check passed against the locked limits; its rebuilt
 check passed against ``views/``. Setup +12.8 ps and hold +4.0 ps, as in run
 r14. The mutant check left the four survivors listed under the bench's
 limits in the verification chapter.
+
+Release 1.0.1 on the same database
+----------------------------------
+
+Release 1.0.1 changes no cell or wire, so it was judged on run r15's final
+database again, from the working checkout at commit 80fac1d with ``build``
+holding that database. The steps, each on its own:
+
+- ``make views``, with the stand-alone SDC views, the clock reports from
+  sign-off's extraction and the dated views written with fixed dates, 14:55
+  to 15:42 (46.8 min, beside the mutant check below). Every file equals, byte
+  for byte, the views that an earlier ``make views`` on the same database
+  wrote with its own extraction, and both SDC views read alone in OpenSTA
+  (``VIEW CHECK DONE ... reads alone at slow with 6 clocks``). ``make
+  views-commit`` and ``make views-checksums`` then wrote ``views/`` and the
+  checksum table of the release notes.
+- ``signoff run signoff/maia_mmb.toml --only bench,mutants,coverage --out
+  build/signoff_mut -j 6`` on release 1.0.1's bench: bench 19 of 19 items
+  (710 s), coverage 3 of 3, mutants 29 of 30 caught (96.7%) and 19 of 20 in
+  control logic (95%), 1,676 s for the mutant check. The survivors are
+  ``place_inflight`` (proved to change no output by ``make
+  formal-inflight``) and one ``slot_readers`` mutant of slot 42, a listed
+  miss.
+- The project's own scripts on the final database with the parasitics of run
+  r15's whole sign-off run, 15:46 to 16:16, every one with status 0:
+  ``make clock-report`` (``CLOCK REPORT PASSED``, clk_core 264.4 to 337.2 ps
+  and 72.8 ps at SS) and its new bad case (``clk_core all ... 430.8 166.5
+  ... FAIL (insertion, skew)``), ``make gray-report`` (``GRAY REPORT
+  PASSED``) and its bad case, ``make gate-slew`` (``GATE SLEW PASSED``),
+  ``make scan-shift`` (``SCAN SHIFT PASS``, 32 chains) and its bad case,
+  ``make fourstate`` (``FOURSTATE PASS``), ``make formal-inflight`` (``DONE
+  (PASS``) and its bad case (``DONE (FAIL``, as it must), ``make
+  check-floorplan`` (``FLOORPLAN CHECK PASSED``) and ``make views-cases``
+  (five bad cases, each failing with its line).
+- The release run, ``signoff run signoff/maia_mmb.toml --release -D
+  variant=base --out build/signoff_release -j 8``, 15:46 to 17:19 (93 min,
+  beside the CI trial below), ended in::
+
+     SIGNOFF PASS maia_mmb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+  Its record check compared the 18 figures with ``runs/signoff.csv`` (run
+  r14) and passed (setup +12.8 ps, hold +4.0 ps, 101.0 mW), its rebuilt check
+  compared the seven committed views, the two clock reports among them, with
+  those just written, and its lock check passed.
+
+Not run: ``make signoff`` from a clean checkout of release 1.0.1 (run r16).
+With the longer views step it takes about five hours, more than was left.
+Its flow is release 1.0's with the thread count that run r15 gave on its
+command line, so it should rebuild run r14's database again, but that has
+not been shown. The whole sign-off run of release 1.0.1 is the release run
+above, which holds every check of the whole run with the release bars on
+top. ``.ci/run`` on a clean clone of commit 80fac1d with an empty HOME ran
+beside the release run and passed in 35 min 25 s (the flow side 27 min, the
+source side 35 min).

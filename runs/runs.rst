@@ -96,5 +96,7 @@ r14    dc78e07    GDS and whole    +0.0079    0          +0.0040       0        
 r15    8113596    make signoff     +0.0079    0          +0.0040       0          0      114k   19,337      equals r14 in every figure and view;
                   end to end                                                                                SIGNOFF PASS, own scripts pass, 4 h 37
                   (clean                                                                                    min (r15 record)
-                  checkout)                                                                                 release run SIGNOFF PASS (30 passed)
+                  checkout)                                                                                 release run SIGNOFF PASS (30 passed);
+                                                                                                            release 1.0.1's release run on it
+                                                                                                            SIGNOFF PASS (30 passed)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================

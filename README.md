@@ -36,8 +36,11 @@ and record not applicable), and `runs/signoff.csv` holds its figures. Its
 release run (`signoff run signoff/maia_mmb.toml --release`) ended in
 **SIGNOFF PASS** (30 checks passed). The record is
 `runs/r13_crossing_sinks.rst`. Run r15, `make signoff` from a clean checkout of
-commit 8113596, rebuilt it exactly (`runs/r15_clean_checkout.rst`). The release run of release
-1.0.1 is recorded in the same file. Its own rebuild from a clean checkout
+commit 8113596, rebuilt it exactly (`runs/r15_clean_checkout.rst`). On that
+database the release run of release 1.0.1 (commit 80fac1d's views, bench and
+configuration) ended in **SIGNOFF PASS** (30 checks passed, record, rebuilt and
+lock checks among them), and the project's own scripts passed; both are
+recorded in the same file. Release 1.0.1's own rebuild from a clean checkout
 (run r16) has not been run yet.
 No item is open in `signoff/pending`.
 
@@ -98,13 +101,16 @@ the floorplan and scan target check and the bad cases in `tests/cases`, each
 of which its check must reject, side by side. The flow runs at eleven
 threads and sign-off at four jobs while both are going.
 
-CI took 41 minutes in a trial of this arrangement (twelve flow threads and
-three sign-off jobs, on a machine that other work kept at a load of about 12),
-against 56 minutes for the same checks one after another on an idle machine
-with release 1.0. The requirements aim at 20 minutes. What is left cannot be
-cut without dropping a check: synthesis of the full design takes 13 to 15
-minutes on one thread and global placement 15 to 17 minutes, one after the
-other, and the flow through global placement is itself one of CI's checks.
+CI took 35 minutes on commit 80fac1d, from a clean clone with an empty HOME
+(`.ci/run`), beside a sign-off release run of eight jobs: the flow and its
+placed checks 27 minutes, the source checks with the lookup proof 35 minutes,
+of which sign-off's mutant check is most. Release 1.0 ran the same checks one
+after another in 56 minutes on an idle machine. The requirements aim at 20
+minutes. What is left cannot be cut without dropping a check: sign-off's
+bench, mutant and coverage checks take most of the 35 minutes at four jobs,
+and on the other side synthesis of the full design (10 to 15 minutes on one
+thread) and global placement (12 to 17 minutes) run one after the other, and
+the flow through global placement is itself one of CI's checks.
 
 Other targets:
 
