@@ -583,3 +583,83 @@ formal-inflight-run:
 	cp rtl/mmb_lookup.sv $(FORMAL_DIR)/$(FORMAL_NAME)/lookup_inflight.sv
 	cd $(FORMAL_DIR)/$(FORMAL_NAME) && patch -s lookup_inflight.sv < $(CURDIR)/$(FORMAL_PATCH)
 	cd $(FORMAL_DIR)/$(FORMAL_NAME) && timeout 1800 sby -f lookup_inflight.sby
+
+# ---------------------------------------------------------------------------
+# Release 1.1, a functional ECO on release 1.0.1's final database. The
+# patches in eco/$(ECO_NAME) are applied to a copy of the sources, whose own
+# synthesis is the equivalence reference, and the ECO is a flow variant of
+# its own that starts from the base variant's final database.
+ECO_NAME = axi_ready
+ECO_DIR = build/eco/$(ECO_NAME)
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_FILES = $(shell test -f $(ECO_DIR)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_DIR)/design.json
+
+# design.json of the copy names the copy's files from the project's root
+$(ECO_DIR)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.sv)
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb model design.json $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do \
+		(cd $(ECO_DIR) && patch -s -p1 < $(CURDIR)/$$patch) || exit 1; \
+	done
+	mv $(ECO_DIR)/design.json $(ECO_DIR)/design.source.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/design.source.json")); \
+		prefix = lambda name: name if name.startswith("/") else sys.argv[1] + "/" + name; \
+		d["files"] = [prefix(name) for name in d["files"]]; \
+		d["bench"]["files"] = [prefix(name) for name in d["bench"]["files"]]; \
+		d["model"] = prefix(d["model"]); \
+		json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_DIR)
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(ECO_NAME) \
+		VERILOG_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')"
+
+# The ECO stage: the patch from the patched RTL's synthesis against the base
+# variant's final database (scripts/eco_patch.py), applied, placed and routed
+# by flow/eco_patch.tcl as the ECO variant's fill stage, then the base's last
+# ECO round (threshold-voltage swaps, which keep every wire), the final report
+# and the GDS
+BASE_RESULTS = build/flow/results/asap7/$(DESIGN)/base
+ECO_RESULTS = build/flow/results/asap7/$(DESIGN)/$(ECO_NAME)
+ECO_REPORTS = build/flow/reports/asap7/$(DESIGN)/$(ECO_NAME)
+ECO_LIBERTY = $(shell ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_TT_nldm_*.lib* | grep -v _SRAM_)
+
+.PHONY: eco-patch eco-stage eco-finish
+eco-patch:
+	test -f $(BASE_RESULTS)/6_final.odb
+	test -f $(ECO_RESULTS)/1_synth.odb
+	mkdir -p $(ECO_REPORTS)
+	ECO_START=$(BASE_RESULTS)/6_final.odb ECO_SYNTH=$(ECO_RESULTS)/1_synth.odb ECO_LIBERTY="$(ECO_LIBERTY)" \
+		ECO_INSERTED_PORTS='scan_out*' ECO_PREFIX=eco ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl \
+		ECO_SUMMARY=$(ECO_REPORTS)/eco_patch.txt \
+		openroad -python -exit scripts/eco_patch.py > $(ECO_REPORTS)/eco_patch.log 2>&1 \
+		|| { tail -5 $(ECO_REPORTS)/eco_patch.log; exit 1; }
+	cp $(BASE_RESULTS)/5_route.sdc $(BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	$(MAKE) --no-print-directory eco-stage FLOW_VARIANT=$(ECO_NAME)
+
+eco-stage:
+	$(ORFS) run RUN_SCRIPT=flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco_patch \
+		ECO_ODB=$(abspath $(BASE_RESULTS))/6_final.odb ECO_PATCH=$(abspath $(RESULTS))/eco_patch.tcl \
+		ECO_OUT=$(abspath $(RESULTS))/6_1_fill.odb
+	$(MAKE) --no-print-directory eco-finish
+
+eco-finish:
+	$(ORFS) do-6_report do-6_final.sdc
+	$(MAKE) --no-print-directory eco-vt
+	$(ORFS) do-6_report do-gds
+	$(ORFS) run RUN_SCRIPT=flow/layout_image.tcl RUN_LOG_NAME_STEM=6_layout_image \
+		IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_FILE=$(abspath $(REPORTS))/6_final.png QT_QPA_PLATFORM=offscreen
+
+# No combinational path from an input port to an output port on the ECO's
+# final database; release 1.0.1's has axi_arvalid to axi_awready
+.PHONY: port-paths port-paths-cases
+port-paths:
+	$(ORFS) run RUN_SCRIPT=scripts/port_paths.tcl RUN_LOG_NAME_STEM=port_paths CORNERS=slow \
+		PATHS_ODB=$(abspath $(ECO_RESULTS))/6_final.odb PATHS_SDC=constraints/func.sdc
+
+port-paths-cases:
+	mkdir -p $(CASES)
+	$(call expect_failure,port_paths_1.0.1,$(ORFS) run RUN_SCRIPT=scripts/port_paths.tcl RUN_LOG_NAME_STEM=case_port_paths CORNERS=slow PATHS_ODB=$(abspath $(BASE_RESULTS))/6_final.odb PATHS_SDC=constraints/func.sdc,PORT PATHS: axi_arvalid to axi_awready)

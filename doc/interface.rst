@@ -145,19 +145,58 @@ The bridge takes the W beats of a burst into its front end before it takes the
 burst's address, so a write address is accepted only after all its beats have
 been received. W beats may arrive before, with or after their AW. The front end
 holds the beats of one burst, and ``axi_wready`` is low while it holds a complete
-burst that has not been accepted. ``axi_awready`` is low in reset, in a cycle in
-which a read address is taken (reads go first), while the beats of its burst are
-not all held, and while the WCB has no free entry.
+burst that has not been accepted. ``axi_awready`` is low in reset, while the
+beats of its burst are not all held, and while the WCB has no free entry. It
+rises only in the cycle after a waiting ``axi_awvalid`` is seen (see Address
+slot below).
 
 Writes are posted. B responses of one ID leave in the order of their AW
 handshakes. A B response is given once the write's data is merged in the WCB and
 its line is invalid in the cache.
 
+Address slot
+~~~~~~~~~~~~
+
+The bridge takes at most one address (AR or AW) in a cycle. The slot is given
+one cycle ahead from registered state, so no ready output depends on an input
+in the same cycle. The write gets it for one cycle when, at the end of the
+cycle before, ``axi_awvalid`` was high without a handshake and the write path
+could take the address (its burst's beats all held, a free WCB entry, no other
+write between AW and the end of its merge, room in the B queue, no core bubble
+ahead). In that cycle ``axi_awready`` is high and ``axi_arready`` is low. In
+every other cycle ``axi_awready`` is low and ``axi_arready`` follows the read
+path alone, as given under Reads.
+
+===========================================  ==========================================
+Case                                         Outcome
+===========================================  ==========================================
+Reads only                                   ``axi_arready`` stays high as long as the
+                                             read path can take reads.
+AR and AW offered in the same cycle, both    The read is taken in that cycle and the
+paths ready                                  write in the next.
+A write waits while AR is offered every      The write is taken in the cycle after its
+cycle                                        address is seen with the write path
+                                             ready, and the reads lose that one cycle.
+Address offered in the first cycle after     Both readies are low in that cycle,
+reset                                        because their flops leave reset low. A
+                                             read is taken in the next cycle, a write
+                                             one cycle after it is seen with its
+                                             burst complete.
+===========================================  ==========================================
+
+Neither channel can be starved. A write that the write path can take waits
+exactly one cycle for the slot, whatever AR does. ``axi_awready`` is never high
+in two cycles in a row (a taken write holds the write path busy until its
+merge), so the writes hold ``axi_arready`` low for at most one cycle at a time.
+Release 1.0.1 gave the slot to a read in its own cycle (``axi_awready`` fell
+combinationally with a read handshake), so that a stream of reads held a write
+for as long as it lasted.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-The bridge takes at most one address (AR or AW) in a cycle, so every accepted
-request has a place in one order of acceptance.
+Every accepted request has a place in one order of acceptance, since the bridge
+takes at most one address in a cycle.
 
 ==================================  ====================================================================
 Case                                Outcome
@@ -333,7 +372,7 @@ with the register bank's own values and, for the counters, with zero.
 =======  =================  ====  ===========  ===============================================
 Address  Name               Kind  Reset value  Description
 =======  =================  ====  ===========  ===============================================
-0x000    ``ID``             RO    0x4D4D_4201  block identification
+0x000    ``ID``             RO    0x4D4D_4202  block identification (0x4D4D_4201 in release 1.0.1)
 0x004    ``CONTROL``        RW    0x0000_0001  bit 0: prefetch enable
 0x008    ``READ_TIMEOUT``   RW    0x0000_0800  bits [15:0]: core cycles before a read is
                                                requested again; values below 64 act as 64
