@@ -26,8 +26,9 @@ Cycle  Work
 =====  ==========================================================================
 A0     AR or AW handshake. The address, ID, length, size and burst are
        registered at the east edge. At most one address is taken in a cycle,
-       reads first, so ``axi_awready`` is low in a cycle in which a read is
-       taken.
+       and the slot is given a cycle ahead (interface chapter, Address slot).
+       Release 1.0.1 took reads first, with ``axi_awready`` low in a cycle in
+       which a read was taken.
 A1     The four tag macros are read at the set of the request. The tracker and
        the WCB compare the line address with every live entry and register
        their match vectors. A new read takes its ticket.
@@ -415,5 +416,6 @@ the east-edge AR or AW register or a bubble register. The 128-bit beat path from
 the link decode to the ROB and data macros passes three registers: the decoded
 flit, the checked beat and the ROB macro register or fill queue. The R data passes
 the way mux register, the R queue and the R output register at the east edge.
-``axi_awready`` is ``axi_arvalid`` gated with the registered readies, so one gate
-lies between the AXI input and output budgets.
+Every AXI output comes from a register, gated with the synchronized reset. In
+release 1.0.1 ``axi_awready`` was ``axi_arvalid`` gated with the registered
+readies, so one gate lay between the AXI input and output budgets.

@@ -30,7 +30,8 @@ through a synchronizer. The synchronizer also carries the assertion into the
 domain on clock edges, so the logic enters reset at the third edge of its own
 clock after the port falls and leaves it a few edges after the port rises. Every
 ready output of a domain (``axi_arready``, ``axi_awready``, ``axi_wready``,
-``apb_pready``) is low for exactly the time that the logic behind it is in reset,
+``apb_pready``) is low while the logic behind it is in reset (the three AXI
+readies also in the first cycle after it, since their flops leave reset low),
 and the valid outputs (``axi_rvalid``, ``axi_bvalid``) are low in that time, so no
 port accepts a transfer while its logic is in reset. A transfer taken in the two
 edges between the port falling and the logic entering reset is lost with the
