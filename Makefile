@@ -356,7 +356,7 @@ views:
 	ln -f $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
 	# Clock insertion and skew at each corner, from sign-off's own extraction,
 	# which sets the via resistances first and so differs from 6_final.spef
-	signoff run signoff/$(DESIGN).toml -D variant=$(FLOW_VARIANT) --only parasitics \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics \
 		--out $(VIEWS_PARASITICS) -j $(SIGNOFF_JOBS)
 	for corner in slow fast; do \
 		spef=$(abspath $(VIEWS_PARASITICS))/parasitics/$$(test $$corner = slow && echo SS || echo FF).spef; \
@@ -478,19 +478,28 @@ leakage-report-cases:
 # did. The own scripts read the parasitics that the sign-off run extracted for
 # each corner. Outside CI.
 SIGNOFF_OUT = build/signoff_full
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_RECORD =
 SIGNOFF_SPEF_slow = $(abspath $(SIGNOFF_OUT))/parasitics/SS.spef
 SIGNOFF_SPEF_fast = $(abspath $(SIGNOFF_OUT))/parasitics/FF.spef
 
-.PHONY: signoff signoff-checks
+.PHONY: signoff signoff-1.0.1 signoff-checks
+# make signoff builds release 1.1: the base to GDS, the ECO on it, and the
+# ECO's sign-off with the own scripts. make signoff-1.0.1 signs off the base
+# alone, which is release 1.0.1.
 signoff: finish
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-patch
+	$(MAKE) --no-print-directory eco-checks
+
+signoff-1.0.1: finish
 	$(MAKE) --no-print-directory signoff-checks
 
 # The same on the final database of FLOW_VARIANT as it stands, with no flow step
 signoff-checks:
 	status=0; \
 	if [ -z "$(VIEWS_BUILT)" ]; then $(MAKE) --no-print-directory views || status=1; fi; \
-	signoff run signoff/$(DESIGN).toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 		$(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb \
 		SPEF_slow=$(SIGNOFF_SPEF_slow) SPEF_fast=$(SIGNOFF_SPEF_fast) || status=1; \
@@ -663,3 +672,16 @@ port-paths:
 port-paths-cases:
 	mkdir -p $(CASES)
 	$(call expect_failure,port_paths_1.0.1,$(ORFS) run RUN_SCRIPT=scripts/port_paths.tcl RUN_LOG_NAME_STEM=case_port_paths CORNERS=slow PATHS_ODB=$(abspath $(BASE_RESULTS))/6_final.odb PATHS_SDC=constraints/func.sdc,PORT PATHS: axi_arvalid to axi_awready)
+
+# The ECO's views, whole sign-off run and own scripts on its final database
+ECO_CONFIG = signoff/$(DESIGN)_$(ECO_NAME).toml
+ECO_SIGNOFF_OUT = build/signoff_$(ECO_NAME)
+
+.PHONY: eco-checks
+eco-checks:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(ECO_NAME) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+		SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) VIEWS_DIR=build/views_$(ECO_NAME) FOURSTATE_RTL="$(ECO_FILES)" \
+		SCAN_CHAIN_REPORT=build/flow/reports/asap7/$(DESIGN)/base/4_scan_chains.rpt || status=1; \
+	$(MAKE) --no-print-directory port-paths port-paths-cases || status=1; \
+	exit $$status

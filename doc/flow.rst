@@ -310,6 +310,42 @@ The final report (``flow/final_report.tcl``) reads the extracted parasitics
 once for each corner and writes the figures, the trees and the worst path of
 each clock.
 
+Functional ECO
+--------------
+
+Release 1.1 changes the AXI4 address slot and the ID register (interface
+chapter, Address slot) as an ECO on release 1.0.1's final database, so that
+none of the block's 114,000 cells moves. The RTL and bench changes are patches
+in ``eco/axi_ready``, which ``make eco-source`` applies to a copy of the
+sources in ``build/eco/axi_ready``. ``make eco-synth`` synthesizes that copy
+with the base's settings into the flow variant ``axi_ready``, and that
+netlist is the equivalence reference of the ECO's sign-off.
+
+No tool computes the patch, so ``scripts/eco_patch.py`` finds it by
+simulation. It reads the synthesized netlist and the base's final database
+and gives both the same random values at every input port, register output
+and macro output, in blocks of different densities of ones so that wide
+decodes are hit too. Nets that carry the same function then carry the same
+values. Registers that synthesis left unnamed are paired by the value at
+their inputs. A net with an RTL name (``read_accept``, ``axi_awready``) whose
+value differs is rebuilt in place: it keeps its loads, and its driver is
+replaced by a copy of the synthesized fan-in. Every register input, clock gate
+enable, macro input and output port that still differs is then reconnected
+to such a copy, in front of any hold or port buffers that only it reads. A
+copy stops at any existing net with the value that it needs, so only the
+logic that is really new is added. Scan outputs, which scan insertion
+rewired, are not compared. A value match is not a proof: a difference that
+the random values never show would leave a wrong patch, which the
+equivalence check of sign-off would then fail.
+
+``flow/eco_patch.tcl`` applies the patch inside an incremental global route,
+removes the cells that lost every load, places the new cells with every other
+cell locked, destroys the wires of the nets whose pins changed and routes
+them again. With the incremental global route this routes only those nets,
+unlike run r8's attempt without it (Clock trees and routing above). The
+variant then takes the base's threshold-voltage round, the final report and
+the GDS (``make eco-stage``).
+
 Results
 -------
 
