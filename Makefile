@@ -397,13 +397,15 @@ views-cases:
 	head -n 40 $(RESULTS)/6_final.spef | sed '/^\*DATE /d' > $(CASES)/views_undated.spef
 	$(call expect_failure,views_undated,python3 scripts/view_dates.py spef $(CASES)/views_undated.spef $(CASES)/views_undated_fixed.spef,view_dates: .*: no \*DATE line in the header)
 
+VIEWS_COMMITTED = views
+
 views-commit:
-	mkdir -p views
+	mkdir -p $(VIEWS_COMMITTED)
 	for view in $(COMMITTED_VIEWS); do \
 		test -s $(VIEWS_DIR)/$$view || { echo "views-commit: $(VIEWS_DIR)/$$view is missing"; exit 1; }; \
-		cp $(VIEWS_DIR)/$$view views/$$view || exit 1; \
+		cp $(VIEWS_DIR)/$$view $(VIEWS_COMMITTED)/$$view || exit 1; \
 	done
-	@echo "views-commit: $(COMMITTED_VIEWS) copied into views/ from run $$(cat $(VIEWS_DIR)/RUN)"
+	@echo "views-commit: $(COMMITTED_VIEWS) copied into $(VIEWS_COMMITTED)/ from run $$(cat $(VIEWS_DIR)/RUN)"
 
 # Checksums of every file in build/views, for the release notes
 VIEWS_CHECKSUMS = doc/views_checksums.inc
@@ -685,3 +687,10 @@ eco-checks:
 		SCAN_CHAIN_REPORT=build/flow/reports/asap7/$(DESIGN)/base/4_scan_chains.rpt || status=1; \
 	$(MAKE) --no-print-directory port-paths port-paths-cases || status=1; \
 	exit $$status
+
+# Release 1.1's views, committed under views/1.1 (release 1.0.1's stay in
+# views/), and their checksums
+.PHONY: eco-views-commit
+eco-views-commit:
+	$(MAKE) --no-print-directory views-commit views-checksums VIEWS_DIR=build/views_$(ECO_NAME) \
+		VIEWS_COMMITTED=views/1.1 VIEWS_CHECKSUMS=doc/views_checksums_1.1.inc

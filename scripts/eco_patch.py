@@ -8,8 +8,9 @@
 # the layout's net of that name is rebuilt in place: the layout's net keeps its
 # loads and gets the synthesized fan-in as its new driver. Then every register
 # input, clock gate enable, macro input and output port that still differs is
-# reconnected to a copy of its synthesized fan-in. A copy stops at any layout
-# net that already carries the value it needs. The patch is written as Tcl for
+# reconnected to a copy of its synthesized fan-in. A copy stops at a layout
+# net known to carry the value it needs (a port, register or macro output, a
+# net of an RTL name, or a buffered copy of one). The patch is written as Tcl for
 # flow/eco_patch.tcl, which also removes the cells that lose every load.
 #
 # Environment: ECO_START (routed .odb), ECO_SYNTH (synthesis .odb),
@@ -379,10 +380,35 @@ def main():
             fail(f"output port {key[1]} has no buffer in front of it to reconnect")
         behind.update(chain[:-1])
         targets.append((key, target, head))
+    # A copy reads only nets that are known to carry their value: ports,
+    # register and macro outputs, the layout's nets of an RTL name, the rebuilt
+    # nets, and buffered copies of these. Equal values alone are not enough:
+    # run x1 reused a net that differed from the one it stood for in one
+    # vector of 7,168, and the equivalence check found it.
     excluded = behind | (start.fanout(rebuilt.values()) - set(rebuilt.values()))
+    named_nets = set(named) | set(rebuilt.values())
+
+    def trusted(net):
+        seen = 0
+        while seen < 64:
+            if net in named_nets:
+                return True
+            driver = start.driver.get(net)
+            if driver is None:
+                return False
+            if driver[0] == "port" or start.kind[driver[1]] in ("register", "macro", "other"):
+                return True
+            if not is_buffer(start.functions[start.master[driver[1]]].get(driver[2])):
+                return False
+            net = start.inputs[driver[1]][0][1]
+            seen += 1
+        return False
+
     by_value = {}
     for net, value in start.value.items():
         if value in (0, MASK) or net in excluded or net in start.clock_nets or net not in start.driver:
+            continue
+        if not trusted(net):
             continue
         by_value.setdefault(value, []).append(net)
 
