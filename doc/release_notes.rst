@@ -16,7 +16,7 @@ are in the scan hand-off.
 Release    Commit                       Design database
 =========  ===========================  =====================================
 1.0        439fba9                      run r14, rebuilt exactly by run r15
-1.0.1      the commit of these notes    run r14, rebuilt exactly by run r15
+1.0.1      e273b7d                      run r14, rebuilt exactly by runs r15, r16
 =========  ===========================  =====================================
 
 Each release is named by its commit. A tag may point at the same commit, but
@@ -58,7 +58,7 @@ Run of record
 ==========================  ==========================================
 Item                        Value
 ==========================  ==========================================
-Commit                      the commit of these notes (release 1.0: 439fba9)
+Commit                      e273b7d (release 1.0: 439fba9)
 Run                         |run_of_record|
 Sign-off verdict            |verdict|
 ==========================  ==========================================
@@ -113,8 +113,9 @@ run r15's final database, which is run r14's rebuilt byte for byte
 (``build/views/RUN`` holds the flow variant, ``base``). A rebuild from a clean
 checkout should give the same bytes for every file. Two runs of ``make views``
 on that database, each with its own sign-off extraction, wrote the same
-bytes for every file. Run r16, the rebuild of release 1.0.1 from a clean
-checkout, has not been run yet.
+bytes for every file. Run r16, ``make signoff`` from a clean checkout of
+release 1.0.1, rebuilt every one of them to its checksum, the GDS and the
+two SPEF files included.
 
 .. include:: views_checksums.inc
 
@@ -145,9 +146,18 @@ commit 80fac1d, ``-j 8``, 93 min). It ended in::
 
 with its record check (18 figures against ``runs/signoff.csv``), its rebuilt
 check (seven committed views) and its lock check passing. The project's own
-scripts passed on the same database. The rebuild of release 1.0.1 from a
-clean checkout (run r16) has not been run yet. The record is
+scripts passed on the same database. The record is
 ``runs/r15_clean_checkout.rst``, Release 1.0.1 on the same database.
+
+Run r16 is ``make signoff`` from a clean checkout of commit e273b7d with an
+empty build folder: status 0 in 6 h 10 min on a shared machine, with::
+
+   SIGNOFF PASS maia_mmb: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+its record check (against run r14's ``runs/signoff.csv``) and rebuilt check
+(seven views) passing, every own script passing and all 17 checksums below
+matched. Its database equals run r14's. The record is
+``runs/r16_clean_checkout.rst``.
 
 How run r14 was made
 --------------------

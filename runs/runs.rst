@@ -99,4 +99,8 @@ r15    8113596    make signoff     +0.0079    0          +0.0040       0        
                   checkout)                                                                                 release run SIGNOFF PASS (30 passed);
                                                                                                             release 1.0.1's release run on it
                                                                                                             SIGNOFF PASS (30 passed)
+r16    e273b7d    make signoff     +0.0079    0          +0.0040       0          0      114k   19,337      release 1.0.1 rebuilt: record and
+                  end to end                                                                                rebuilt checks pass, 17 checksums
+                  (clean                                                                                    match; SIGNOFF PASS, 6 h 10 min on a
+                  checkout)                                                                                 shared machine (r16 record)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================

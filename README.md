@@ -17,8 +17,8 @@ pair at the north edge and the lane logic at the west edge. Drawn by `make
 finish` (`flow/layout_image.tcl`) and scaled by `make doc-images`; the
 placed picture of the same placement is `doc/images/maia_mmb_placed.png`.*
 
-**Status: signed off. Release 1.0.1 is the current release and release 1.0
-(commit 439fba9) the one before it; both carry the
+**Status: signed off. Release 1.0.1 (commit e273b7d) is the current release
+and release 1.0 (commit 439fba9) the one before it; both carry the
 design database of run r14, whose whole sign-off run ended in SIGNOFF PASS in
 both modes, with the project's own scripts passing (see
 `doc/release_notes.rst`).** Release 1.0.1 changes no cell or wire. It makes
@@ -40,8 +40,10 @@ commit 8113596, rebuilt it exactly (`runs/r15_clean_checkout.rst`). On that
 database the release run of release 1.0.1 (commit 80fac1d's views, bench and
 configuration) ended in **SIGNOFF PASS** (30 checks passed, record, rebuilt and
 lock checks among them), and the project's own scripts passed; both are
-recorded in the same file. Release 1.0.1's own rebuild from a clean checkout
-(run r16) has not been run yet.
+recorded in the same file. Release 1.0.1 is commit e273b7d; run r16,
+`make signoff` from a clean checkout of it, ended with status 0 and SIGNOFF
+PASS, its record and rebuilt checks passing and every view matching its
+checksum, in 6 h 10 min on a shared machine (`runs/r16_clean_checkout.rst`).
 No item is open in `signoff/pending`.
 
 ## Targets and results
