@@ -199,10 +199,29 @@ signoff-source:
 CI_FLOW_THREADS = 11
 CI_SIGNOFF_JOBS = 4
 
+CI_ECO_JOBS = 3
+
 ci:
 	@date +"ci: from %T"
-	$(MAKE) --no-print-directory -j 2 ci-source ci-flow FLOW_THREADS=$(CI_FLOW_THREADS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory -j 3 ci-source ci-flow ci-eco-source FLOW_THREADS=$(CI_FLOW_THREADS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
 	@date +"ci: done at %T"
+
+# Release 1.1's bench and coverage on the patched copy of the RTL (see the
+# ECO section below); its mutants run in its whole sign-off run
+.PHONY: ci-eco-source
+ci-eco-source:
+	@date +"ci-eco-source: release 1.1's bench and coverage from %T"
+	@mkdir -p build
+	@if $(MAKE) --no-print-directory eco-source > build/ci_eco_source.log 2>&1 && \
+			signoff run $(ECO_CONFIG) --only design,bench,coverage --out build/signoff_ci_eco -j $(CI_ECO_JOBS) \
+			>> build/ci_eco_source.log 2>&1; then \
+		grep -E '^SIGNOFF|^PASS|^FAIL' build/ci_eco_source.log; \
+		date +"ci-eco-source: passed at %T"; \
+	else \
+		tail -80 build/ci_eco_source.log; \
+		date +"ci-eco-source: FAILED at %T"; \
+		exit 1; \
+	fi
 
 ci-source:
 	@date +"ci-source: sign-off source checks, the four-state check and the lookup proof from %T"
@@ -654,7 +673,7 @@ eco-patch:
 eco-stage:
 	$(ORFS) run RUN_SCRIPT=flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco_patch \
 		ECO_ODB=$(abspath $(BASE_RESULTS))/6_final.odb ECO_PATCH=$(abspath $(RESULTS))/eco_patch.tcl \
-		ECO_OUT=$(abspath $(RESULTS))/6_1_fill.odb
+		ECO_OUT=$(abspath $(RESULTS))/6_1_fill.odb ECO_SDC=constraints/func.sdc
 	$(MAKE) --no-print-directory eco-finish
 
 eco-finish:

@@ -332,16 +332,27 @@ value differs is rebuilt in place: it keeps its loads, and its driver is
 replaced by a copy of the synthesized fan-in. Every register input, clock gate
 enable, macro input and output port that still differs is then reconnected
 to such a copy, in front of any hold or port buffers that only it reads. A
-copy stops at any existing net with the value that it needs, so only the
-logic that is really new is added. Scan outputs, which scan insertion
+copy stops at an existing net with the value that it needs, so that only the
+logic that is really new is added, but only at a net that it can trust to
+carry that function: an input port, a register or macro output, a net with
+an RTL name, a rebuilt net, or a buffered copy of one of these. Run x1 also
+reused unnamed nets of matching values, and one of them differed from the
+synthesized function in one vector of 7,168, which sign-off's equivalence
+check found on ``apb_prdata[1:0]``. Scan outputs, which scan insertion
 rewired, are not compared. A value match is not a proof: a difference that
 the random values never show would leave a wrong patch, which the
 equivalence check of sign-off would then fail.
 
 ``flow/eco_patch.tcl`` applies the patch inside an incremental global route,
 removes the cells that lost every load, places the new cells with every other
-cell locked, destroys the wires of the nets whose pins changed and routes
-them again. With the incremental global route this routes only those nets,
+cell locked, and sizes them: the patch comes at the sizes of a synthesis
+without repair, and in run x1 an AND2x2 that took over the lookup's accept
+net cost 81.7 ps and left the AXI4 input path at +7.4 ps. Under the
+functional constraints with placement parasitics, ``repair_timing`` may size,
+swap and buffer only the new cells and the nets whose pins changed; every
+other cell and net is marked dont_touch for the step, and the marks are
+cleared after it. The stage then destroys the wires of the nets whose pins
+changed and routes them again. With the incremental global route this routes only those nets,
 unlike run r8's attempt without it (Clock trees and routing above). The
 variant then takes the base's threshold-voltage round, the final report and
 the GDS (``make eco-stage``).
