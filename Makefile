@@ -522,6 +522,14 @@ signoff-checks:
 	if [ -z "$(VIEWS_BUILT)" ]; then $(MAKE) --no-print-directory views || status=1; fi; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 		$(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own scripts on the final database of FLOW_VARIANT, with the
+# parasitics of the sign-off run in SIGNOFF_OUT
+.PHONY: own-checks
+own-checks:
+	status=0; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb \
 		SPEF_slow=$(SIGNOFF_SPEF_slow) SPEF_fast=$(SIGNOFF_SPEF_fast) || status=1; \
 	$(MAKE) --no-print-directory clock-report-cases CLOCK_ODB=$(RESULTS)/6_final.odb \
@@ -643,9 +651,34 @@ $(ECO_DIR)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv m
 		d["model"] = prefix(d["model"]); \
 		json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_DIR)
 
+# Synthesis runs inside the copy, on the same relative file names as the
+# base's (rtl/NAME.sv), with the project's flow and constraints linked in.
+# Yosys names cells after their source file and line, and the names set the
+# order in which the mapper takes them, so the same RTL under another path
+# maps to another netlist: run x2's first synthesis, from
+# build/eco/axi_ready/rtl, differed from the base's in every unit, and
+# sign-off's equivalence check left 34 registers of the link transmitter
+# undecided against it. Even with the same file names, the whole new
+# synthesis maps seven units differently, since Yosys numbers its cells
+# across the design, so the units whose RTL the patches leave alone are then
+# taken from the base's synthesis (scripts/eco_splice.py): an incremental
+# synthesis, in which only the changed units are mapped anew.
 eco-synth: eco-source
-	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(ECO_NAME) \
-		VERILOG_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')"
+	ln -sfn $(CURDIR)/flow $(ECO_DIR)/flow
+	ln -sfn $(CURDIR)/constraints $(ECO_DIR)/constraints
+	rm -f $(ECO_RESULTS)/1_* $(ECO_REPORTS)/synth_*
+	cd $(ECO_DIR) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+		FLOW_VARIANT=$(ECO_NAME) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' NUM_CORES=$(FLOW_THREADS) \
+		WORK_HOME=$(abspath build/flow) \
+		VERILOG_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("design.source.json"))["files"]))')" synth
+	test -f $(BASE_RESULTS)/1_2_yosys.v
+	mv $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.full.v
+	python3 scripts/eco_splice.py rtl $(ECO_DIR)/rtl $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.full.v \
+		$(ECO_RESULTS)/1_2_yosys.v
+	rm -f $(ECO_RESULTS)/1_synth.odb $(ECO_RESULTS)/1_synth.sdc
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+		FLOW_VARIANT=$(ECO_NAME) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' NUM_CORES=$(FLOW_THREADS) do-1_synth
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_NAME) $(ECO_REPORTS)/synth_cells.txt
 
 # The ECO stage: the patch from the patched RTL's synthesis against the base
 # variant's final database (scripts/eco_patch.py), applied, placed and routed

@@ -95,8 +95,10 @@ The test command, which CI runs on every landing:
 
 It runs `signoff run signoff/maia_mmb.toml --only lock,design,bench,mutants,coverage`
 the four-state reset check in Icarus and the lookup proof (`make
-formal-inflight`), each with its bad case, and beside them
-the flow from synthesis through global placement. On that database it runs
+formal-inflight`), each with its bad case; beside them release 1.1's bench
+and coverage on the patched copy of the RTL (`make ci-eco-source`, sign-off's
+design, bench and coverage checks of `signoff/maia_mmb_axi_ready.toml`, three
+jobs); and beside both the flow from synthesis through global placement. On that database it runs
 the flow's own gate in each mode (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies), `signoff run --early`,
 the floorplan and scan target check and the bad cases in `tests/cases`, each
@@ -125,8 +127,12 @@ Other targets:
 | `make fourstate` | the four-state reset check in Icarus |
 | `make cts`, `make route`, `make finish` | the clock trees, routing, and fill, ECO rounds in each mode, final report and GDS, in `build/flow` |
 | `make eco` | the ECO rounds alone on the fill stage's database: repair under the shift and then the functional constraints, then the whole block routed again |
-| `make signoff` | the whole level from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes into `build/signoff_full`, compared with `runs/signoff.csv` and the committed views, and the project's own scripts below on the routed design (outside CI); run r15, end to end from a clean checkout of commit 8113596 on fourteen threads, took 4 h 37 min (2 h 48 min of flow, its first hour beside a CI run, 6 min of views, 79 min of sign-off, 25 min of own scripts); release 1.0.1's views step takes about 45 minutes more, for sign-off's extraction and the reference pins of the SDC views |
-| `make signoff-checks` | the same views, sign-off run and own scripts on the final database of `FLOW_VARIANT` as it stands, without a flow step |
+| `make signoff` | release 1.1 from a clean checkout: the base flow to GDS (release 1.0.1's database), the ECO's synthesis, patch and stage (`make eco-synth eco-patch`), then `make eco-checks`: the ECO's views, its whole sign-off run (`signoff/maia_mmb_axi_ready.toml`) into `build/signoff_axi_ready`, the project's own scripts below on the ECO's database and `make port-paths` with its bad case (outside CI) |
+| `make signoff-1.0.1` | release 1.0.1 alone from a clean checkout: the flow to GDS, the views, the whole sign-off run in both modes (`signoff/maia_mmb.toml`) into `build/signoff_full`, compared with `runs/signoff.csv` and the committed views in `views/`, and the own scripts; run r16, from a clean checkout of commit e273b7d (then `make signoff`), took 6 h 10 min on a shared machine, and run r15 (release 1.0's) 4 h 37 min |
+| `make eco-source`, `make eco-synth` | the patches in `eco/axi_ready` applied to a copy of the sources in `build/eco/axi_ready`, and that copy synthesized as the flow variant `axi_ready` |
+| `make eco-patch` | the patch found by `scripts/eco_patch.py` between that synthesis and the base's final database, then `make eco-stage`: applied, placed, sized and routed by `flow/eco_patch.tcl`, and the base's threshold-voltage round, final report and GDS |
+| `make port-paths` | no path from an input port to an output port on the ECO's final database; `make port-paths-cases` runs its bad case, release 1.0.1's database, which has one |
+| `make signoff-checks` | the views, sign-off run and own scripts on the final database of `FLOW_VARIANT` as it stands, without a flow step; `make own-checks` runs the own scripts alone |
 | `make signoff-record` | `make signoff-checks` that also writes the run's figures into `runs/signoff.csv` and its views into `views/`, for the run of record only |
 | `make clock-report` | insertion and skew of every tree at SS and FF, over every register and macro clock pin; `make clock-report-cases` runs its bad case |
 | `make gray-report` | datapath delay and bit-to-bit skew of the eight Gray pointer buses at SS and FF; `make gray-cases` runs its bad case |
