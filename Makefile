@@ -447,12 +447,13 @@ views-checksums:
 # Scan chains and test settings for the test team, walked on the final
 # database into doc/scan_handoff.rst; scan-handoff-cases runs its bad case
 SCAN_HANDOFF_ODB ?= $(RESULTS)/6_final.odb
+SCAN_HANDOFF_RUN ?= $(FLOW_VARIANT)
 
 .PHONY: scan-handoff scan-handoff-cases
 scan-handoff:
 	$(ORFS) run RUN_SCRIPT=scripts/scan_handoff.tcl RUN_LOG_NAME_STEM=scan_handoff \
 		SCAN_HANDOFF_ODB=$(SCAN_HANDOFF_ODB) SCAN_HANDOFF_RST=$(abspath doc/scan_handoff.rst) \
-		SCAN_CHAIN_REPORT=$(abspath $(REPORTS))/4_scan_chains.rpt
+		SCAN_CHAIN_REPORT=$(abspath $(SCAN_CHAIN_REPORT)) SCAN_HANDOFF_RUN=$(SCAN_HANDOFF_RUN)
 
 scan-handoff-cases:
 	mkdir -p $(CASES)

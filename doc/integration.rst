@@ -27,6 +27,48 @@ are the same byte for byte. Power and the static drop are those of run
 the commands named below with ``FLOW_VARIANT`` set to it, copy the numbers
 into the tables and change the run at the top of this file.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0.1's database with the AXI4 ready ECO (release
+notes of release 1.1; run x2, ``runs/x2_axi_ready.rst``). It keeps every
+port, pin, budget, clock tree, scan chain and cell place of release 1.0.1,
+adds 152 cells and removes 41. The rest of this chapter gives release
+1.0.1's figures (run |run|), which hold for release 1.1 except where this
+section says otherwise. Release 1.1's views are committed under
+``views/1.1``.
+
+No output depends on an input in the same cycle any more: ``make
+port-paths`` finds no path from an input port to an output port on run x2's
+final database, where it finds ``axi_arvalid`` to ``axi_awready`` on release
+1.0.1's. The AXI4 port slacks on run x2's final database, from ``make
+port-budget FLOW_VARIANT=axi_ready`` with the parasitics of run x2's
+sign-off run (``build/signoff_axi_ready/parasitics/SS.spef``), against
+release 1.0.1's (run |run|):
+
+==========  =========  ==================  ==================  ==================================
+Ports       Direction  Setup, SS, 1.1      Setup, SS, 1.0.1    Worst path in 1.1
+==========  =========  ==================  ==================  ==================================
+AXI4        in         +25.5 ps            +12.8 ps            ``axi_rready`` to ``arready_q``
+AXI4        out        +177.1 ps           +12.8 ps            ``axi_bvalid`` from the core
+                                                               reset synchroniser
+==========  =========  ==================  ==================  ==================================
+
+==========  =========  ==================  ==================  ==================================
+Ports       Direction  Hold, FF, 1.1       Hold, FF, 1.0.1     Worst path in 1.1
+==========  =========  ==================  ==================  ==================================
+AXI4        in         +9.9 ps             +17.0 ps            ``axi_wvalid`` to ``complete``
+AXI4        out        +54.9 ps            +54.9 ps            ``axi_bid[1]``
+==========  =========  ==================  ==================  ==================================
+
+The AXI4 input hold margin falls from +17.0 ps to +9.9 ps: the ECO
+reconnects the input of the write path's ``complete`` register to new logic
+with fewer stages from ``axi_wvalid`` than the old. It stays above the
+block's worst hold (+4.0 ps at FF). Every other interface's slack is within
+2 ps of release 1.0.1's, except the APB inputs' setup (+5,177.1 ps against
++5,189.8 ps), where the new ID logic of ``u_csr`` sits in the read data
+path, and their hold (+13.2 ps against +11.3 ps).
+
 Views
 -----
 
@@ -392,11 +434,12 @@ APB               out           pclk         0 / 4,000 ps           +5,447.7 ps 
 resets            in            own domain   1,000 ps at most       +460.2 ps    no check
 ================  ============  ===========  =====================  ===========  ==========
 
-The worst AXI4 input and output path is the one combinational arc of the
-block, from ``axi_arvalid`` to ``axi_awready``, which is low in a cycle in
-which a read address is taken. Between the two budgets of 500 ps that path has
-210 ps inside the block at SS, after the 40 ps of setup uncertainty, and it
-leaves 12.8 ps of them.
+In release 1.0.1 the worst AXI4 input and output path is the one
+combinational arc of the block, from ``axi_arvalid`` to ``axi_awready``,
+which is low in a cycle in which a read address is taken. Between the two
+budgets of 500 ps that path has 210 ps inside the block at SS, after the
+40 ps of setup uncertainty, and it leaves 12.8 ps of them. Release 1.1 has
+no such arc (Release 1.1 above).
 
 Margins
 ~~~~~~~

@@ -8,7 +8,8 @@
 
 read_db $::env(SCAN_HANDOFF_ODB)
 set block [ord::get_db_block]
-set variant $::env(FLOW_VARIANT)
+# The run named in the hand-off: SCAN_HANDOFF_RUN, or else the flow variant
+set variant [expr {[info exists ::env(SCAN_HANDOFF_RUN)] && $::env(SCAN_HANDOFF_RUN) ne "" ? $::env(SCAN_HANDOFF_RUN) : $::env(FLOW_VARIANT)}]
 set failures 0
 
 proc fail {message} {

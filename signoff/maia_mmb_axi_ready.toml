@@ -44,6 +44,37 @@ max = 0
 figure = "nets_rerouted"
 max = 397
 
+# Release 1.1's hand-off views: the copies committed under views/1.1 against
+# those that make views has just written into build/views_axi_ready (make
+# eco-checks). Added after run x2's record run, which had none listed.
+[[rebuilt]]
+committed = "views/1.1/maia_mmb.lef"
+built = "build/views_axi_ready/maia_mmb.lef"
+
+[[rebuilt]]
+committed = "views/1.1/maia_mmb_slow.lib"
+built = "build/views_axi_ready/maia_mmb_slow.lib"
+
+[[rebuilt]]
+committed = "views/1.1/maia_mmb_fast.lib"
+built = "build/views_axi_ready/maia_mmb_fast.lib"
+
+[[rebuilt]]
+committed = "views/1.1/maia_mmb_func.sdc"
+built = "build/views_axi_ready/maia_mmb_func.sdc"
+
+[[rebuilt]]
+committed = "views/1.1/maia_mmb_shift.sdc"
+built = "build/views_axi_ready/maia_mmb_shift.sdc"
+
+[[rebuilt]]
+committed = "views/1.1/maia_mmb_clocks_slow.rpt"
+built = "build/views_axi_ready/maia_mmb_clocks_slow.rpt"
+
+[[rebuilt]]
+committed = "views/1.1/maia_mmb_clocks_fast.rpt"
+built = "build/views_axi_ready/maia_mmb_clocks_fast.rpt"
+
 # Modes
 [[mode]]
 name = "func"
