@@ -319,7 +319,17 @@ none of the block's 114,000 cells moves. The RTL and bench changes are patches
 in ``eco/axi_ready``, which ``make eco-source`` applies to a copy of the
 sources in ``build/eco/axi_ready``. ``make eco-synth`` synthesizes that copy
 with the base's settings into the flow variant ``axi_ready``, and that
-netlist is the equivalence reference of the ECO's sign-off.
+netlist is the equivalence reference of the ECO's sign-off. The synthesis is
+incremental. It runs inside the copy, so that Yosys reads the same relative
+file names as the base's, and ``scripts/eco_splice.py`` then takes every
+unit whose RTL file the patches leave alone from the base's synthesis and
+only the changed units (``u_axi_if`` and ``u_csr``) from the new one. Yosys
+names its cells after their source file and line and numbers them across
+the design, and the names set the order in which the mapper takes them, so
+a whole new synthesis maps untouched units differently: in run x2's first
+pass every unit differed from the base's, and sign-off's equivalence check
+left 34 registers of the link transmitter undecided, which it fails. With
+the incremental synthesis the check passed.
 
 No tool computes the patch, so ``scripts/eco_patch.py`` finds it by
 simulation. It reads the synthesized netlist and the base's final database

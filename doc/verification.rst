@@ -515,6 +515,15 @@ Limits of the bench
   and the data of that read did not show the reuse. Why the reservation
   count let the 64th read in was not found, and this was not looked at on
   the unmutated RTL. The mutant stays a listed miss.
+- Release 1.1's mutant check (run x2's whole sign-off run, on the patched
+  copy of the RTL and its bench) caught 28 of 30 mutants over all modules
+  (93.3%) and 19 of 20 in control logic (95%). Its survivors are mutant 2
+  (``place_inflight``, the one proved above), mutant 96 (the slot 42
+  ``slot_readers`` miss above) and mutant 13, new in this draw: in
+  ``mmb_deskew``, ``pop_good && !restart_request`` inverted in the statement
+  under ``if (!rst_n)`` that sets ``flit_valid``. It passed every bench run.
+  Whether it shows at the ports, and why release 1.0.1's bench caught 29 of
+  its own draw, was not analysed; it is a listed miss of release 1.1's bench.
 - The model counterexamples M1 to M4 are swept around their critical cycles,
   but the bench cannot see that a step met the cycle. M2 and M3 show from
   MISS_COUNT on which side of the victim choice or of the retirement a step

@@ -103,4 +103,13 @@ r16    e273b7d    make signoff     +0.0079    0          +0.0040       0        
                   end to end                                                                                rebuilt checks pass, 17 checksums
                   (clean                                                                                    match; SIGNOFF PASS, 6 h 10 min on a
                   checkout)                                                                                 shared machine (r16 record)
+x1     48d4418    ECO on r15's     +0.0074    0          +0.0040       \-         0      114k   \-          release 1.1 ECO, 29 cells; SIGNOFF
+                  database,        (sign-                (FF)                                               FAIL (equiv, gatesim, rtl, goals,
+                  GDS and          off)                                                                     record); patch must reuse only
+                  sign-off                                                                                  trusted nets, size new cells (x1
+                                                                                                            record)
+x2     0745d69    ECO on the       +0.0077    0          +0.0040       \-         0      114k   19,347      release 1.1 ECO, 152 cells added, 41
+                  base rebuilt,                                                                             removed; incremental synthesis;
+                  GDS and whole                                                                             AXI4 in +25.5 ps (x2 record)
+                  sign-off run
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================
