@@ -185,6 +185,39 @@ power at TT, workload      100.96 mW           100.97 mW
 timed endpoints            98,548              98,548
 =========================  ==================  ==================
 
+Own scripts
+-----------
+
+``make own-checks FLOW_VARIANT=axi_ready SIGNOFF_OUT=build/signoff_axi_ready``
+with the patched RTL for the four-state check and the base's scan chain
+report (the ECO adds no flop), 07:23 to 07:38, status 0:
+
+- ``make clock-report``: CLOCK REPORT PASSED at SS and FF; clk_core 264.4 to
+  337.2 ps and 72.8 ps of skew at SS over 19,068 sinks, as in release 1.0.1;
+  pclk 69.7 to 73.0 ps (release 1.0.1: 69.3 to 72.5 ps). Its bad case failed
+  as it must.
+- ``make gray-report``: GRAY REPORT PASSED at both corners, 127.5 ps of
+  datapath and 90.5 ps of skew at most at SS; its bad case failed as it must.
+- ``make gate-slew``: 433 clock gates and 14 macro clock pins, 47.7 ps at
+  most at TT, GATE SLEW PASSED.
+- ``make scan-shift``: SCAN SHIFT PASS on all 32 chains of the ECO's final
+  netlist; its bad case (chain 26) failed as it must.
+- ``make fourstate`` on the patched RTL: FOURSTATE PASS.
+- ``make formal-inflight``: proved; its bad case failed as it must.
+- ``make check-floorplan`` on the ECO's final database: FLOORPLAN CHECK
+  PASSED.
+
+``make port-paths`` beside the sign-off run: ``PORT PATHS PASS: no path from
+any of 603 input ports to any of 341 output ports``. Its bad case, release
+1.0.1's database, failed as it must with ``PORT PATHS: axi_arvalid to
+axi_awready``.
+
+``make views`` on run x2's database, beside the sign-off run (06:25 to
+06:53): every view written, both SDC views read alone in OpenSTA. ``make
+eco-views-commit`` copied them into ``views/1.1``; the LEF equals release
+1.0.1's byte for byte. ``make scan-handoff`` on run x2's database wrote the
+same 32 chains and 23,677 flops as release 1.0.1's hand-off.
+
 Worst paths
 -----------
 

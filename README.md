@@ -17,16 +17,32 @@ pair at the north edge and the lane logic at the west edge. Drawn by `make
 finish` (`flow/layout_image.tcl`) and scaled by `make doc-images`; the
 placed picture of the same placement is `doc/images/maia_mmb_placed.png`.*
 
-**Status: signed off. Release 1.0.1 (commit e273b7d) is the current release
-and release 1.0 (commit 439fba9) the one before it; both carry the
-design database of run r14, whose whole sign-off run ended in SIGNOFF PASS in
-both modes, with the project's own scripts passing (see
-`doc/release_notes.rst`).** Release 1.0.1 changes no cell or wire. It makes
+**Status: release 1.1 is built and its whole sign-off run is recorded
+(run x2, SIGNOFF PASS with 29 checks passed); its release run and a rebuild from a clean checkout
+are still open (`signoff/pending`). Release 1.0.1 (commit e273b7d) is
+signed off and stays buildable; release 1.0 (commit 439fba9) is the one
+before it.** Release 1.1 (`doc/release_notes_1_1.rst`) is release 1.0.1's
+routed database with one functional ECO: the AXI4 address slot is given a
+cycle ahead from registers, so that no output depends on an input in the
+same cycle (the one arc, `axi_arvalid` to `axi_awready`, is gone), and the
+ID reads 0x4D4D_4202. The ECO adds 152 cells, removes 41, moves none and
+reroutes only the nets that it touches; the AXI4 input slack rises from
++12.8 ps to +25.5 ps at SS. Releases 1.0 and 1.0.1 carry the design
+database of run r14, whose whole sign-off run ended in SIGNOFF PASS in both
+modes, with the project's own scripts passing (see
+`doc/release_notes.rst`). Release 1.0.1 changes no cell or wire. It makes
 the SDC views stand alone, adds the per-clock insertion and skew reports to
 the views, writes the GDS and SPEF so that they rebuild to their checksums,
 pins the flow's thread count, adds bench checks for the mutants that survived
-release 1.0, and corrects the documents. The RTL is frozen (commit 5f92e0a;
-see the plan, Floorplan).
+release 1.0, and corrects the documents. The RTL of release 1.0.1 is frozen
+(commit 5f92e0a; see the plan, Floorplan); release 1.1's RTL is that RTL
+with the patches in `eco/axi_ready`.
+
+| Release | Commit | Design database | Signed off by |
+|---|---|---|---|
+| 1.1 | not yet named: its release run is open | run x2: the ECO on release 1.0.1's database | `make signoff` (the ECO's configuration, `signoff/maia_mmb_axi_ready.toml`) |
+| 1.0.1 | e273b7d | run r14 (rebuilt by runs r15 and r16) | `make signoff-1.0.1` (`signoff/maia_mmb.toml`) |
+| 1.0 | 439fba9 | run r14 | `make signoff` at that commit |
 
 Run r14 is the run of record: the flow of commit dc78e07 restarted at the
 clock tree stage from run r13's placement (run r13 being the whole flow from a
@@ -44,7 +60,7 @@ recorded in the same file. Release 1.0.1 is commit e273b7d; run r16,
 `make signoff` from a clean checkout of it, ended with status 0 and SIGNOFF
 PASS, its record and rebuilt checks passing and every view matching its
 checksum, in 6 h 10 min on a shared machine (`runs/r16_clean_checkout.rst`).
-No item is open in `signoff/pending`.
+`signoff/pending` lists what is open for release 1.1; nothing is open for release 1.0.1.
 
 ## Targets and results
 
@@ -86,6 +102,23 @@ its whole sign-off run, whose figures are in `runs/signoff.csv`.
 | DRC, LVS | clean | both pass | r14 sign-off |
 | IR drop, static | 3% at most | 2.33% VDD, 2.76% VSS, at `u_cache/u_tag2` | r14 sign-off |
 | power at TT, workload | (reported) | 101.0 mW, of it 67.9 mW in the macros | r14 sign-off |
+
+Release 1.1 (run x2, the ECO on the base rebuilt at commit 0745d69; its
+whole sign-off run with `signoff/maia_mmb_axi_ready.toml`, recorded in
+`runs/signoff.csv` under `maia_mmb_axi_ready`) changes these figures and
+leaves every other one above as it is:
+
+| Target (the specification's) | Limit | Release 1.1 (x2) | Release 1.0.1 (r14) |
+|---|---|---|---|
+| routed setup at SS, func (sign-off) | met | +13.2 ps | +12.8 ps |
+| routed hold at FF (sign-off) | met | +4.0 ps | +4.0 ps |
+| AXI4 port setup at SS (`make port-budget`) | met | +25.5 ps in, +177.1 ps out | +12.8 ps, +12.8 ps |
+| AXI4 input hold at FF | met | +9.9 ps | +17.0 ps |
+| path from an input port to an output port (`make port-paths`) | (none, release 1.1) | none | `axi_arvalid` to `axi_awready` |
+| ECO size against its goals | 152 added, 41 removed, 0 moved, 397 nets | met (sign-off's goals check) | \- |
+| mutants caught | 85% of all, 70% of control | 28 of 30 (93.3%), 19 of 20 (95%) | 29 of 30, 19 of 20 |
+| cells, cell area (final report) | (reported) | 114,168, 19,347.1 um2 | 114,057, 19,337.4 um2 |
+| power at TT, workload | (reported) | 100.96 mW | 101.0 mW |
 
 ## Using the repository
 
