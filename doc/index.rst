@@ -14,4 +14,5 @@ Maia-MMB
    model_checking
    verification
    flow
+   release_notes_1_1
    release_notes

@@ -246,3 +246,27 @@ outputs +177.1 ps (release 1.0.1: +12.8 ps), input hold +9.9 ps at FF
 (``axi_wvalid`` to ``complete``, release 1.0.1: +17.0 ps). The input hold
 margin is the one given back: the ECO reconnects ``complete``'s input to new
 logic with fewer stages from ``axi_wvalid``.
+
+Release run
+-----------
+
+After the record run wrote ``runs/signoff.csv`` and ``make
+eco-views-commit`` wrote ``views/1.1``, with the [[rebuilt]] entries added
+to the configuration (commit b25b653) and ``build`` holding run x2's
+database and views, 07:25 to 08:24 (59 min, ten jobs, beside the own
+scripts until 07:38)::
+
+   signoff run signoff/maia_mmb_axi_ready.toml -D variant=axi_ready --release --out build/signoff_axi_ready_release -j 10
+
+ended in::
+
+   SIGNOFF PASS maia_mmb_axi_ready: 31 passed; not applicable: antenna, levels, faults
+
+Its record check compared 18 figures with the rows that the record run had
+written and passed, its rebuilt check found the seven views of
+``views/1.1`` equal to those in ``build/views_axi_ready``, and its lock
+check passed against the locked limits.
+
+Not run: ``make signoff`` from a clean checkout as one command (listed in
+``signoff/pending``). Release 1.0.1's own rebuild and sign-off from a clean
+checkout is run r16.

@@ -17,11 +17,12 @@ pair at the north edge and the lane logic at the west edge. Drawn by `make
 finish` (`flow/layout_image.tcl`) and scaled by `make doc-images`; the
 placed picture of the same placement is `doc/images/maia_mmb_placed.png`.*
 
-**Status: release 1.1 is built and its whole sign-off run is recorded
-(run x2, SIGNOFF PASS with 29 checks passed); its release run and a rebuild from a clean checkout
-are still open (`signoff/pending`). Release 1.0.1 (commit e273b7d) is
-signed off and stays buildable; release 1.0 (commit 439fba9) is the one
-before it.** Release 1.1 (`doc/release_notes_1_1.rst`) is release 1.0.1's
+**Status: release 1.1 is signed off: run x2's whole sign-off run (SIGNOFF
+PASS, 29 checks passed) and its release run (SIGNOFF PASS, 31 checks
+passed, record, rebuilt and lock checks among them), with the project's own
+scripts passing. Its rebuild by `make signoff` from a clean checkout is
+still open (`signoff/pending`). Release 1.0.1 (commit e273b7d) is signed off
+and stays buildable; release 1.0 (commit 439fba9) is the one before it.** Release 1.1 (`doc/release_notes_1_1.rst`) is release 1.0.1's
 routed database with one functional ECO: the AXI4 address slot is given a
 cycle ahead from registers, so that no output depends on an input in the
 same cycle (the one arc, `axi_arvalid` to `axi_awready`, is gone), and the
@@ -40,7 +41,7 @@ with the patches in `eco/axi_ready`.
 
 | Release | Commit | Design database | Signed off by |
 |---|---|---|---|
-| 1.1 | not yet named: its release run is open | run x2: the ECO on release 1.0.1's database | `make signoff` (the ECO's configuration, `signoff/maia_mmb_axi_ready.toml`) |
+| 1.1 | @@COMMIT | run x2: the ECO on release 1.0.1's database | `make signoff` (the ECO's configuration, `signoff/maia_mmb_axi_ready.toml`) |
 | 1.0.1 | e273b7d | run r14 (rebuilt by runs r15 and r16) | `make signoff-1.0.1` (`signoff/maia_mmb.toml`) |
 | 1.0 | 439fba9 | run r14 | `make signoff` at that commit |
 
