@@ -11,8 +11,12 @@ depends on an input in the same cycle, and the ID register reads
 Release    Commit                     Design database
 =========  =========================  ==========================================
 1.0.1      e273b7d                    run r14 (rebuilt by runs r15 and r16)
-1.1        not yet named (see below)  run x2, the ECO on run r14's database
+1.1        6b8049b                    run x2, the ECO on run r14's database
 =========  =========================  ==========================================
+
+Each release is named by its commit. Release 1.1's commit holds the patches,
+the ECO scripts, its sign-off configuration, ``views/1.1`` and run x2's rows
+of ``runs/signoff.csv``, the inputs of its release run.
 
 Why
 ---

@@ -17,7 +17,7 @@ pair at the north edge and the lane logic at the west edge. Drawn by `make
 finish` (`flow/layout_image.tcl`) and scaled by `make doc-images`; the
 placed picture of the same placement is `doc/images/maia_mmb_placed.png`.*
 
-**Status: release 1.1 is signed off: run x2's whole sign-off run (SIGNOFF
+**Status: release 1.1 (commit 6b8049b) is signed off: run x2's whole sign-off run (SIGNOFF
 PASS, 29 checks passed) and its release run (SIGNOFF PASS, 31 checks
 passed, record, rebuilt and lock checks among them), with the project's own
 scripts passing. Its rebuild by `make signoff` from a clean checkout is
@@ -41,7 +41,7 @@ with the patches in `eco/axi_ready`.
 
 | Release | Commit | Design database | Signed off by |
 |---|---|---|---|
-| 1.1 | @@COMMIT | run x2: the ECO on release 1.0.1's database | `make signoff` (the ECO's configuration, `signoff/maia_mmb_axi_ready.toml`) |
+| 1.1 | 6b8049b | run x2: the ECO on release 1.0.1's database | `make signoff` (the ECO's configuration, `signoff/maia_mmb_axi_ready.toml`) |
 | 1.0.1 | e273b7d | run r14 (rebuilt by runs r15 and r16) | `make signoff-1.0.1` (`signoff/maia_mmb.toml`) |
 | 1.0 | 439fba9 | run r14 | `make signoff` at that commit |
 
@@ -139,7 +139,7 @@ the floorplan and scan target check and the bad cases in `tests/cases`, each
 of which its check must reject, side by side. The flow runs at eleven
 threads and sign-off at four jobs while both are going.
 
-CI took 35 minutes on commit 80fac1d, from a clean clone with an empty HOME
+Release 1.1's bench and coverage (`make ci-eco-source`) joined CI after the timing below; alone, beside a flow run, they took 19 minutes. CI took 35 minutes on commit 80fac1d, from a clean clone with an empty HOME
 (`.ci/run`), beside a sign-off release run of eight jobs: the flow and its
 placed checks 27 minutes, the source checks with the lookup proof 35 minutes,
 of which sign-off's mutant check is most. Release 1.0 ran the same checks one
