@@ -312,7 +312,8 @@ The prefetcher keeps four sequential streams, each with its last demand line and
 the next line to request. A demand miss that allocates, or a hit on a line whose
 tag has the prefetched bit, moves the stream whose last line is at most three
 lines behind, or starts a new stream in the oldest one. A stream asks for its next
-line while it is fewer than two lines ahead, and the request enters A1 in a
+line while fewer than two lines past its last demand line have been requested,
+and the request enters A1 in a
 bubble. It is sent only when ``CONTROL`` enables prefetch, and only while the
 tracker has more than four free entries beyond the reads that wait for credit and
 the window has as many unused tags, so prefetches never take the entries that
@@ -371,8 +372,8 @@ R queue and register     5 beats  equal to the five-cycle loop from a macro read
                                   coming back, for one beat a cycle
 fill queue               8 beats  two lines, the link's line rate of one per 8.02 cycles against
                                   hits that may hold a way for four cycles at a time
-prefetch reserve         4        entries and credits kept for demand misses; each stream runs
-                                  at most two lines ahead
+prefetch reserve         4        entries and credits kept for demand misses; each stream has
+                                  at most two lines past its last demand line requested
 write rate               8        cycles from one AW to the next for four-beat bursts, against
                                   8.02 cycles a line on the link
 read and write timeout   5 ticks  of a quarter of the register value, rounded up

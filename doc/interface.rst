@@ -28,7 +28,8 @@ Each domain has an active-low reset port (``rst_core_n``, ``rx_rst_n_0..3``,
 ``presetn``). A reset may be asserted at any time, asynchronously. It is released
 through a synchronizer. The synchronizer also carries the assertion into the
 domain on clock edges, so the logic enters reset at the third edge of its own
-clock after the port falls and leaves it a few edges after the port rises. Every
+clock after the port falls and leaves it after the fourth edge of its own clock
+after the port rises, the last edge at which its flops take their reset values. Every
 ready output of a domain (``axi_arready``, ``axi_awready``, ``axi_wready``,
 ``apb_pready``) is low while the logic behind it is in reset (the three AXI
 readies also in the first cycle after it, since their flops leave reset low),
@@ -162,7 +163,8 @@ The bridge takes at most one address (AR or AW) in a cycle. The slot is given
 one cycle ahead from registered state, so no ready output depends on an input
 in the same cycle. The write gets it for one cycle when, at the end of the
 cycle before, ``axi_awvalid`` was high without a handshake and the write path
-could take the address (its burst's beats all held, a free WCB entry, no other
+could take the address (its burst's beats all held, a last beat taken in that
+cycle included, a free WCB entry, no other
 write between AW and the end of its merge, room in the B queue, no core bubble
 ahead). In that cycle ``axi_awready`` is high and ``axi_arready`` is low. In
 every other cycle ``axi_awready`` is low and ``axi_arready`` follows the read
@@ -208,10 +210,14 @@ Read after write                    A read returns, in each byte, the data of th
                                     still in the WCB, being flushed, or acknowledged.
 Write while a read is outstanding   A write to a line accepted after a read of that line, while the read
                                     has not returned its last beat, may or may not be seen by the read.
-                                    Each byte returns either value, so the order is free.
-Two reads of one line               Both return the line as it stands at their acceptance. The second
-                                    may share the first one's host request. Their order is the per-ID
-                                    rule above; across IDs it is free.
+                                    Each byte returns either value, so the order is free. Each read is
+                                    free on its own, so a read accepted later may return the older value
+                                    after an earlier one returned the newer.
+Two reads of one line               Each returns the line as it stands at its acceptance, or with the
+                                    bytes of a write accepted after it as the row above allows, and
+                                    each on its own, so the two may disagree. The second may share the
+                                    first one's host request. Their order is the per-ID rule above;
+                                    across IDs it is free.
 Read of a line held in the WCB      The read raises ``freeze``, the line is flushed, and the read is
                                     answered with the host's merged line after the acknowledge.
 Prefetch against write              A write to a line that is being prefetched stops that prefetch from
@@ -335,7 +341,8 @@ matching answer. The host must drop every request that it holds from before the
 init, and then answer with an init answer that carries the sequence number and
 the request window, the number of read tags that it can hold at once. The bridge
 drops every received flit until an init answer with the sequence of its latest
-init arrives. Until then no read request is sent, and reads that miss wait for
+init arrives. An init answer that arrives while the link is up is dropped and
+counted. Until then no read request is sent, and reads that miss wait for
 credit. Each direction of the link delivers flits in the order in which they
 were sent, so an init answer reaches the bridge after every flit that the host
 sent before it. This is why the sequence number may restart at zero after every
@@ -368,7 +375,8 @@ access to an unlisted address, a write to a read-only register, or an access tha
 is not a whole aligned word returns ``apb_pslverr`` high and changes nothing; such
 reads return zero. ``apb_pready`` may stay low for a few cycles while a value
 crosses to or from ``clk_core``. An access while the core is in reset completes
-with the register bank's own values and, for the counters, with zero.
+with the register bank's own values and, for the counters and ``STATUS``, with
+zero.
 
 =======  =================  ====  ===========  ===============================================
 Address  Name               Kind  Reset value  Description

@@ -86,7 +86,7 @@ its whole sign-off run, whose figures are in `runs/signoff.csv`.
 | freeze within five cycles of a read that does not hit | every read | held in every run | bench assertion, 5f92e0a |
 | synthesized cells | 150,000 at most (1.5 x 100,000) | 108,117 (without the six complex gates) | r14 sign-off |
 | cells (no taps) | planned 130,000 to 140,000 | 114,057 routed | r14, final report |
-| utilization (cells over the free core) | 52% at synthesis | 60.6% routed | r14, final report |
+| utilization (cells and macros over the core) | 52% at synthesis | 60.6% routed | r14, final report |
 | die area | 46,876 um2 at most | 46,875.3 um2 (255.312 x 183.600 um) | r14 sign-off |
 | aspect ratio | 1.4:1 | 1.400 | r14 (`make check-floorplan`) |
 | SLVT share | 25% of cells at most | 19.6% routed | r14, final report |
