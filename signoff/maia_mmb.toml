@@ -121,10 +121,10 @@ reason = "register bank acknowledge toggles and core status, clk_core into pclk"
 
 # The top bit of a Gray count equals the top bit of its binary count, and
 # synthesis keeps one register for both: the synchroniser's top first stage
-# is fed from the binary write pointer's register.
+# is fed from the binary write pointer's register, and that bit alone is named.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane*.write_pointer"]
+from = ["u_lane*.write_pointer[4]"]
 reason = "top bit of each lane's Gray write pointer, one register with the binary pointer's top bit, rx_clk_i into clk_core"
 
 # Elastic buffer words: written in rx_clk_i, read in clk_core once the
