@@ -107,9 +107,13 @@ module mmb_axi_if
   logic awready_q;
   logic wready_q;
 
-  assign axi_arready = arready_q & rst_n;
+  // AR and AW share one address slot a cycle, and the slot is given a cycle
+  // ahead so that no ready follows an input combinationally. AW gets it for
+  // the one cycle after its address was seen waiting with the write path
+  // ready, and AR in every other cycle.
+  assign axi_arready = arready_q & rst_n & ~awready_q;
   assign read_accept = axi_arvalid & axi_arready;
-  assign axi_awready = awready_q & rst_n & ~read_accept;
+  assign axi_awready = awready_q & rst_n;
   assign write_accept = axi_awvalid & axi_awready;
   assign axi_wready = wready_q & rst_n;
 
@@ -119,7 +123,7 @@ module mmb_axi_if
       awready_q <= 1'b0;
     end else begin
       arready_q <= read_ready_next;
-      awready_q <= write_ready_next;
+      awready_q <= axi_awvalid & write_ready_next;
     end
   end
 

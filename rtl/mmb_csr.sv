@@ -44,7 +44,7 @@ module mmb_csr
   input  logic        event_align_loss
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D4D_4201;
+  localparam logic [31:0] BLOCK_ID = 32'h4D4D_4202;
   localparam logic        CONTROL_RESET = 1'b1;
   localparam logic [15:0] READ_TIMEOUT_RESET = 16'h0800;
   localparam logic [15:0] WRITE_TIMEOUT_RESET = 16'h0800;

@@ -95,6 +95,10 @@ module mmb_axi_master
   int     reset_edges_open = 0;
   int     reset_port_edges = 0;
 
+  // address slot of the cycle before
+  bit     awready_before = 1'b0;
+  bit     aw_waiting_before = 1'b0;
+
   // freeze check queue
   longint freeze_check_cycle[$];
   line_t  freeze_check_line[$];
@@ -234,6 +238,24 @@ module mmb_axi_master
     w_handshake = axi_wvalid && axi_wready;
     r_handshake = axi_rvalid && axi_rready;
     b_handshake = axi_bvalid && axi_bready;
+
+    // AR and AW share one address slot a cycle, and AW gets it only in the
+    // cycle after its address was seen waiting. Checked in reset too, but
+    // only from the ninth edge on, since the flops power up in any state and
+    // the first reset reaches them at the third edge.
+    if (cycle > 8) begin
+      if (axi_arready && axi_awready) begin
+        fail("axi_arready and axi_awready high in one cycle");
+      end
+      if (axi_awready && awready_before) begin
+        fail("axi_awready high in two cycles in a row");
+      end
+      if (axi_awready && !aw_waiting_before) begin
+        fail("axi_awready high after a cycle without axi_awvalid waiting");
+      end
+    end
+    awready_before = axi_awready;
+    aw_waiting_before = axi_awvalid && !axi_awready;
 
     // The specification's reset rule: the logic enters reset at the third edge
     // after the port falls, and every ready and valid output is low from then
