@@ -122,6 +122,7 @@ module maia_mmb
 
   // lane receive
   logic                        read_strobe;
+  logic [LANES-1:0]            lane_marker_due;
   logic [LANES-1:0][63:0]      lane_word;
   logic [LANES-1:0]            lane_word_valid;
   logic [LANES-1:0]            lane_word_is_marker;
@@ -138,6 +139,7 @@ module maia_mmb
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .read_strobe    (read_strobe),
+    .marker_due     (lane_marker_due[0]),
     .word           (lane_word[0]),
     .word_valid     (lane_word_valid[0]),
     .word_is_marker (lane_word_is_marker[0]),
@@ -155,6 +157,7 @@ module maia_mmb
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .read_strobe    (read_strobe),
+    .marker_due     (lane_marker_due[1]),
     .word           (lane_word[1]),
     .word_valid     (lane_word_valid[1]),
     .word_is_marker (lane_word_is_marker[1]),
@@ -172,6 +175,7 @@ module maia_mmb
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .read_strobe    (read_strobe),
+    .marker_due     (lane_marker_due[2]),
     .word           (lane_word[2]),
     .word_valid     (lane_word_valid[2]),
     .word_is_marker (lane_word_is_marker[2]),
@@ -189,6 +193,7 @@ module maia_mmb
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .read_strobe    (read_strobe),
+    .marker_due     (lane_marker_due[3]),
     .word           (lane_word[3]),
     .word_valid     (lane_word_valid[3]),
     .word_is_marker (lane_word_is_marker[3]),
@@ -215,6 +220,7 @@ module maia_mmb
     .lane_word_is_marker (lane_word_is_marker),
     .lane_word_is_skip   (lane_word_is_skip),
     .read_strobe         (read_strobe),
+    .lane_marker_due     (lane_marker_due),
     .flit                (flit),
     .flit_valid          (flit_valid),
     .aligned             (aligned),

@@ -44,12 +44,16 @@ module mmb_csr
   input  logic        event_align_loss
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D4D_4202;
+  localparam logic [31:0] BLOCK_ID = 32'h4D4D_4203;
   localparam logic        CONTROL_RESET = 1'b1;
   localparam logic [15:0] READ_TIMEOUT_RESET = 16'h0800;
   localparam logic [15:0] WRITE_TIMEOUT_RESET = 16'h0800;
   localparam logic [15:0] INIT_TIMEOUT_RESET = 16'h1000;
-  localparam logic [15:0] TIMEOUT_MIN = 16'd64;
+  // A request or flush timed out before its answer leaves the host's queue (a
+  // full window takes the receive link 64 x 8.02 = 513 cycles) can be sent again
+  // for good, and so can an init timed out before the host's answer arrives.
+  // Every timeout is therefore at least 1024.
+  localparam logic [15:0] TIMEOUT_MIN = 16'd1024;
 
   localparam logic [3:0] INDEX_ID = 4'd0;
   localparam logic [3:0] INDEX_CONTROL = 4'd1;
@@ -363,16 +367,21 @@ module mmb_csr
 
   assign config_take = (config_request_core != config_seen);
 
+  // The handshake toggles run through a core reset alone, since pclk is not
+  // reset with the core and would take a cleared toggle for an acknowledge.
+  // A request taken in reset loads nothing, and core_loaded low pushes it again.
+  always_ff @(posedge clk_core) begin
+    config_seen <= config_request_core;
+  end
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      config_seen <= 1'b0;
       core_loaded <= 1'b0;
       prefetch_enable <= CONTROL_RESET;
       read_timeout <= READ_TIMEOUT_RESET;
       write_timeout <= WRITE_TIMEOUT_RESET;
       init_timeout <= INIT_TIMEOUT_RESET;
     end else begin
-      config_seen <= config_request_core;
       if (config_take) begin
         core_loaded <= 1'b1;
         prefetch_enable <= hold_prefetch;
@@ -447,19 +456,17 @@ module mmb_csr
     end
   end
 
+  // The snapshot changes only with its done toggle, also in a core reset, where
+  // the counters and status read zero. In reset read_done follows read_seen,
+  // which changes nothing once they agree and settles them after power-up.
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      read_seen <= 1'b0;
-      read_answer <= 1'b0;
-      read_done <= 1'b0;
-      read_snapshot <= 32'd0;
-    end else begin
-      read_seen <= read_request_core;
-      read_answer <= read_take;
-      if (read_answer) begin
-        read_done <= read_seen;
-        read_snapshot <= snapshot_next;
-      end
+    read_seen <= read_request_core;
+    read_answer <= read_take;
+    if (read_answer || !core_rst_n) begin
+      read_done <= read_seen;
+    end
+    if (read_answer) begin
+      read_snapshot <= snapshot_next;
     end
   end
 

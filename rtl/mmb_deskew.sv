@@ -18,6 +18,7 @@ module mmb_deskew
   input  logic [LANES-1:0]            lane_word_is_skip,
 
   output logic                        read_strobe,
+  output logic [LANES-1:0]            lane_marker_due,
   output logic [FLIT_BITS-1:0]        flit,
   output logic                        flit_valid,
   output logic                        aligned,
@@ -103,6 +104,9 @@ module mmb_deskew
         push = 1'b0;
       end
     end
+
+    // While aligned, only the word after word 1,022 can be the frame's marker.
+    assign lane_marker_due[lane] = !aligned || expect_marker;
 
     assign overflow = push && (fill == 4'(DEPTH)) && !pop;
     assign lane_error[lane] = marker_missing || (aligned && overflow);

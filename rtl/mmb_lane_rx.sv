@@ -1,8 +1,11 @@
 // One receive lane: an elastic buffer of 16 words from the lane clock into clk_core.
 // The write side drops a skip word when it sees the buffer above half full, and the
 // read side repeats one skip word when it sees the buffer below half full, so the
-// fill stays near half for any ppm offset within one skip a frame. The pointers
-// cross as Gray codes, and the read side hands one word to deskew on each strobe.
+// fill stays near half for any ppm offset within one skip a frame. Flit data may
+// hold any value, so both sides find the frame's skip by its place after the
+// frame's marker, and a marker whose skip was dropped is stored with a flag bit.
+// The pointers cross as Gray codes, and the read side hands one word to deskew on
+// each strobe.
 module mmb_lane_rx
   import mmb_pkg::*;
 #(
@@ -19,6 +22,7 @@ module mmb_lane_rx
   input  logic        scan_en,
 
   input  logic        read_strobe,
+  input  logic        marker_due,
   output logic [63:0] word,
   output logic        word_valid,
   output logic        word_is_marker,
@@ -29,6 +33,11 @@ module mmb_lane_rx
   localparam int DEPTH = 16;
   localparam int POINTER_BITS = 5;
   localparam logic [63:0] LANE_MARKER = RX_MARKER + 64'(LANE);
+
+  // Marker bit 2 is zero on every lane. The write side sets it in a stored
+  // marker whose skip it dropped.
+  localparam int DROPPED_BIT = 2;
+  localparam logic [63:0] MARKER_MASK = ~(64'd1 << DROPPED_BIT);
 
   // Each side sees the other's pointer about three words late, so the thresholds
   // are set on each side's own view to keep the true fill near eight.
@@ -70,13 +79,17 @@ module mmb_lane_rx
   logic [POINTER_BITS-1:0] read_gray_synced;
   logic [POINTER_BITS-1:0] read_pointer_seen;
   logic [POINTER_BITS-1:0] write_fill;
-  logic                    input_is_skip;
   logic                    input_is_marker;
+  logic [9:0]              write_position;
+  logic                    write_locked;
+  logic                    frame_marker;
+  logic                    drop_next;
   logic                    after_marker;
   logic                    write_full;
   logic                    write_drop;
   logic                    write_enable;
   logic [POINTER_BITS-1:0] write_pointer_next;
+  logic [63:0]             write_word;
   logic [63:0]             storage [DEPTH];
 
   // read side
@@ -168,22 +181,31 @@ module mmb_lane_rx
     end
   end
 
-  // Write decision. Flit data may hold the skip value, so only the word right after
-  // a marker counts as a skip.
+  // Frame position. A marker value is the frame's marker only where the count
+  // expects one, or while the count is not locked. Only a marker that comes a
+  // whole frame after the one before can drop the skip behind it, so a marker
+  // value in flit data cannot. The decision is taken with the marker, and
+  // after_marker then drops the next word, which is the frame's skip.
   assign write_fill = write_pointer - read_pointer_seen;
-  assign input_is_skip = (input_data == RX_SKIP);
   assign input_is_marker = (input_data == LANE_MARKER);
   assign write_full = write_fill[POINTER_BITS-1];
-  assign write_drop = input_is_skip && after_marker && (write_fill >= DROP_LEVEL);
+  assign frame_marker = input_is_marker && (!write_locked || (write_position == '0));
+  assign drop_next = frame_marker && write_locked && (write_fill >= DROP_LEVEL);
+  assign write_drop = after_marker;
 
   always_ff @(posedge rx_clk) begin
     if (!write_rst_n) begin
       after_marker <= 1'b0;
+      write_locked <= 1'b0;
+      write_position <= '0;
     end else if (input_valid) begin
-      after_marker <= input_is_marker;
+      after_marker <= drop_next;
+      write_locked <= frame_marker || (write_locked && (write_position != '0));
+      write_position <= frame_marker ? 10'd1 : write_position + 10'd1;
     end
   end
   assign write_enable = input_valid && write_running && !write_full && !write_drop;
+  assign write_word = drop_next ? (input_data | ~MARKER_MASK) : input_data;
   assign write_pointer_next = write_pointer + POINTER_BITS'(write_enable);
 
   always_ff @(posedge rx_clk) begin
@@ -212,7 +234,7 @@ module mmb_lane_rx
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_word <= input_data;
+      entry_word <= write_word;
     end
 
     assign storage[entry] = entry_word;
@@ -254,6 +276,8 @@ module mmb_lane_rx
   // The decision at a strobe uses head flags taken in the cycle before. A strobe
   // right after an advance would find them stale, so head_valid is cleared for that
   // cycle and the strobe reads nothing. The common strobe never comes that often.
+  // The deskew raises marker_due where the frame's marker can come, so the skip
+  // that is repeated or flagged is the one after the frame's marker, never data.
   assign strobe_read = read_strobe && head_valid && primed;
   assign repeat_skip = head_is_skip && read_after_marker && below_half && !skip_repeated;
   assign advance = strobe_read && !repeat_skip;
@@ -272,7 +296,7 @@ module mmb_lane_rx
   always_ff @(posedge clk_core) begin
     if (head_available) begin
       head_is_skip <= (head_word == RX_SKIP);
-      head_is_marker <= (head_word == LANE_MARKER);
+      head_is_marker <= ((head_word & MARKER_MASK) == LANE_MARKER);
     end
   end
 
@@ -300,7 +324,7 @@ module mmb_lane_rx
       read_gray <= binary_to_gray(read_pointer_next);
       if (strobe_read) begin
         skip_repeated <= repeat_skip;
-        read_after_marker <= head_is_marker;
+        read_after_marker <= head_is_marker && marker_due && !head_word[DROPPED_BIT];
       end
     end
   end
@@ -325,7 +349,7 @@ module mmb_lane_rx
     end else begin
       word_valid <= strobe_read;
       word_is_marker <= strobe_read && head_is_marker;
-      word_is_skip <= strobe_read && head_is_skip;
+      word_is_skip <= strobe_read && head_is_skip && (read_after_marker || skip_repeated);
     end
   end
 

@@ -227,10 +227,16 @@ module mmb_tracker
   logic                       tag_write_active;
   logic [5:0]                 tag_write_entry;
 
+  // A beat is counted in received in the cycle it is taken but in queued
+  // only a cycle later, when it is pushed or refused, so an entry whose beat
+  // is being pushed or refused is not yet empty.
+  logic [TRACKER_ENTRIES-1:0] fill_arriving;
+
   always_comb begin
     for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
-      fill_ready[entry] = live[entry] & (received[entry] == 4'hF) & (queued[entry] == 3'd0) & way_assigned[entry] & ~stale_mark[entry] & ~dropped[entry];
-      drop_ready[entry] = live[entry] & (received[entry] == 4'hF) & (queued[entry] == 3'd0) & (stale_mark[entry] | dropped[entry]);
+      fill_arriving[entry] = (fill_pushed & (fill_pushed_entry == 6'(entry))) | (fill_refused & (fill_refused_entry == 6'(entry)));
+      fill_ready[entry] = live[entry] & (received[entry] == 4'hF) & (queued[entry] == 3'd0) & ~fill_arriving[entry] & way_assigned[entry] & ~stale_mark[entry] & ~dropped[entry];
+      drop_ready[entry] = live[entry] & (received[entry] == 4'hF) & (queued[entry] == 3'd0) & ~fill_arriving[entry] & (stale_mark[entry] | dropped[entry]);
     end
     if (tag_write_active) begin
       fill_ready[tag_write_entry] = 1'b0;
@@ -327,6 +333,10 @@ module mmb_tracker
   end
 
   // entry control
+  logic beat_completes;
+
+  assign beat_completes = beat_accept & ((beat_received | (4'd1 << beat_index)) == 4'hF);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       live <= '0;
@@ -341,8 +351,9 @@ module mmb_tracker
       dropped <= '0;
     end else begin
       for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
-        // timeout and re-request
-        if (live[entry] && sent_once[entry] && !send_pending[entry] && received[entry] != 4'hF) begin
+        // timeout and re-request, not when the last beat is taken in this cycle
+        if (live[entry] && sent_once[entry] && !send_pending[entry] && received[entry] != 4'hF
+            && !(beat_completes && beat_tag == 6'(entry))) begin
           if (age[entry] == AGE_LIMIT) begin
             send_pending[entry] <= 1'b1;
             generation[entry] <= generation[entry] + 2'd1;
@@ -408,10 +419,6 @@ module mmb_tracker
   end
 
   // counts
-  logic beat_completes;
-
-  assign beat_completes = beat_accept & ((beat_received | (4'd1 << beat_index)) == 4'hF);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= 7'(TRACKER_ENTRIES);

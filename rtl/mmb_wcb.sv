@@ -364,7 +364,9 @@ module mmb_wcb
     end
   end
 
-  assign start_resend = link_up & ~engine_busy & (|resend_pending);
+  // An entry freed by an acknowledge in this cycle is not sent again, or the
+  // engine would go on sending for an entry that is being allocated anew.
+  assign start_resend = link_up & ~engine_busy & (|resend_pending) & ~(freed & (freed_entry == resend_pick));
   assign start_new = link_up & ~engine_busy & ~(|resend_pending) & (order_count != 6'd0) & ~head_blocked;
   assign order_pop = start_new;
 

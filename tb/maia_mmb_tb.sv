@@ -19,7 +19,7 @@ module maia_mmb_tb;
   localparam logic [11:0] REG_PREFETCHES = 12'h034;
   localparam logic [11:0] REG_DROPPED = 12'h038;
   localparam logic [11:0] REG_ALIGN_LOSSES = 12'h03C;
-  localparam logic [31:0] BLOCK_ID = 32'h4D4D_4202;
+  localparam logic [31:0] BLOCK_ID = 32'h4D4D_4203;
 
   // clocks and resets
   logic        clk_core = 1'b0;
@@ -401,7 +401,7 @@ module maia_mmb_tb;
   int     seed = 0;
   int     read_timeout = 16'h0800;
   int     write_timeout = 16'h0800;
-  int     init_timeout = 400;
+  int     init_timeout = 1024;
   real    watchdog_us = 80.0;
   int     fresh_counter = 0;
   bit     background_stop = 1'b0;
@@ -440,6 +440,9 @@ module maia_mmb_tb;
   initial begin
     #1.0;
     if (test_name == "ordering" || test_name == "freeze") begin
+      watchdog_us = 150.0;
+    end
+    if (test_name == "registers") begin
       watchdog_us = 150.0;
     end
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -1785,6 +1788,8 @@ module maia_mmb_tb;
     full_buffer_holds_freeze();
     reads_while_credit_used();
     read_waiting_for_one_acknowledge();
+    tag_write_bubble();
+    stale_prefetch_last_beat();
   endtask
 
   // Four lines of an empty set are read one after the other, so they take
@@ -2424,6 +2429,105 @@ module maia_mmb_tb;
     apb_write(REG_CONTROL, 32'd1);
   endtask
 
+  // A miss whose beats arrive far apart, with the prefetcher off, takes one
+  // bubble for its tag write and no other, so AR is not ready in exactly one
+  // cycle. The last beat finds the fill queue empty when it is taken.
+  task automatic tag_write_bubble();
+    axi_transaction read;
+    longint not_ready;
+    real spread;
+    apb_write(REG_CONTROL, 32'd0);
+    spread = u_host.beat_spread_ns;
+    u_host.beat_spread_ns = 80.0;
+    for (int n = 0; n < 6; n++) begin
+      wait_cycles(50);
+      not_ready = ar_not_ready;
+      read = read_line(n, fresh_line());
+      wait_done(read, 3000, "tag write bubble");
+      wait_cycles(100);
+      if (ar_not_ready - not_ready != 1) begin
+        fail($sformatf("tag write bubble: AR not ready in %0d cycles for a miss of line %h with its beats apart, 1 expected",
+                       ar_not_ready - not_ready, read.line()));
+      end
+    end
+    u_host.beat_spread_ns = spread;
+    apb_write(REG_CONTROL, 32'd1);
+  endtask
+
+  // Requests that the bridge keeps at the host with every answer held, the
+  // prefetcher off
+  task automatic held_request_capacity(output int held);
+    apb_write(REG_CONTROL, 32'd0);
+    u_host.hold_answers = 1'b1;
+    for (int n = 0; n < 40; n++) begin
+      void'(read_line(n % 16, fresh_line()));
+    end
+    wait_cycles(800);
+    held = u_host.outstanding_requests();
+    u_host.release_answers();
+    wait_all(10000, "held request capacity");
+    apb_write(REG_CONTROL, 32'd1);
+  endtask
+
+  // A prefetch whose last beat is taken in the cycle in which a write to its
+  // line is at A3 retires only once that beat has passed the fill queue. The
+  // beats of every answer come apart, so the earlier beats of the prefetch of
+  // A + 1 have left the fill queue when its last beat arrives. The write is
+  // swept over the cycles after the host sends that beat, in two passes,
+  // while A and A + 2 are held and a stream of misses takes the entries freed
+  // around it. An entry that retired before its last beat left the fill queue
+  // would be lost to its next allocation, which then may never retire, and
+  // the bridge would keep fewer requests at the host afterwards.
+  task automatic stale_prefetch_last_beat();
+    line_t start;
+    axi_transaction write;
+    longint sent;
+    real spread;
+    int offset;
+    int held_first;
+    int held_last;
+    int waited;
+    held_request_capacity(held_first);
+    spread = u_host.beat_spread_ns;
+    u_host.beat_spread_ns = 60.0;
+    for (int step = 0; step < 28; step++) begin
+      offset = 16 + step % 14;
+      start = fresh_run_start(4);
+      u_host.held_lines[start] = 1'b1;
+      u_host.held_lines[start + 2] = 1'b1;
+      void'(read_line(1, start));
+      waited = 0;
+      while (!u_host.last_beat_cycle.exists(start + 1)) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 3000) begin
+          abort($sformatf("stale prefetch: prefetch of line %h not answered", start + 1));
+        end
+      end
+      sent = u_host.last_beat_cycle[start + 1];
+      write = new_write(6, start + 1, 0, 0, BURST_INCR, 1'b0);
+      write.not_before = sent + longint'(offset);
+      void'(issue(write));
+      for (int n = 0; n < 12; n++) begin
+        axi_transaction read;
+        read = new_read(7 + n % 8, fresh_line(), 0, 3, BURST_INCR);
+        read.not_before = sent + longint'(offset) - 2;
+        void'(issue(read));
+      end
+      wait_done(write, 2000, "stale prefetch write");
+      u_host.release_line(start);
+      u_host.release_line(start + 2);
+      wait_all(5000, $sformatf("stale prefetch, offset %0d", offset));
+      expect_freeze_low(2000, $sformatf("stale prefetch, offset %0d", offset));
+    end
+    u_host.beat_spread_ns = spread;
+    held_request_capacity(held_last);
+    note($sformatf("stale prefetch: %0d requests held with every answer held before the sweep, %0d after", held_first, held_last));
+    if (held_last != held_first) begin
+      fail($sformatf("stale prefetch: %0d requests held with every answer held after the sweep, %0d before", held_last, held_first));
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // ROB slots: reuse, reader counts and capacity
   // ---------------------------------------------------------------------------
@@ -2540,7 +2644,6 @@ module maia_mmb_tb;
     skew = '{0, 1, 2, 3};
     set_lane_clocks(ppm, 0, skew);
     u_host.window = 64;
-    init_timeout = 300;
     bring_up();
     reset_with_handshakes_high();
     reset_with_requests_outstanding();
@@ -2728,7 +2831,7 @@ module maia_mmb_tb;
       random_traffic(40, hot, 40, 0, 16, 2);
       inits = u_host.inits_received;
       case (variant)
-        0: u_host.init_answer_delay_once_ns = 1200.0;
+        0: u_host.init_answer_delay_once_ns = 1600.0;
         1: u_host.lose_init = 1;
         default: u_host.lose_init_answer = 1;
       endcase
@@ -2744,6 +2847,7 @@ module maia_mmb_tb;
       end
     end
     init_answer_before_alignment();
+    init_answer_slower_than_timeout();
   endtask
 
   // case 3: the reset ends just after a receive marker and the host answers
@@ -2773,6 +2877,46 @@ module maia_mmb_tb;
     if (u_host.inits_received - inits < 2) begin
       fail("case 3: the link came up from an init answer sent before the lanes aligned");
     end
+  endtask
+
+  // case 3: INIT_TIMEOUT 64 acts as the floor of 1024, so a host that takes 50
+  // or 100 ns to answer an init still brings the link up. Were 64 to act as
+  // itself, every init would be sent again before its answer arrived.
+  task automatic init_answer_slower_than_timeout();
+    axi_transaction read;
+    real delay;
+    real delays[2];
+    int inits;
+    int waited;
+    logic [31:0] status;
+    delay = u_host.init_answer_delay_ns;
+    delays = '{50.0, 100.0};
+    apb_write(REG_INIT_TIMEOUT, 32'd64);
+    foreach (delays[d]) begin
+      u_host.init_answer_delay_ns = delays[d];
+      inits = u_host.inits_received;
+      core_reset_pulse(10);
+      read = read_line(d, fresh_line());
+      waited = 0;
+      while (!read.finished() && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      apb_read(REG_STATUS, status);
+      note($sformatf("INIT_TIMEOUT 64, init answered after %0.0f ns: link up %0d, read answered %0d after %0d cycles, %0d inits",
+                     delays[d], status[0], read.finished(), waited, u_host.inits_received - inits));
+      if (!read.finished()) begin
+        fail($sformatf("INIT_TIMEOUT 64, init answered after %0.0f ns: link up %0d and the read open after 2000 cycles, %0d inits sent",
+                       delays[d], status[0], u_host.inits_received - inits));
+        apb_write(REG_INIT_TIMEOUT, 32'(init_timeout));
+        u_host.init_answer_delay_ns = delay;
+        wait_link_up("init answered slowly");
+        wait_all(20000, "init answered slowly");
+        apb_write(REG_INIT_TIMEOUT, 32'd64);
+      end
+    end
+    u_host.init_answer_delay_ns = delay;
+    apb_write(REG_INIT_TIMEOUT, 32'(init_timeout));
   endtask
 
   int sweep_capacity = 0;
@@ -3035,11 +3179,13 @@ module maia_mmb_tb;
                      u_host.duplicates_sent - duplicates));
     end
 
-    // L4: answers delayed past two timeouts, older generations answered poisoned
+    // L4: answers delayed past two timeouts, older generations answered poisoned.
+    // 120 acts as the floor of 1024, so the second request goes out within
+    // 2,564 cycles and the answer comes 2,880 cycles after the first.
     apb_write(REG_READ_TIMEOUT, 32'd120);
     read_register(REG_RETRIES, retries_before);
     u_host.late_percent = 100;
-    u_host.late_delay_ns = 400.0;
+    u_host.late_delay_ns = 3600.0;
     u_host.poison_replaced = 1'b1;
     void'($value$plusargs("trace=%d", u_host.trace));
     for (int n = 0; n < 24; n++) begin
@@ -3058,6 +3204,107 @@ module maia_mmb_tb;
     if (value != crc_before) begin
       fail($sformatf("CRC_ERRORS rose by %0d with no corrupted flit", value - crc_before));
     end
+    framing_values(skew);
+  endtask
+
+  // Read data may hold any value, the skip and marker values included. At
+  // nominal clocks the lane 0 word of the first flit of a frame equals the
+  // skip word (F1). Then lane 0 carries the marker value followed by the skip
+  // value in later flits while the elastic buffers drop skips (fast lanes, F2)
+  // or repeat them (slow lanes, F4). F3 repeats F1 with fast lanes.
+  task automatic framing_values(input int skew[4]);
+    lane_clocks_while_running(0, skew);
+    skip_value_first_flits("F1 skip value in first flits", 3);
+
+    u_host.frame_start_barred = 1'b1;
+    u_host.shuffle_beats = 1'b0;
+    u_host.interleave = 1'b0;
+    u_host.beat_spread_ns = 0.0;
+    marker_then_skip("F2 fast lanes", -300, skew, 1000, 0);
+    skip_value_first_flits("F3 skip value in first flits, fast lanes", 3);
+    marker_then_skip("F4 slow lanes", 300, skew, 400, 2);
+    u_host.frame_start_barred = 1'b0;
+    u_host.shuffle_beats = 1'b1;
+    u_host.interleave = 1'b1;
+    u_host.beat_spread_ns = 5.0;
+  endtask
+
+  // The fill of fast lanes stays at the drop level after F2, so one of the
+  // frames of F3 may drop its skip ahead of a first flit word of the skip value.
+  task automatic skip_value_first_flits(input string what, input int count);
+    longint align_before;
+    longint crc_before;
+    int sent;
+    line_t line;
+    read_register(REG_ALIGN_LOSSES, align_before);
+    read_register(REG_CRC_ERRORS, crc_before);
+    sent = u_host.frame_start_sent;
+    u_host.frame_start_flits = count;
+    for (int n = 0; n < count; n++) begin
+      line = fresh_line();
+      u_host.choose_lane_word(line, 0, 0, RX_SKIP);
+      u_host.frame_start_beats[{line, 2'd0}] = 1'b1;
+      void'(read_line(n, line));
+    end
+    wait_all(20000, what);
+    if (u_host.frame_start_sent - sent != count) begin
+      fail($sformatf("%s: %0d first flits with the skip value sent, %0d expected", what, u_host.frame_start_sent - sent,
+                     count));
+    end
+    u_host.frame_start_flits = 0;
+    framing_counters(what, align_before, crc_before);
+  endtask
+
+  task automatic lane_clocks_while_running(input int ppm_all, input int skew[4]);
+    int ppm[4];
+    real old_slot;
+    ppm = '{ppm_all, ppm_all, ppm_all, ppm_all};
+    old_slot = u_host.rx_slot_ns;
+    set_lane_clocks(ppm, 0, skew);
+    u_host.slot_changed(old_slot);
+  endtask
+
+  // Lane 0 words of beats 0 and 2 hold the marker value, of beats 1 and 3 the
+  // skip value. The fill of fast lanes climbs to the drop level within four
+  // frames. Slow lanes start near the drop level after fast ones, so pauses in
+  // the middle of the traffic take their fill down to the repeat level at once.
+  task automatic marker_then_skip(input string what, input int ppm, input int skew[4], input int count,
+                                  input int pauses);
+    longint align_before;
+    longint crc_before;
+    line_t start;
+    lane_clocks_while_running(ppm, skew);
+    read_register(REG_ALIGN_LOSSES, align_before);
+    read_register(REG_CRC_ERRORS, crc_before);
+    start = fresh_run_start(count + 16);
+    for (int k = 0; k < count + 16; k++) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        u_host.choose_lane_word(start + line_t'(k), beat, 0, beat % 2 == 0 ? RX_MARKER : RX_SKIP);
+      end
+    end
+    for (int k = 0; k < count; k++) begin
+      wait_open_below(40);
+      void'(read_line(k % 16, start + line_t'(k)));
+      if (k == 100) begin
+        u_host.pause_requests = pauses;
+      end
+    end
+    wait_all(20000, what);
+    framing_counters(what, align_before, crc_before);
+  endtask
+
+  task automatic framing_counters(input string what, input longint align_before, input longint crc_before);
+    longint value;
+    wait_cycles(100);
+    read_register(REG_ALIGN_LOSSES, value);
+    if (value != align_before) begin
+      fail($sformatf("%s: ALIGN_LOSSES rose by %0d", what, value - align_before));
+    end
+    read_register(REG_CRC_ERRORS, value);
+    if (value != crc_before) begin
+      fail($sformatf("%s: CRC_ERRORS rose by %0d", what, value - crc_before));
+    end
+    note($sformatf("%s: done at cycle %0d", what, cycle));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3134,7 +3381,9 @@ module maia_mmb_tb;
     prefetch_four_streams();
     counters_and_status();
     timeout_floor();
+    timeout_full_window();
     write_timeout_interval();
+    acknowledge_at_resend();
     burst_rules();
     apb_reset_alone();
   endtask
@@ -3287,16 +3536,20 @@ module maia_mmb_tb;
     return legal_reads_taken - legal_reads_base;
   endfunction
 
-  // timeouts below 64 act as 64
+  // read and write timeouts below 1024 act as 1024
+  localparam int TIMEOUT_FLOOR = 1024;
+
   task automatic timeout_floor();
     line_t line;
     longint first_cycle;
     longint interval;
     int requests;
     int waited;
-    int timeouts[2];
-    timeouts = '{1, 200};
+    int timeouts[3];
+    int acting;
+    timeouts = '{1, 200, 1500};
     foreach (timeouts[t]) begin
+      acting = timeouts[t] < TIMEOUT_FLOOR ? TIMEOUT_FLOOR : timeouts[t];
       apb_write(REG_READ_TIMEOUT, 32'(timeouts[t]));
       wait_cycles(20);
       line = fresh_line();
@@ -3315,7 +3568,7 @@ module maia_mmb_tb;
       end
       interval = longint'(cycle) - first_cycle;
       note($sformatf("READ_TIMEOUT %0d: request sent again after %0d cycles", timeouts[t], interval));
-      if (interval < (timeouts[t] < 64 ? 64 : timeouts[t]) - 4 || interval > 5 * (timeouts[t] < 64 ? 64 : timeouts[t]) / 4 + 40) begin
+      if (interval < acting - 4 || interval > 5 * acting / 4 + 40) begin
         fail($sformatf("READ_TIMEOUT %0d: request sent again after %0d cycles", timeouts[t], interval));
       end
       u_host.release_line(line);
@@ -3324,8 +3577,64 @@ module maia_mmb_tb;
     apb_write(REG_READ_TIMEOUT, 32'(read_timeout));
   endtask
 
+  // READ_TIMEOUT at its floor, prefetch off, 64 misses to new lines offered at
+  // once to a host that answers every request at once and in request order.
+  // A full window of answers takes the receive link about 513 cycles, which the
+  // floor must cover, or answers far back in the host's queue are replaced by
+  // the requests sent again and the reads are never answered.
+  task automatic timeout_full_window();
+    real delay_min;
+    real delay_max;
+    real spread;
+    bit shuffle;
+    bit interleave;
+    longint retries_before;
+    longint retries;
+    int waited;
+    delay_min = u_host.answer_delay_min_ns;
+    delay_max = u_host.answer_delay_max_ns;
+    spread = u_host.beat_spread_ns;
+    shuffle = u_host.shuffle_beats;
+    interleave = u_host.interleave;
+    apb_write(REG_CONTROL, 32'd0);
+    apb_write(REG_READ_TIMEOUT, 32'd64);
+    wait_cycles(20);
+    u_host.answer_delay_min_ns = 0.0;
+    u_host.answer_delay_max_ns = 0.0;
+    u_host.beat_spread_ns = 0.0;
+    u_host.shuffle_beats = 1'b0;
+    u_host.interleave = 1'b0;
+    read_register(REG_RETRIES, retries_before);
+
+    for (int n = 0; n < 64; n++) begin
+      void'(read_line(n % 16, fresh_line()));
+    end
+    waited = 0;
+    while (u_axi.open_count() > 0 && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    read_register(REG_RETRIES, retries);
+    note($sformatf("READ_TIMEOUT 64, full window answered in order: %0d reads open after %0d cycles, RETRIES rose by %0d",
+                   u_axi.open_count(), waited, retries - retries_before));
+    if (u_axi.open_count() > 0) begin
+      fail($sformatf("READ_TIMEOUT 64, 64 misses answered in order: %0d reads still open after 4000 cycles, RETRIES rose by %0d",
+                     u_axi.open_count(), retries - retries_before));
+    end
+
+    apb_write(REG_READ_TIMEOUT, 32'(read_timeout));
+    u_host.answer_delay_min_ns = delay_min;
+    u_host.answer_delay_max_ns = delay_max;
+    u_host.beat_spread_ns = spread;
+    u_host.shuffle_beats = shuffle;
+    u_host.interleave = interleave;
+    wait_all(20000, "full window at the timeout floor");
+    apb_write(REG_CONTROL, 32'd1);
+  endtask
+
   // a flush with its acknowledge held is sent again after one to 1.25 write
-  // timeouts, measured between the flushes that the host completes
+  // timeouts, measured between the flushes that the host completes; 256 acts
+  // as the floor
   task automatic write_timeout_interval();
     line_t line;
     longint seen[$];
@@ -3338,7 +3647,7 @@ module maia_mmb_tb;
     flushes = u_host.flushes_completed;
     void'(issue(new_write(2, line, 1, 0, BURST_INCR, 1'b0)));
     waited = 0;
-    while (seen.size() < 4 && waited < 3000) begin
+    while (seen.size() < 4 && waited < 6000) begin
       @(posedge clk_core);
       waited++;
       if (u_host.flushes_completed != flushes) begin
@@ -3347,11 +3656,11 @@ module maia_mmb_tb;
       end
     end
     if (seen.size() < 4) begin
-      fail($sformatf("WRITE_TIMEOUT 256: %0d flushes in 3000 cycles with the acknowledges held", seen.size()));
+      fail($sformatf("WRITE_TIMEOUT 256: %0d flushes in 6000 cycles with the acknowledges held", seen.size()));
     end
     for (int n = 1; n < seen.size(); n++) begin
       note($sformatf("WRITE_TIMEOUT 256: flush sent again after %0d cycles", seen[n] - seen[n - 1]));
-      if (seen[n] - seen[n - 1] < 256 - 4 || seen[n] - seen[n - 1] > 5 * 256 / 4 + 40) begin
+      if (seen[n] - seen[n - 1] < TIMEOUT_FLOOR - 4 || seen[n] - seen[n - 1] > 5 * TIMEOUT_FLOOR / 4 + 40) begin
         fail($sformatf("WRITE_TIMEOUT 256: flush sent again after %0d cycles", seen[n] - seen[n - 1]));
       end
     end
@@ -3359,6 +3668,110 @@ module maia_mmb_tb;
     u_host.release_acks();
     wait_all(3000, "write timeout");
     apb_write(REG_WRITE_TIMEOUT, 32'(write_timeout));
+  endtask
+
+  // An acknowledge that the bridge checks in the cycle in which the write
+  // timeout starts the same entry's flush again. Line L's flush is the only
+  // one sent: a re-write of L waits behind it and 30 writes behind that fill
+  // the WCB, so a partial write of L2 waits for a free entry and takes L's
+  // entry as soon as it is freed. The latest held acknowledge of L is
+  // released a lead of 38 to 47 cycles before the next re-send is due, from
+  // the period of the re-sends seen at the host. L2 is then
+  // read back. The older acknowledges of L stay held until then, so that the
+  // host would see a flit of L under L's tag after the acknowledge ahead of
+  // the re-write's flush.
+  task automatic acknowledge_at_resend();
+    line_t line;
+    line_t other;
+    axi_transaction write;
+    axi_transaction read;
+    longint seen[$];
+    longint period;
+    logic [31:0] control;
+    int lead;
+    int flushes;
+    int waited;
+    apb_read(REG_CONTROL, control);
+    apb_write(REG_CONTROL, 32'd0);
+    apb_write(REG_WRITE_TIMEOUT, 32'd1024);
+    wait_cycles(20);
+    period = 0;
+    for (int step = 0; step < 10; step++) begin
+      lead = 38 + step;
+
+      // A short spell at another timeout moves the phase of the timeout
+      // ticks, so that the acknowledge meets the re-send in either parity of
+      // the receive lanes.
+      apb_write(REG_WRITE_TIMEOUT, 32'(1028 + 4 * (step % 2)));
+      apb_write(REG_WRITE_TIMEOUT, 32'd1024);
+      u_host.hold_acks = 1'b1;
+      line = fresh_line();
+      other = fresh_line();
+      flushes = u_host.flushes_completed;
+      write = write_line(0, line);
+      wait_done(write, 2000, "acknowledge at re-send, first write");
+      waited = 0;
+      while (u_host.flushes_completed == flushes) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 2000) begin
+          abort("acknowledge at re-send: first flush not at the host");
+        end
+      end
+
+      // the re-write and the writes that fill the WCB
+      void'(issue(new_write(1, line, 2, 0, BURST_INCR, 1'b1)));
+      for (int n = 0; n < WCB_ENTRIES - 2; n++) begin
+        void'(issue(new_write(2 + n % 14, fresh_line(), n % 4, 0, BURST_INCR, 1'b1)));
+      end
+      wait_cycles(20);
+      waited = 0;
+      while (u_axi.open_count() > 0) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 4000) begin
+          abort("acknowledge at re-send: writes that fill the WCB not done");
+        end
+      end
+      write = issue(new_write(3, other, 0, 3, BURST_INCR, 1'b0));
+
+      // two re-sends of L give the period in the first step, one re-send
+      // gives the phase in the others
+      seen.delete();
+      flushes = u_host.flushes_completed;
+      waited = 0;
+      while (seen.size() < ((period == 0) ? 2 : 1)) begin
+        @(posedge clk_core);
+        waited++;
+        if (u_host.flushes_completed != flushes) begin
+          flushes = u_host.flushes_completed;
+          seen.push_back(longint'(cycle));
+        end
+        if (waited > 6000) begin
+          abort("acknowledge at re-send: line L not sent again");
+        end
+      end
+      if (period == 0) begin
+        period = seen[1] - seen[0];
+        seen.pop_front();
+      end
+      while (longint'(cycle) < seen[0] + period - longint'(lead)) begin
+        @(posedge clk_core);
+      end
+      u_host.hold_acks = 1'b0;
+      u_host.release_last_ack();
+      wait_done(write, 4000, $sformatf("acknowledge at re-send, lead %0d, write of L2", lead));
+      read = read_line(4, other);
+      wait_done(read, 4000, $sformatf("acknowledge at re-send, lead %0d, read of L2", lead));
+      u_host.release_acks();
+      wait_all(6000, $sformatf("acknowledge at re-send, lead %0d", lead));
+      wait_cycles(100);
+      if (step == 0) begin
+        note($sformatf("acknowledge at re-send: line %h sent again every %0d cycles", line, period));
+      end
+    end
+    apb_write(REG_WRITE_TIMEOUT, 32'(write_timeout));
+    apb_write(REG_CONTROL, control);
   endtask
 
   // every legal shape, and every illegal kind for reads and writes

@@ -81,6 +81,19 @@ module mmb_host_link
   bit     rx_garbage_markers = 1'b1;
   bit     trace = 1'b0;
 
+  // Beats whose lane words the test chose. While frame_start_flits is above
+  // zero, each beat of frame_start_beats waits for the first flit slot of a
+  // frame, one a frame. While frame_start_barred is set, no other chosen beat
+  // goes in that slot.
+  bit     chosen_beats[logic [LINE_BITS+1:0]];
+  bit     frame_start_beats[logic [LINE_BITS+1:0]];
+  int     frame_start_flits = 0;
+  bit     frame_start_barred = 1'b0;
+  int     frame_start_sent = 0;
+
+  // one-slot pauses on every lane, taken at the next flit slots
+  int     pause_requests = 0;
+
   // lines that the bench reads itself, and lines whose next answer waits
   bit     demanded[line_t];
   bit     held_lines[line_t];
@@ -321,6 +334,55 @@ module mmb_host_link
       frame_time += frame_ns;
     end
     return frame_time;
+  endfunction
+
+  // The lane clocks changed while running: the next slots keep their place.
+  function automatic void slot_changed(input real old_slot_ns);
+    real position;
+    if (!rx_started) begin
+      return;
+    end
+    position = ($realtime - rx_start_ns) / old_slot_ns;
+    rx_start_ns = $realtime - position * rx_slot_ns;
+  endfunction
+
+  // Host memory changes behind the bridge, so the model's image follows it.
+  // Lanes 0 and 1 carry the data of a read data flit.
+  function automatic void choose_lane_word(input line_t line, input int beat, input int lane, input logic [63:0] word);
+    beat_t data;
+    strb_t strb;
+    data = '0;
+    data[64*lane +: 64] = word;
+    strb = '0;
+    strb[8*lane +: 8] = 8'hFF;
+    host_memory.write(line, 2'(beat), data, strb);
+    model.image.write(line, 2'(beat), data, strb);
+    chosen_beats[{line, 2'(beat)}] = 1'b1;
+  endfunction
+
+  function automatic bit waits_for_frame_start(input host_flit entry);
+    return entry.kind == KIND_DATA && frame_start_flits > 0 && frame_start_beats.exists({entry.line, 2'(entry.beat)});
+  endfunction
+
+  function automatic bit kept_off(input host_flit entry, input bit first_slot);
+    if (entry.kind != KIND_DATA || !chosen_beats.exists({entry.line, 2'(entry.beat)})) begin
+      return 1'b0;
+    end
+    if (frame_start_beats.exists({entry.line, 2'(entry.beat)})) begin
+      return frame_start_flits > 0;
+    end
+    return frame_start_barred && first_slot;
+  endfunction
+
+  function automatic int frame_start_entry();
+    foreach (pool[i]) begin
+      if (!pool[i].held && !pool[i].poisoned && pool[i].ready_ns <= $realtime && waits_for_frame_start(pool[i])) begin
+        frame_start_flits--;
+        frame_start_sent++;
+        return i;
+      end
+    end
+    return -1;
   endfunction
 
   function automatic real random_between(input real low, input real high);
@@ -709,7 +771,7 @@ module mmb_host_link
   endfunction
 
   // receive slots: decided in order when the first lane needs one
-  function automatic int pick_entry();
+  function automatic int pick_entry(input bit first_slot);
     int ready[$];
     int scanned;
     int poisoned;
@@ -729,7 +791,7 @@ module mmb_host_link
         break;
       end
       scanned++;
-      if (!pool[i].held && pool[i].ready_ns <= now) begin
+      if (!pool[i].held && pool[i].ready_ns <= now && !kept_off(pool[i], first_slot)) begin
         if (pool[i].poisoned) begin
           poisoned = poisoned < 0 ? i : poisoned;
           continue;
@@ -793,7 +855,13 @@ module mmb_host_link
       slot_flit[index] = make_flit(4'd5, 6'($urandom()), 2'd0, 2'd0, 16'd0, line_t'($urandom()), 8'd0, 7'd0,
                                    random_beat());
     end else begin
-      chosen = pick_entry();
+      chosen = -1;
+      if (position == 2 && frame_start_flits > 0) begin
+        chosen = frame_start_entry();
+      end
+      if (chosen < 0) begin
+        chosen = pick_entry(position == 2);
+      end
       if (chosen >= 0) begin
         entry = pool[chosen];
         pool.delete(chosen);
@@ -899,6 +967,11 @@ module mmb_host_link
         end
         slot_used[index] = used;
       end
+    end
+    if (position >= 2 && pause_requests > 0) begin
+      pause_requests--;
+      rx_start_ns += rx_slot_ns;
+      pauses++;
     end
     if (rx_window_first_slot >= 0 && rx_window_end_slot < 0 && slot_used[index]) begin
       rx_used_slots++;
