@@ -194,9 +194,12 @@ An entry's life:
 #. The timeout is counted in ticks of a quarter of ``READ_TIMEOUT``, rounded up.
    After five ticks without all four beats the request is sent again under the
    same tag with the next generation, between one and 1.25 timeouts after it was
-   last sent.
+   last sent. A last beat taken in the cycle of the fifth tick completes the
+   entry, and the request is not sent again.
 #. When all four beats are received and none is left in the fill queue, a clean
-   entry asks for a tag write, and a stale or dropped one retires at once. The
+   entry asks for a tag write, and a stale or dropped one retires at once. A
+   beat is counted in the fill queue from the cycle after it is taken, when it
+   is pushed or refused, so the entry waits for that cycle too. The
    entry stays live, and open to stale marks, until that point. A stale entry
    still answers the reads that joined it before the write, is never joined
    again, and never writes its tag.
@@ -281,7 +284,9 @@ covered as zero, and marks the entry sent after the fourth flit. An acknowledge
 is taken only when the tag is live and sent and its generation and line match,
 and it frees the entry. An entry sent without an acknowledge for five ticks of a
 quarter of ``WRITE_TIMEOUT`` is sent again with the next generation, ahead of new
-flushes.
+flushes. An entry freed by an acknowledge in the cycle in which its re-send
+would start is not sent again, so every flit of one tag and generation belongs
+to one flush.
 
 Response scheduler
 ------------------

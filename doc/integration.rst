@@ -323,7 +323,10 @@ All six clocks are asynchronous to one another, and the chip must not time
 paths between them. Each crossing inside the block is bounded by a maximum delay
 and is either a synchronizer (the Gray pointers, the register bank's request and
 done toggles, the resets) or data held stable while such a synchronizer's
-output selects or loads it.
+output selects or loads it. The core reset clears neither the register bank's
+toggles nor the values they announce, because ``pclk`` learns of that reset
+only two of its edges later and may be loading a value at the moment it
+arrives.
 
 The trees reach the registers and macros as below. A sink is a register clock
 pin or a macro clock pin (``clk`` on the SRAMs, ``rclk`` and ``wclk`` on the

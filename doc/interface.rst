@@ -235,7 +235,9 @@ Timeouts and late answers           A read request that has not been answered wi
                                     answer with an older generation, a different line address, or for
                                     a tag that is not live is dropped and counted. A flush that has not
                                     been acknowledged within the write timeout is sent again the same
-                                    way.
+                                    way. An acknowledge that arrives as the flush is due to be sent
+                                    again is either taken, and the flush is not sent again, or dropped
+                                    as an older generation once the new one has started.
 ==================================  ====================================================================
 
 Freeze
@@ -284,8 +286,10 @@ The receiver drops a skip word when its elastic buffer is above half full and
 repeats one when it is below half full, so a received frame may carry zero, one
 or two skip words after its marker. The receiver takes the word after the marker
 and its skips as the first flit word, counts 1,022 flit words and then expects the
-next marker. A missing marker, or a marker of the wrong lane, loses alignment,
-which is counted, and the receiver searches for markers again. The lanes of one
+next marker. It tells the marker and the skips from flit words by their place in
+the frame, so once the lanes are aligned a flit word may hold any value, the
+marker and skip values included. A missing marker, or a marker of the wrong
+lane, loses alignment, which is counted, and the receiver searches for markers again. The lanes of one
 direction may be skewed by up to four words at the receiver. The transmit lanes
 send zero words while the core is in reset.
 
@@ -381,14 +385,19 @@ zero.
 =======  =================  ====  ===========  ===============================================
 Address  Name               Kind  Reset value  Description
 =======  =================  ====  ===========  ===============================================
-0x000    ``ID``             RO    0x4D4D_4202  block identification (0x4D4D_4201 in release 1.0.1)
+0x000    ``ID``             RO    0x4D4D_4203  block identification (0x4D4D_4202 in release 1.1,
+                                               0x4D4D_4201 in release 1.0.1)
 0x004    ``CONTROL``        RW    0x0000_0001  bit 0: prefetch enable
 0x008    ``READ_TIMEOUT``   RW    0x0000_0800  bits [15:0]: core cycles before a read is
-                                               requested again; values below 64 act as 64
+                                               requested again; values below 1,024 act as
+                                               1,024, which covers the answers of a full
+                                               window queued at the host (see below)
 0x00C    ``WRITE_TIMEOUT``  RW    0x0000_0800  bits [15:0]: core cycles before a flush is sent
-                                               again; values below 64 act as 64
+                                               again; values below 1,024 act as 1,024, since
+                                               an acknowledge can wait behind the same answers
 0x010    ``INIT_TIMEOUT``   RW    0x0000_1000  bits [15:0]: core cycles before an init flit is
-                                               sent again; values below 64 act as 64
+                                               sent again; values below 1,024 act as 1,024, so
+                                               that the answer arrives before the next init
 0x014    ``STATUS``         RO    0x0000_0000  bit 0: link up (init answered); bit 1: all lanes
                                                aligned; bit 2: ``freeze``; bits [14:8]: window
 0x020    ``HIT_COUNT``      RO    0            reads answered as hits at their first lookup
@@ -403,6 +412,25 @@ Address  Name               Kind  Reset value  Description
 
 The counters are 32 bits, wrap, and are cleared by the core reset. Unused bits read
 zero.
+
+The three timeouts share one floor of 1,024 cycles, which comes from the host's
+answer queue. A host that answers in request order may hold, ahead of a new
+request's answer, the answers of every other tag of a window of 64 and up to 32
+write acknowledges. With the request's own line that is 64 x 8.02 + 32 x 2.0 =
+577 cycles of the receive link. The transmit pipeline adds up to 8 cycles and
+the receive path (elastic buffer, deskew and CRC check) up to about 40, so 1,024
+cycles leave about 400 cycles (500 ns) for the host's own turnaround. A request
+is sent again one to 1.25 timeouts after it was sent, so never before the floor.
+With a shorter timeout the repeated requests replace answers that have not yet
+left the queue, and once enough reads are outstanding no answer gets out at all.
+An acknowledge waits in the same queue, and its timer starts at the flush's last
+flit, so the write timeout has the same floor. An init answer must reach the
+bridge before the init is sent again, because the next init carries a new
+sequence number and the answer to the old one is dropped. A host that is always
+slower than the init timeout therefore never brings the link up. The floor of
+1,024 cycles covers the round trip of the init and its answer (the host's
+turnaround plus up to about 50 cycles) even behind a full queue of data sent
+before the init.
 
 Throughput
 ----------

@@ -17,7 +17,8 @@ Receive path
 Stage                         Clock      Registers
 ============================  =========  ===================================================
 input register                rx_clk_i   word and valid from the PHY pins
-elastic buffer write          rx_clk_i   16 x 64 storage, write pointer, Gray copy
+elastic buffer write          rx_clk_i   16 x 64 storage, write pointer, Gray copy,
+                                         frame position
 pointer synchronizers         both       two flops per bit (``mmb_sync``)
 elastic buffer read           clk_core   head flags, lane word, marker and skip flags
 deskew FIFO                   clk_core   8 x 65 per lane (word and frame start mark)
@@ -68,10 +69,32 @@ repeat a skip on read   read view of 5 or less     7 or less
 start reading           read view of 6 or more     about 8
 ======================  =========================  =================================
 
-Only a skip word directly after the lane's marker is dropped or repeated, because
-flit data may hold the skip value. A skip is repeated at most once. With the
-thresholds above the true fill stays between 6 and 10 words, which leaves at
-least 6 words to full and 6 words to empty.
+A skip is repeated at most once. With the thresholds above the true fill stays
+between 6 and 10 words, which leaves at least 6 words to full and 6 words to
+empty.
+
+Flit data may hold any value, the marker and skip values included, so we find
+the frame's own skip by its place, directly after the frame's marker, and never
+by the value of the word before it. The write side counts the lane's words
+(``write_position``, 10 bits). A word of the marker value is the frame's marker
+when the count expects one, a frame after the last, or when the count is not
+locked (``write_locked`` low after a reset or a missing marker). Only a marker
+that the locked count expects can drop a skip, so two markers a frame apart
+come before the first drop. The write side decides with the marker, from the
+fill it sees then, and does not write the next word, which is the frame's skip.
+It stores that marker with bit 2 set. Bit 2 is clear in the markers of all four
+lanes, so a stored marker still reads as a marker, and the flag tells the read
+side that the word after it is flit data.
+
+On the read side, the deskew raises ``lane_marker_due`` for a lane where its
+next word can be the frame's marker. That is every word before the lanes are
+aligned, and only the word after flit word 1,022 once they are. The read side
+takes a word of the marker value there, with bit 2 clear, as a marker followed
+by its skip, and only that skip is repeated. The lane flags a word as a skip
+only when it is that skip or its repeated copy, so a flit word of the skip
+value goes to the deskew as data. For example, a flit word of the lane 0 marker
+value followed by one of the skip value is neither dropped nor repeated, and
+after a dropped skip a first flit word of the skip value is taken as flit data.
 
 The lane clocks are within 300 ppm of 400 MHz and the plan takes clk_core within
 100 ppm, so the lane word rate and the strobe rate differ by at most 400 ppm. That
@@ -114,9 +137,10 @@ Each lane's intake follows the frame position of its words:
 ==========  ==========================================  ===================
 State       On a valid word                             Next state
 ==========  ==========================================  ===================
-search      the lane's own marker                       skips
-skips       a skip word is removed, any other word is   data
-            queued with the frame start mark
+search      the lane's own marker, bit 2 set or clear   skips
+skips       a word that the lane flags as the frame's   data
+            skip is removed, any other word is queued
+            with the frame start mark
 data        words 2 to 1,022 of the frame are queued    data
 data        after word 1,022 the lane's marker          skips
 data        after word 1,022 any other word             alignment lost

@@ -37,7 +37,10 @@ Clocks
 10 ns, and each ``rx_clk_i`` at 2.5 ns with its own offset of up to 300 ppm.
 The lane clocks keep their edges on a real-valued grid, so an offset of a few
 ppm survives the 1 ps time precision. The workload run uses nominal lane
-clocks, the others use four different offsets each.
+clocks, the others use four different offsets each. At its end the link_errors
+run sets the lane clocks to nominal, then all to 300 ppm fast and then all to
+300 ppm slow, and the host keeps each lane's place in its slot schedule across
+each change.
 
 Reference model
 ---------------
@@ -92,8 +95,14 @@ On receive, the host decides the content of each word slot once, and each lane
 sends slot n when its own clock reaches the slot's scheduled time plus its skew
 of up to three words. The schedule runs at the slowest lane's period, so faster
 lanes leave gaps in ``rx_valid``, and in some runs all lanes pause together for
-a slot after a frame's skip word, which keeps the skew and adds gaps. Words
-with ``rx_valid`` low carry random data, sometimes a marker or a skip pattern.
+a slot after a frame's skip word, which keeps the skew and adds gaps. A run
+can also ask for such pauses in the middle of a frame. Words with ``rx_valid``
+low carry random data, sometimes a marker or a skip pattern.
+
+A run can choose the lane 0 and lane 1 words of chosen beats of read data (the
+bytes 0 to 7 and 8 to 15 of the beat). The host writes them into its memory and
+into the model's image, and it can send chosen beats only in the first flit
+slot of a frame, one a frame, or keep them out of that slot.
 
 The host can corrupt chosen flits in either direction (read requests, inits and
 write data on transmit, data, acknowledges and init answers on receive) and one
@@ -298,30 +307,53 @@ Run (plusargs)             Drives                                Checks         
                            acknowledges held, three misses in
                            consecutive cycles with every credit
                            used, six reads of lines in the WCB,
-                           one read waiting for a held
-                           acknowledge
+                           one read waiting for a held           AR not ready in exactly one cycle
+                           acknowledge, six misses with their    for each miss with its beats apart,
+                           beats apart, a write to a             the requests held with every answer
+                           prefetched line at 14 offsets (two    held the same before and after the
+                           passes) after the host sends its      offset sweep
+                           last beat, with a stream of misses
 ``+test=core_reset``       core reset in cycles with AR, W or R  no handshake from the third edge of   L4, L5, L6, R3,
                            handshakes high, with 32 reads and 8  reset, first-cycle accesses,          R4
                            flushes held, during a flush, with    poisoned old answers dropped, reads
                            the init answered late, the init      of flushed lines, repeated inits,
-                           lost and its answer lost, with the    APB values in core reset, every
-                           release just after a marker, APB      filled line hits, exactly 64 misses
-                           access in core reset, then four fill  taken with RREADY low
-                           sweeps of the empty cache
+                           lost and its answer lost, with the    link up and a read answered within
+                           release just after a marker, with     2,000 cycles at ``INIT_TIMEOUT`` 64,
+                           ``INIT_TIMEOUT`` 64 and init answers  APB values in core reset, every
+                           after 50 and 100 ns, APB access in    filled line hits, exactly 64 misses
+                           core reset, then four fill sweeps of  taken with RREADY low
+                           the empty cache
 ``+test=lane_reset``       each ``rx_rst_n_i`` alone in mid-     recovery by timeouts, AXI access in   L8
                            traffic                               the first cycle after each reset
 ``+test=link_errors``      100 request, 100 data, 10 write and   every read completes, freeze low,     L1, L4
                            10 acknowledge flits corrupted, one   CRC_ERRORS, RETRIES, ALIGN_LOSSES,
-                           marker of the wrong lane, unknown     DROPPED exact
-                           flit types, repeated beats, answers
+                           marker of the wrong lane, unknown     DROPPED exact, ALIGN_LOSSES and
+                           flit types, repeated beats, answers   CRC_ERRORS unchanged in F1 to F4
                            held past two read timeouts with
-                           poisoned older generations
+                           poisoned older generations, then
+                           read data with framing values: the
+                           skip value as lane 0 word of the
+                           first flit of three frames at
+                           nominal clocks (F1) and with fast
+                           lanes (F3), and the lane 0 marker
+                           value followed by the skip value in
+                           the beats of 1,000 lines with fast
+                           lanes (F2) and of 400 lines with
+                           slow lanes and two pauses (F4)
 ``+test=registers``        APB reset values, writable bits,      register values and errors, counter   registers,
-                           errors, prefetch on and off,          relations, timeout intervals, SLVERR  SLVERR bursts,
-                           counters, STATUS, read timeouts of 1  bursts, presetn alone                 L6 (APB)
-                           and 200, write timeout of 256, every
-                           legal and illegal burst shape,
-                           ``presetn`` in mid-access
+                           errors, prefetch on and off,          relations, timeout intervals and      SLVERR bursts,
+                           counters, STATUS, read timeouts of    floors, every read of the full        L6 (APB)
+                           1, 200 and 1,500, 64 misses to new    window answered within 4,000
+                           lines offered at once with            cycles, flushes of a line in order
+                           ``READ_TIMEOUT`` 64 to a host that    and the line written after the
+                           answers at once in request order,     acknowledge read back, after the
+                           write timeout of 256, an              acknowledge met the re-send,
+                           acknowledge released 38 to 47         SLVERR bursts, presetn alone
+                           cycles ahead of a re-send at write
+                           timeout 1,024 with the WCB full (10
+                           steps), every legal and illegal
+                           burst shape, ``presetn`` in
+                           mid-access
 ``+test=rob_slots``        from a fresh bridge: 56 reads of one  scoreboard, exactly 64 reads taken    ROB slots
                            ID held in the ROB on slots 1 to 56   with RREADY low and the prefetcher
                            behind a held line while other IDs    off after the joins
@@ -385,7 +417,10 @@ M4    all 12 second reads of X returned X's data from behind the held
 
 The directed cases were each run once on a copy of the RTL from which the fix
 they aim at had been taken out again, selected by a plusarg. The design itself
-was not changed for this.
+was not changed for this. The rows of release 1.2's mends were run on release
+1.2's bench with release 1.1's RTL: the floors and the frame skip with all of
+it, the tracker and the WCB with that unit's file alone in place of the mended
+one.
 
 =========================================  ===========  ====================================
 Fix taken out                              Run          Result
@@ -393,6 +428,17 @@ Fix taken out                              Run          Result
 stale mark once all beats are in (R1)      ordering     old data returned, freeze check
 AW only with all its W beats (R2)          ordering     AW taken after one of four W beats
 init sent again on timeout (R3)            core_reset   init not sent again, watchdog
+read timeout floor of 1,024                registers    58 of the 64 reads of the full window
+                                                        still open after 4,000 cycles
+init timeout floor of 1,024                core_reset   link down and the read open after
+                                                        2,000 cycles, 32 inits sent
+tracker waits for the fill queue push      freeze       AR not ready in 2 cycles for 5 of the
+                                                        6 misses with their beats apart
+no re-send of an entry freed in the cycle  registers    a flush of line L after its
+                                                        acknowledge, then wrong bytes in the
+                                                        line written after it
+frame skip found by its place              link_errors  ALIGN_LOSSES and CRC_ERRORS rise in
+                                                        F1, F2, F3 and F4
 AR only with a free ticket (R5)            freeze       90 cached reads taken with RREADY low
 room in both queues before AR (R6)         freeze       reads lost, watchdog
 freeze held while the WCB is full (L7)     freeze       freeze low while the WCB is full
@@ -485,7 +531,8 @@ Limits of the bench
 - R4 is checked only where it shows at the ports: no handshake from the third
   edge of a reset. Metastability and a reset edge inside the setup window do
   not exist in RTL simulation, and the synchronizer structure is a matter for
-  sign-off's crossing check.
+  sign-off's crossing check. The register bank's handshakes are checked on
+  their own with core resets inside that window (``make csr-cdc``, below).
 - The lookup's re-entry flags cleared at every A3 (``place_inflight``, the
   condition of ``if (place_pop)`` stuck at 1) change no output. The flags are
   read only through ``place_ready``, which is masked by ``reentry_inflight``
@@ -546,6 +593,18 @@ Limits of the bench
   once, between offsets 27 and 28, but the probe was not run again.
 - M1 to M4 were not run on a copy of the RTL with their rule taken out, so it
   is not shown that they fail without it.
+- F3 checks a dropped skip ahead of a first flit word of the skip value only
+  if one of its three frames drops its skip, which the ports do not show. A
+  debug build with a probe on the lanes (not part of the bench) showed such a
+  frame on lane 0 in F3, and skips dropped in F2 and repeated in F4 while
+  their data went by. Marker and skip values in flit data while the lanes
+  search for their markers are not driven.
+- The freeze run's sweep of a write against the last beat of a prefetch
+  passes on release 1.1 as well. A probe in a debug build showed one step
+  meeting the cycle there, and the freed entry was taken again in the next
+  cycle, but its wrapped fill count came back to zero and the entry retired,
+  so the ports showed nothing. The cause is caught by the check of one AR
+  low cycle for each miss with its beats apart, which fails on release 1.1.
 - ``scan_en`` and ``scan_mode`` are held low, and no run uses scan.
 - Counter wrap-around, and ``axi_arready`` not depending on ``axi_arvalid``,
   are not checked.
@@ -565,6 +624,15 @@ Check                          What it measures                               Ba
                                start: no control output unknown from the      takes the freeze register's reset out;
                                third core edge of a reset on, with a read     ``freeze`` stays unknown
                                taken in the first cycle after it
+``make csr-cdc``               Icarus, RTL only (not in ``make signoff``):    ``tests/cases/csr_cdc_unmended.patch``
+                               ``mmb_csr`` alone, ``pclk`` and                turns it back into release 1.1's
+                               ``clk_core`` at unrelated periods, 600 reads   ``mmb_csr``, whose core reset clears the
+                               of ``HIT_COUNT`` and 600 configuration         toggles and the snapshot; ``CSR CDC
+                               writes with a core reset placed around each.   FAIL ... read_data_reg loaded ... from a
+                               Every value loaded across is unchanged since   snapshot that changed ... after the done
+                               the toggle that announced it, each read        toggle`` (``make csr-cdc-cases``)
+                               returns a count of its time or zero, and the
+                               written configuration reaches the core
 ``make clock-report``          insertion and skew over every register and     ``tests/cases/clock_late_leaf.tcl`` puts
                                macro clock pin of each clock, one corner a    500 fF more on one ``clk_core`` leaf net;
                                session (350 ps at SS and 80 ps)               ``clk_core all ... FAIL (insertion, skew)``
