@@ -199,36 +199,17 @@ signoff-source:
 CI_FLOW_THREADS = 11
 CI_SIGNOFF_JOBS = 4
 
-CI_ECO_JOBS = 3
-
 ci:
 	@date +"ci: from %T"
-	$(MAKE) --no-print-directory -j 3 ci-source ci-flow ci-eco-source FLOW_THREADS=$(CI_FLOW_THREADS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory -j 2 ci-source ci-flow FLOW_THREADS=$(CI_FLOW_THREADS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
 	@date +"ci: done at %T"
 
-# Release 1.1's bench and coverage on the patched copy of the RTL (see the
-# ECO section below); its mutants run in its whole sign-off run
-.PHONY: ci-eco-source
-ci-eco-source:
-	@date +"ci-eco-source: release 1.1's bench and coverage from %T"
-	@mkdir -p build
-	@if $(MAKE) --no-print-directory eco-source > build/ci_eco_source.log 2>&1 && \
-			signoff run $(ECO_CONFIG) --only design,bench,coverage --out build/signoff_ci_eco -j $(CI_ECO_JOBS) \
-			>> build/ci_eco_source.log 2>&1; then \
-		grep -E '^SIGNOFF|^PASS|^FAIL' build/ci_eco_source.log; \
-		date +"ci-eco-source: passed at %T"; \
-	else \
-		tail -80 build/ci_eco_source.log; \
-		date +"ci-eco-source: FAILED at %T"; \
-		exit 1; \
-	fi
-
 ci-source:
-	@date +"ci-source: sign-off source checks, the four-state check and the lookup proof from %T"
+	@date +"ci-source: sign-off source checks, the four-state check, the lookup proof and the register bank crossing check from %T"
 	@mkdir -p build
 	@if $(MAKE) --no-print-directory signoff-source fourstate fourstate-cases formal-inflight formal-inflight-cases \
-			> build/ci_source.log 2>&1; then \
-		grep -E '^SIGNOFF|^FOURSTATE|^fourstate-cases:|^formal-inflight' build/ci_source.log; \
+			csr-cdc csr-cdc-cases > build/ci_source.log 2>&1; then \
+		grep -E '^SIGNOFF|^FOURSTATE|^fourstate-cases:|^formal-inflight|^CSR CDC|^case csr' build/ci_source.log; \
 		date +"ci-source: passed at %T"; \
 	else \
 		tail -80 build/ci_source.log; \
@@ -275,6 +256,32 @@ fourstate-cases: $(FOURSTATE_DIR)/macros.stamp
 	else \
 		echo "fourstate-cases: the check failed the bad case, as it must"; \
 	fi
+
+# ---------------------------------------------------------------------------
+# Clock crossings of the register bank alone in Icarus, with core resets placed
+# around its handshakes: every value that pclk loads from the core, and every
+# configuration that the core loads from pclk, must be stable from the toggle
+# that announced it. The bad case is release 1.1's mmb_csr, which must fail.
+CSR_CDC_DIR = build/csr_cdc
+CSR_CDC_RTL ?= rtl/mmb_csr.sv
+CSR_CDC_RUN ?= good
+
+.PHONY: csr-cdc csr-cdc-cases
+csr-cdc:
+	mkdir -p $(CSR_CDC_DIR)
+	iverilog -g2012 -o $(CSR_CDC_DIR)/$(CSR_CDC_RUN).vvp -s csr_cdc_tb rtl/mmb_pkg.sv rtl/mmb_sync.sv \
+		rtl/mmb_reset_sync.sv $(CSR_CDC_RTL) tests/csr_cdc/csr_cdc_tb.sv > $(CSR_CDC_DIR)/$(CSR_CDC_RUN).build.log 2>&1 \
+		|| { grep -v 'sorry: constant selects' $(CSR_CDC_DIR)/$(CSR_CDC_RUN).build.log; exit 1; }
+	timeout 300 vvp -n $(CSR_CDC_DIR)/$(CSR_CDC_RUN).vvp > $(CSR_CDC_DIR)/$(CSR_CDC_RUN).log 2>&1; status=$$?; \
+		grep '^CSR CDC' $(CSR_CDC_DIR)/$(CSR_CDC_RUN).log | sed -n '1,3p;$$p'; \
+		test $$status = 0 && grep -q '^CSR CDC PASS' $(CSR_CDC_DIR)/$(CSR_CDC_RUN).log
+
+csr-cdc-cases:
+	rm -rf $(CSR_CDC_DIR)/unmended
+	mkdir -p $(CSR_CDC_DIR)/unmended $(CASES)
+	cp rtl/mmb_csr.sv $(CSR_CDC_DIR)/unmended/mmb_csr.sv
+	cd $(CSR_CDC_DIR)/unmended && patch -s mmb_csr.sv < $(CURDIR)/tests/cases/csr_cdc_unmended.patch
+	$(call expect_failure,csr_cdc_unmended,$(MAKE) --no-print-directory csr-cdc CSR_CDC_RUN=unmended CSR_CDC_RTL=$(CSR_CDC_DIR)/unmended/mmb_csr.sv,CSR CDC FAIL)
 
 # ---------------------------------------------------------------------------
 # The committed pictures, scaled down from the flow's layout images
@@ -416,7 +423,7 @@ views-cases:
 	head -n 40 $(RESULTS)/6_final.spef | sed '/^\*DATE /d' > $(CASES)/views_undated.spef
 	$(call expect_failure,views_undated,python3 scripts/view_dates.py spef $(CASES)/views_undated.spef $(CASES)/views_undated_fixed.spef,view_dates: .*: no \*DATE line in the header)
 
-VIEWS_COMMITTED = views
+VIEWS_COMMITTED = views/1.2
 
 views-commit:
 	mkdir -p $(VIEWS_COMMITTED)
@@ -427,7 +434,7 @@ views-commit:
 	@echo "views-commit: $(COMMITTED_VIEWS) copied into $(VIEWS_COMMITTED)/ from run $$(cat $(VIEWS_DIR)/RUN)"
 
 # Checksums of every file in build/views, for the release notes
-VIEWS_CHECKSUMS = doc/views_checksums.inc
+VIEWS_CHECKSUMS = doc/views_checksums_1.2.inc
 
 views-checksums:
 	@run=$$(cat $(VIEWS_DIR)/RUN 2>/dev/null); \
@@ -505,16 +512,8 @@ SIGNOFF_RECORD =
 SIGNOFF_SPEF_slow = $(abspath $(SIGNOFF_OUT))/parasitics/SS.spef
 SIGNOFF_SPEF_fast = $(abspath $(SIGNOFF_OUT))/parasitics/FF.spef
 
-.PHONY: signoff signoff-1.0.1 signoff-checks
-# make signoff builds release 1.1: the base to GDS, the ECO on it, and the
-# ECO's sign-off with the own scripts. make signoff-1.0.1 signs off the base
-# alone, which is release 1.0.1.
+.PHONY: signoff signoff-checks
 signoff: finish
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco-patch
-	$(MAKE) --no-print-directory eco-checks
-
-signoff-1.0.1: finish
 	$(MAKE) --no-print-directory signoff-checks
 
 # The same on the final database of FLOW_VARIANT as it stands, with no flow step
@@ -544,6 +543,8 @@ own-checks:
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory formal-inflight formal-inflight-cases || status=1; \
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory port-paths port-paths-cases || status=1; \
+	$(MAKE) --no-print-directory csr-cdc csr-cdc-cases || status=1; \
 	exit $$status
 
 # The same, writing the run's figures into runs/signoff.csv and its views into
@@ -624,126 +625,18 @@ formal-inflight-run:
 	cd $(FORMAL_DIR)/$(FORMAL_NAME) && timeout 1800 sby -f lookup_inflight.sby
 
 # ---------------------------------------------------------------------------
-# Release 1.1, a functional ECO on release 1.0.1's final database. The
-# patches in eco/$(ECO_NAME) are applied to a copy of the sources, whose own
-# synthesis is the equivalence reference, and the ECO is a flow variant of
-# its own that starts from the base variant's final database.
-ECO_NAME = axi_ready
-ECO_DIR = build/eco/$(ECO_NAME)
-ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_FILES = $(shell test -f $(ECO_DIR)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')
+# No combinational path from an input port to an output port on the final
+# database (outside CI). The bad case drives axi_awready from axi_arvalid
+# through a buffer.
+PATHS_ODB ?= $(RESULTS)/6_final.odb
 
-.PHONY: eco-source eco-synth
-eco-source: $(ECO_DIR)/design.json
-
-# design.json of the copy names the copy's files from the project's root
-$(ECO_DIR)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.sv)
-	rm -rf $(ECO_DIR)
-	mkdir -p $(ECO_DIR)
-	cp -r rtl tb model design.json $(ECO_DIR)/
-	for patch in $(ECO_PATCHES); do \
-		(cd $(ECO_DIR) && patch -s -p1 < $(CURDIR)/$$patch) || exit 1; \
-	done
-	mv $(ECO_DIR)/design.json $(ECO_DIR)/design.source.json
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/design.source.json")); \
-		prefix = lambda name: name if name.startswith("/") else sys.argv[1] + "/" + name; \
-		d["files"] = [prefix(name) for name in d["files"]]; \
-		d["bench"]["files"] = [prefix(name) for name in d["bench"]["files"]]; \
-		d["model"] = prefix(d["model"]); \
-		json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_DIR)
-
-# Synthesis runs inside the copy, on the same relative file names as the
-# base's (rtl/NAME.sv), with the project's flow and constraints linked in.
-# Yosys names cells after their source file and line, and the names set the
-# order in which the mapper takes them, so the same RTL under another path
-# maps to another netlist: run x2's first synthesis, from
-# build/eco/axi_ready/rtl, differed from the base's in every unit, and
-# sign-off's equivalence check left 34 registers of the link transmitter
-# undecided against it. Even with the same file names, the whole new
-# synthesis maps seven units differently, since Yosys numbers its cells
-# across the design, so the units whose RTL the patches leave alone are then
-# taken from the base's synthesis (scripts/eco_splice.py): an incremental
-# synthesis, in which only the changed units are mapped anew.
-eco-synth: eco-source
-	ln -sfn $(CURDIR)/flow $(ECO_DIR)/flow
-	ln -sfn $(CURDIR)/constraints $(ECO_DIR)/constraints
-	rm -f $(ECO_RESULTS)/1_* $(ECO_REPORTS)/synth_*
-	cd $(ECO_DIR) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-		FLOW_VARIANT=$(ECO_NAME) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' NUM_CORES=$(FLOW_THREADS) \
-		WORK_HOME=$(abspath build/flow) \
-		VERILOG_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("design.source.json"))["files"]))')" synth
-	test -f $(BASE_RESULTS)/1_2_yosys.v
-	mv $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.full.v
-	python3 scripts/eco_splice.py rtl $(ECO_DIR)/rtl $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.full.v \
-		$(ECO_RESULTS)/1_2_yosys.v
-	rm -f $(ECO_RESULTS)/1_synth.odb $(ECO_RESULTS)/1_synth.sdc
-	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-		FLOW_VARIANT=$(ECO_NAME) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' NUM_CORES=$(FLOW_THREADS) do-1_synth
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_NAME) $(ECO_REPORTS)/synth_cells.txt
-
-# The ECO stage: the patch from the patched RTL's synthesis against the base
-# variant's final database (scripts/eco_patch.py), applied, placed and routed
-# by flow/eco_patch.tcl as the ECO variant's fill stage, then the base's last
-# ECO round (threshold-voltage swaps, which keep every wire), the final report
-# and the GDS
-BASE_RESULTS = build/flow/results/asap7/$(DESIGN)/base
-ECO_RESULTS = build/flow/results/asap7/$(DESIGN)/$(ECO_NAME)
-ECO_REPORTS = build/flow/reports/asap7/$(DESIGN)/$(ECO_NAME)
-ECO_LIBERTY = $(shell ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_TT_nldm_*.lib* | grep -v _SRAM_)
-
-.PHONY: eco-patch eco-stage eco-finish
-eco-patch:
-	test -f $(BASE_RESULTS)/6_final.odb
-	test -f $(ECO_RESULTS)/1_synth.odb
-	mkdir -p $(ECO_REPORTS)
-	ECO_START=$(BASE_RESULTS)/6_final.odb ECO_SYNTH=$(ECO_RESULTS)/1_synth.odb ECO_LIBERTY="$(ECO_LIBERTY)" \
-		ECO_INSERTED_PORTS='scan_out*' ECO_PREFIX=eco ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl \
-		ECO_SUMMARY=$(ECO_REPORTS)/eco_patch.txt \
-		openroad -python -exit scripts/eco_patch.py > $(ECO_REPORTS)/eco_patch.log 2>&1 \
-		|| { tail -5 $(ECO_REPORTS)/eco_patch.log; exit 1; }
-	cp $(BASE_RESULTS)/5_route.sdc $(BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	$(MAKE) --no-print-directory eco-stage FLOW_VARIANT=$(ECO_NAME)
-
-eco-stage:
-	$(ORFS) run RUN_SCRIPT=flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco_patch \
-		ECO_ODB=$(abspath $(BASE_RESULTS))/6_final.odb ECO_PATCH=$(abspath $(RESULTS))/eco_patch.tcl \
-		ECO_OUT=$(abspath $(RESULTS))/6_1_fill.odb ECO_SDC=constraints/func.sdc
-	$(MAKE) --no-print-directory eco-finish
-
-eco-finish:
-	$(ORFS) do-6_report do-6_final.sdc
-	$(MAKE) --no-print-directory eco-vt
-	$(ORFS) do-6_report do-gds
-	$(ORFS) run RUN_SCRIPT=flow/layout_image.tcl RUN_LOG_NAME_STEM=6_layout_image \
-		IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_FILE=$(abspath $(REPORTS))/6_final.png QT_QPA_PLATFORM=offscreen
-
-# No combinational path from an input port to an output port on the ECO's
-# final database; release 1.0.1's has axi_arvalid to axi_awready
 .PHONY: port-paths port-paths-cases
 port-paths:
 	$(ORFS) run RUN_SCRIPT=scripts/port_paths.tcl RUN_LOG_NAME_STEM=port_paths CORNERS=slow \
-		PATHS_ODB=$(abspath $(ECO_RESULTS))/6_final.odb PATHS_SDC=constraints/func.sdc
+		PATHS_ODB=$(abspath $(PATHS_ODB)) PATHS_SDC=constraints/func.sdc
 
 port-paths-cases:
 	mkdir -p $(CASES)
-	$(call expect_failure,port_paths_1.0.1,$(ORFS) run RUN_SCRIPT=scripts/port_paths.tcl RUN_LOG_NAME_STEM=case_port_paths CORNERS=slow PATHS_ODB=$(abspath $(BASE_RESULTS))/6_final.odb PATHS_SDC=constraints/func.sdc,PORT PATHS: axi_arvalid to axi_awready)
-
-# The ECO's views, whole sign-off run and own scripts on its final database
-ECO_CONFIG = signoff/$(DESIGN)_$(ECO_NAME).toml
-ECO_SIGNOFF_OUT = build/signoff_$(ECO_NAME)
-
-.PHONY: eco-checks
-eco-checks:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(ECO_NAME) SIGNOFF_CONFIG=$(ECO_CONFIG) \
-		SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) VIEWS_DIR=build/views_$(ECO_NAME) FOURSTATE_RTL="$(ECO_FILES)" \
-		SCAN_CHAIN_REPORT=build/flow/reports/asap7/$(DESIGN)/base/4_scan_chains.rpt || status=1; \
-	$(MAKE) --no-print-directory port-paths port-paths-cases || status=1; \
-	exit $$status
-
-# Release 1.1's views, committed under views/1.1 (release 1.0.1's stay in
-# views/), and their checksums
-.PHONY: eco-views-commit
-eco-views-commit:
-	$(MAKE) --no-print-directory views-commit views-checksums VIEWS_DIR=build/views_$(ECO_NAME) \
-		VIEWS_COMMITTED=views/1.1 VIEWS_CHECKSUMS=doc/views_checksums_1.1.inc
+	$(ORFS) run RUN_SCRIPT=tests/cases/port_path_through.tcl RUN_LOG_NAME_STEM=case_port_path_through_odb \
+		GOOD_ODB=$(abspath $(PATHS_ODB)) BAD_ODB=$(abspath $(CASES))/port_path_through.odb > $(CASES)/port_path_through_odb.log 2>&1
+	$(call expect_failure,port_path_through,$(ORFS) run RUN_SCRIPT=scripts/port_paths.tcl RUN_LOG_NAME_STEM=case_port_paths CORNERS=slow PATHS_ODB=$(abspath $(CASES))/port_path_through.odb PATHS_SDC=constraints/func.sdc,PORT PATHS: axi_arvalid to axi_awready)

@@ -182,33 +182,33 @@ sources.VSS = [
   ["M7", 4.160, 172.2], ["M7", 9.560, 172.2], ["M7", 14.960, 172.2], ["M7", 20.360, 172.2], ["M7", 25.760, 172.2], ["M7", 31.160, 172.2], ["M7", 36.560, 172.2], ["M7", 41.960, 172.2], ["M7", 47.360, 172.2], ["M7", 52.760, 172.2], ["M7", 58.160, 172.2], ["M7", 63.560, 172.2], ["M7", 68.960, 172.2], ["M7", 74.360, 172.2], ["M7", 79.760, 172.2], ["M7", 85.160, 172.2], ["M7", 90.560, 172.2], ["M7", 95.960, 172.2], ["M7", 101.360, 172.2], ["M7", 106.760, 172.2], ["M7", 112.160, 172.2], ["M7", 117.560, 172.2], ["M7", 122.960, 172.2], ["M7", 128.360, 172.2], ["M7", 133.760, 172.2], ["M7", 139.160, 172.2], ["M7", 144.560, 172.2], ["M7", 149.960, 172.2], ["M7", 155.360, 172.2], ["M7", 160.760, 172.2], ["M7", 166.160, 172.2], ["M7", 171.560, 172.2], ["M7", 176.960, 172.2], ["M7", 182.360, 172.2], ["M7", 187.760, 172.2], ["M7", 193.160, 172.2], ["M7", 198.560, 172.2], ["M7", 203.960, 172.2], ["M7", 209.360, 172.2], ["M7", 214.760, 172.2], ["M7", 220.160, 172.2], ["M7", 225.560, 172.2], ["M7", 230.960, 172.2], ["M7", 236.360, 172.2], ["M7", 241.760, 172.2], ["M7", 247.160, 172.2], ["M7", 252.560, 172.2],
 ]
 
-# Hand-off views: the copies committed under views/ against those that make
+# Hand-off views: the copies committed under views/1.2 against those that make
 # views has just written into build/views. Each view's first line names the
 # run it was written from, so views of another run differ too.
 [[rebuilt]]
-committed = "views/maia_mmb.lef"
+committed = "views/1.2/maia_mmb.lef"
 built = "build/views/maia_mmb.lef"
 
 [[rebuilt]]
-committed = "views/maia_mmb_slow.lib"
+committed = "views/1.2/maia_mmb_slow.lib"
 built = "build/views/maia_mmb_slow.lib"
 
 [[rebuilt]]
-committed = "views/maia_mmb_fast.lib"
+committed = "views/1.2/maia_mmb_fast.lib"
 built = "build/views/maia_mmb_fast.lib"
 
 [[rebuilt]]
-committed = "views/maia_mmb_func.sdc"
+committed = "views/1.2/maia_mmb_func.sdc"
 built = "build/views/maia_mmb_func.sdc"
 
 [[rebuilt]]
-committed = "views/maia_mmb_shift.sdc"
+committed = "views/1.2/maia_mmb_shift.sdc"
 built = "build/views/maia_mmb_shift.sdc"
 
 [[rebuilt]]
-committed = "views/maia_mmb_clocks_slow.rpt"
+committed = "views/1.2/maia_mmb_clocks_slow.rpt"
 built = "build/views/maia_mmb_clocks_slow.rpt"
 
 [[rebuilt]]
-committed = "views/maia_mmb_clocks_fast.rpt"
+committed = "views/1.2/maia_mmb_clocks_fast.rpt"
 built = "build/views/maia_mmb_clocks_fast.rpt"
