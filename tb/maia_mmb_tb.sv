@@ -3547,6 +3547,8 @@ module maia_mmb_tb;
     int waited;
     int timeouts[3];
     int acting;
+    line_t held[$];
+    logic [31:0] control;
     timeouts = '{1, 200, 1500};
     foreach (timeouts[t]) begin
       acting = timeouts[t] < TIMEOUT_FLOOR ? TIMEOUT_FLOOR : timeouts[t];
@@ -3574,6 +3576,31 @@ module maia_mmb_tb;
       u_host.release_line(line);
       wait_all(5000, "timeout floor");
     end
+
+    // every tracker entry waits the floor: 32 misses with their answers held
+    // fill the tracker, and no request may be sent again within 1,000 cycles
+    apb_write(REG_READ_TIMEOUT, 32'd64);
+    apb_read(REG_CONTROL, control);
+    apb_write(REG_CONTROL, 32'd0);
+    wait_cycles(20);
+    requests = u_host.requests_replaced;
+    held.delete();
+    for (int n = 0; n < 32; n++) begin
+      line = fresh_line();
+      held.push_back(line);
+      u_host.held_lines[line] = 1'b1;
+      void'(read_line(n % 16, line));
+    end
+    wait_cycles(1000);
+    if (u_host.requests_replaced != requests) begin
+      fail($sformatf("READ_TIMEOUT 64 with 32 misses held: %0d requests sent again within 1000 cycles",
+                     u_host.requests_replaced - requests));
+    end
+    foreach (held[n]) begin
+      u_host.release_line(held[n]);
+    end
+    wait_all(10000, "timeout floor, every entry");
+    apb_write(REG_CONTROL, control);
     apb_write(REG_READ_TIMEOUT, 32'(read_timeout));
   endtask
 
