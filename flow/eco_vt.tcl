@@ -61,6 +61,36 @@ if {$step eq "choose"} {
   puts "ECO VT slack after"
   report_slack_table stdout
 
+  # An SLVT cell's inputs load their net more than its LVT twin's, so a swap
+  # can take a net over the slew limit (run r17: an AO22 input at 327.7 ps
+  # against 320 ps, driven by an LVT BUFx2). The driver of each such net
+  # takes the SLVT flavour of its own footprint.
+  with_output_to_variable slews { report_check_types -max_slew -violators }
+  foreach line [split $slews \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
+      error "eco_vt: slew over its limit at $pin_name, and its driver [get_full_name $cell] is a $master"
+    }
+    replace_cell $cell $faster
+    puts "ECO VT slew: $pin_name over its limit, driver [get_full_name $cell] from $master to $faster"
+  }
+  with_output_to_variable slews { report_check_types -max_slew -violators }
+  if {[regexp {VIOLATED} $slews]} {
+    puts $slews
+    error "eco_vt: slew still over its limit after the driver swaps"
+  }
+  report_slack_table stdout
+
   set stream [open $::env(ECO_SWAPS) w]
   set swapped 0
   foreach inst [$block getInsts] {
