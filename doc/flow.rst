@@ -313,9 +313,12 @@ each clock.
 Functional ECO
 --------------
 
-Release 1.1 changes the AXI4 address slot and the ID register (interface
+Release 1.1 changed the AXI4 address slot and the ID register (interface
 chapter, Address slot) as an ECO on release 1.0.1's final database, so that
-none of the block's 114,000 cells moves. The RTL and bench changes are patches
+none of the block's 114,000 cells moved. The ECO's targets run at release
+1.1's commit. Release 1.2 is laid out from its own RTL (run r17), because
+its mends add registers and take the reset off others, and the patch script
+below neither creates a register nor pairs one whose reset changed. The RTL and bench changes are patches
 in ``eco/axi_ready``, which ``make eco-source`` applies to a copy of the
 sources in ``build/eco/axi_ready``. ``make eco-synth`` synthesizes that copy
 with the base's settings into the flow variant ``axi_ready``, and that

@@ -14,5 +14,6 @@ Maia-MMB
    model_checking
    verification
    flow
+   release_notes_1_2
    release_notes_1_1
    release_notes

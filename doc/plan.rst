@@ -228,6 +228,9 @@ core is 664 rows of 0.270 um (179.280 um, also 83 macro steps of 2.160 um) by
 the frozen netlist fills (15,526.5 + 7,935.3) / 44,997.8 = 52.1% of it. The
 core sits 2.16 um inside the die on every side: the die is 255.312 x 183.600
 um. Later RTL changes need a reason from a report, a review or a failing test.
+Release 1.2's RTL is the frozen RTL with release 1.1's address slot and
+release 1.2's five mends (release notes 1.2). Its synthesis (run r17) gives
+15,856.6 um2 of cells, which with the macros fill 52.9% of the same core.
 
 - The four data macros stand along the south edge in the eastern half as two
   mirrored pairs, each pair's pins facing a shared channel of about 14 um, with

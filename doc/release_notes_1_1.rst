@@ -127,13 +127,10 @@ with its record check (18 figures against run x2's rows of
 ``runs/signoff.csv``), its rebuilt check (the seven views of ``views/1.1``)
 and its lock check passing.
 
-``signoff/pending`` lists what is open for release 1.1, one a row:
-
-- ``make signoff`` from a clean checkout, which builds the base, the ECO and
-  the ECO's sign-off in one command, has not been run end to end. Run x2
-  ran the same steps from an empty build folder, by hand and in two
-  passes, the second with the ECO's synthesis as the committed recipe
-  gives it (a fresh checkout rebuilt that synthesis byte for byte).
+Run x3 (``runs/x3_clean_checkout.rst``), ``make signoff`` from a clean
+checkout of release 1.1's commit with an empty build folder, ended with
+status 0 and SIGNOFF PASS (30 passed), its record and rebuilt checks passing
+and all 17 checksums below matching. Nothing is open for release 1.1.
 
 Known weaknesses, not open items of sign-off:
 
@@ -150,7 +147,8 @@ Known weaknesses, not open items of sign-off:
 Rebuilding
 ----------
 
-From a clean checkout, ``make signoff`` builds release 1.1 (the base to GDS,
-then ``make eco-synth eco-patch eco-checks``), and ``make signoff-1.0.1``
-builds and signs off release 1.0.1 alone. Both run the flow at fourteen
-threads, the count of runs r14 and x2.
+At release 1.1's commit, ``make signoff`` from a clean checkout builds
+release 1.1 (the base to GDS, then ``make eco-synth eco-patch eco-checks``),
+and ``make signoff-1.0.1`` builds and signs off release 1.0.1 alone. Both
+run the flow at fourteen threads, the count of runs r14 and x2. Release
+1.2's tree no longer builds release 1.1.
