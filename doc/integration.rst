@@ -1,4 +1,4 @@
-.. |run| replace:: r14
+.. |run| replace:: r17
 
 Integration notes
 =================
@@ -9,65 +9,27 @@ team needs to place, feed and time a copy. Ports and their behaviour are in the
 interface chapter, the views and their checksums in the release notes, and the
 scan chains in the scan hand-off.
 
-Every figure here names the run and the report that gave it. Most are of
-run |run|, the run whose sign-off run is recorded in
-``runs/r13_crossing_sinks.rst``. Run |run| is the flow of commit dc78e07,
-restarted at the clock tree stage from run r13's placement, with fourteen
-threads. Run r13 was the whole flow from a clean checkout of commit 9045896,
-and between commits 9045896 and dc78e07 the flow changes only in
-``flow/cts_post.tcl``, the clock tree hook. Run r15, ``make signoff`` from a
-clean checkout of commit 8113596, rebuilt run |run|'s final database with
-the same figures and the same views byte for byte
-(``runs/r15_clean_checkout.rst``). The timing figures of run |run|
-are measured on its final database with the parasitics that sign-off
-extracted from it (``build/signoff_full/parasitics/SS.spef``, ``FF.spef`` and
-``TT.spef``). ASAP7 has one set of extraction rules, and the SS and FF files
-are the same byte for byte. Power and the static drop are those of run
-|run|'s whole sign-off run. To swap the figures for another run, we run
-the commands named below with ``FLOW_VARIANT`` set to it, copy the numbers
-into the tables and change the run at the top of this file.
+Every figure here names the run and the report that gave it. Run |run| is
+the flow to GDS of commit a838510 on release 1.2's RTL, at fourteen threads,
+with its last round (threshold-voltage swaps) run again with the
+``flow/eco_vt.tcl`` of commit d632371 (``runs/r17_release_1_2.rst``). Its
+figures are measured on the run's final database with the parasitics that
+its sign-off run extracted from it (``build/signoff_full/parasitics/SS.spef``,
+``FF.spef`` and ``TT.spef``). ASAP7 has one set of extraction rules, and the
+three files are the same byte for byte. Power and the static drop are those
+of run |run|'s whole sign-off run. To swap the figures for another run, we
+run the commands named below with ``FLOW_VARIANT`` set to it, copy the
+numbers into the tables and change the run at the top of this file.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is release 1.0.1's database with the AXI4 ready ECO (release
-notes of release 1.1; run x2, ``runs/x2_axi_ready.rst``). It keeps every
-port, pin, budget, clock tree, scan chain and cell place of release 1.0.1,
-adds 152 cells and removes 41. The rest of this chapter gives release
-1.0.1's figures (run |run|), which hold for release 1.1 except where this
-section says otherwise. Release 1.1's views are committed under
-``views/1.1``.
-
-No output depends on an input in the same cycle any more: ``make
-port-paths`` finds no path from an input port to an output port on run x2's
-final database, where it finds ``axi_arvalid`` to ``axi_awready`` on release
-1.0.1's. The AXI4 port slacks on run x2's final database, from ``make
-port-budget FLOW_VARIANT=axi_ready`` with the parasitics of run x2's
-sign-off run (``build/signoff_axi_ready/parasitics/SS.spef``), against
-release 1.0.1's (run |run|):
-
-==========  =========  ==================  ==================  ==================================
-Ports       Direction  Setup, SS, 1.1      Setup, SS, 1.0.1    Worst path in 1.1
-==========  =========  ==================  ==================  ==================================
-AXI4        in         +25.5 ps            +12.8 ps            ``axi_rready`` to ``arready_q``
-AXI4        out        +177.1 ps           +12.8 ps            ``axi_bvalid`` from the core
-                                                               reset synchroniser
-==========  =========  ==================  ==================  ==================================
-
-==========  =========  ==================  ==================  ==================================
-Ports       Direction  Hold, FF, 1.1       Hold, FF, 1.0.1     Worst path in 1.1
-==========  =========  ==================  ==================  ==================================
-AXI4        in         +9.9 ps             +17.0 ps            ``axi_wvalid`` to ``complete``
-AXI4        out        +54.9 ps            +54.9 ps            ``axi_bid[1]``
-==========  =========  ==================  ==================  ==================================
-
-The AXI4 input hold margin falls from +17.0 ps to +9.9 ps: the ECO
-reconnects the input of the write path's ``complete`` register to new logic
-with fewer stages from ``axi_wvalid`` than the old. It stays above the
-block's worst hold (+4.0 ps at FF). Every other interface's slack is within
-2 ps of release 1.0.1's, except the APB inputs' setup (+5,177.1 ps against
-+5,189.8 ps), where the new ID logic of ``u_csr`` sits in the read data
-path, and their hold (+13.2 ps against +11.3 ps).
+Release 1.2 is laid out anew from its RTL, not patched as an ECO. Its pins
+keep their edges, layers and order rules, but 465 of the 952 pins have moved
+along their edge against release 1.1's LEF (3.0 um at the median and 44.6 um
+at most, for ``axi_rdata[1]``). The chip must therefore take release 1.2's
+LEF, from ``views/1.2``. The figures of releases 1.1 and 1.0.1 are in their
+release notes.
 
 Views
 -----
@@ -76,8 +38,9 @@ Views
 ``build/views``. The chip team reads the LEF abstract for placement and routing,
 the Liberty models at SS and FF for timing, the GDS for the stream-out, the
 netlists with and without physical cells for simulation and LVS, and the DEF
-and SPEF when it times the block flat. The LEF, the Liberty models and the
-constraints of each mode are also committed under ``views/``.
+and SPEF when it times the block flat. The LEF, the Liberty models, the
+constraints of each mode and the clock reports are also committed, those of
+release 1.2 under ``views/1.2``.
 
 The Liberty models are written from the functional mode's constraints, one
 corner a session, without the driving cell on any input and with the clock
@@ -106,7 +69,7 @@ nearest the mean as the reference pin of every input and output delay. In the
 views each call is replaced by the pin that it chose on the final database,
 written by name near the top of the file, for example::
 
-   set reference_pin(clk_core) {u_wcb/g_entry[6].line_field[9]$_DFF_P_/CLK}
+   set reference_pin(clk_core) {u_rob/slot_readers[410]$_SDFF_PN0_/CLK}
    set core_clock [list -clock clk_core -reference_pin [get_pins $reference_pin(clk_core)]]
 
 The choice depends on the corners that are loaded. With one corner,
@@ -115,54 +78,53 @@ pick different registers, but a view names one pin for both. ``make views``
 therefore picks the pins in a session that loads SS and FF together and reads
 the final SPEF before the constraints. There ``at_mean_arrival`` takes the pin
 whose larger offset from the two corners' means is the smallest, so the one
-file counts from the mean at SS and at FF alike. On run r15's final database
-(the same as run |run|'s) the pins are as below. The offsets are the pin's
-arrival less the mean, measured in such a session with the final SPEF. Those
-of the shift mode's lane clocks were not measured. The shift mode takes other
-pins than the functional mode for five clocks, since its case analysis changes
-the means by up to 1.1 ps (``clk_core`` at FF) and many registers lie that close to
-the mean.
+file counts from the mean at SS and at FF alike. On run |run|'s final
+database the pins are as below. The offsets are the pin's arrival less the
+mean, measured in such a session with the final SPEF. The shift mode takes
+other pins than the functional mode for five clocks, since its case analysis
+moves the means (by up to 5.0 ps, ``rx_clk_1`` at SS) and many registers lie
+close to the mean.
 
 ============  ===========  ==============================================================  ==========  ==========
 Clock         Mode         Reference pin                                                   Offset at   Offset at
                                                                                            SS          FF
 ============  ===========  ==============================================================  ==========  ==========
-``clk_core``  func         ``u_wcb/g_entry[6].line_field[9]$_DFF_P_/CLK``                  +0.05 ps    +0.08 ps
-``rx_clk_0``  func         ``u_lane0/g_entry[14].entry_word[14]$_DFF_P_/CLK``              +0.13 ps    -0.17 ps
-``rx_clk_1``  func         ``u_lane1/g_entry[0].entry_word[23]$_DFF_P_/CLK``               +0.03 ps    +0.02 ps
-``rx_clk_2``  func         ``u_lane2/g_entry[6].entry_word[2]$_DFF_P_/CLK``                +0.08 ps    -0.15 ps
-``rx_clk_3``  func         ``u_lane3/g_entry[11].entry_word[33]$_DFF_P_/CLK``              -0.05 ps    +0.08 ps
-``pclk``      func, shift  ``u_csr/write_timeout_value[14]$_SDFF_PN0_/CLK``                +0.03 ps    -0.02 ps
-``clk_core``  shift        ``u_csr/counter[1][10]$_SDFFCE_PN0P_/CLK``                      +0.02 ps    +0.05 ps
-``rx_clk_0``  shift        ``u_lane0/write_hold_count[0]$_SDFFE_PN0N_/CLK``
-``rx_clk_1``  shift        ``u_lane1/input_data[36]$_DFF_P_/CLK``
-``rx_clk_2``  shift        ``u_lane2/input_data[52]$_DFF_P_/CLK``
-``rx_clk_3``  shift        ``u_lane3/u_write_reset_sync.release_stages[1]$_DFF_PN0_/CLK``
+``clk_core``  func         ``u_rob/slot_readers[410]$_SDFF_PN0_/CLK``                      -0.01 ps    0.00 ps
+``rx_clk_0``  func         ``u_lane0/g_entry[11].entry_word[6]$_DFF_P_/CLK``               -0.01 ps    0.00 ps
+``rx_clk_1``  func         ``u_lane1/g_entry[7].entry_word[50]$_DFF_P_/CLK``               +0.04 ps    +0.11 ps
+``rx_clk_2``  func         ``u_lane2/g_entry[9].entry_word[59]$_DFF_P_/CLK``               0.00 ps     -0.01 ps
+``rx_clk_3``  func         ``u_lane3/g_entry[11].entry_word[46]$_DFF_P_/CLK``              +0.04 ps    -0.01 ps
+``pclk``      func, shift  ``u_csr/init_timeout_value[0]$_SDFF_PN0_/CLK``                  +0.10 ps    +0.17 ps
+``clk_core``  shift        ``u_rob/ticket_ready[21]$_SDFF_PN0_/CLK``                       -0.10 ps    +0.02 ps
+``rx_clk_0``  shift        ``u_lane0/input_data[50]$_DFF_P_/CLK``                          +0.22 ps    -0.24 ps
+``rx_clk_1``  shift        ``u_lane1/input_valid$_SDFF_PN0_/CLK``                          +0.02 ps    +0.03 ps
+``rx_clk_2``  shift        ``u_lane2/input_data[50]$_DFF_P_/CLK``                          -0.15 ps    +0.16 ps
+``rx_clk_3``  shift        ``u_lane3/u_read_pointer_sync.first_stage[0]$_DFF_P_/CLK``      -0.19 ps    +0.20 ps
 ============  ===========  ==============================================================  ==========  ==========
 
 Timed with the functional view in place of the project's constraints
-(``scripts/port_budget.tcl`` with ``PORT_SDC`` set to the view), run r15's
+(``scripts/port_budget.tcl`` with ``PORT_SDC`` set to the view), run |run|'s
 final database gives the port slacks below, next to those of ``make
 port-budget``. Both read the flow's extraction, ``6_final.spef``. The two differ
 only through the reference pins. ``make port-budget`` loads one corner a
 session and reads the constraints before the SPEF, so its registers are the
 ones nearest each corner's mean without the wires. With the wires they are up
-to 6.6 ps off the mean (``clk_core`` at FF), and the view's pins are not.
+to 3.2 ps off the mean (``clk_core`` at FF), and the view's pins are not.
 
 ==============  =========  ================  ============  ==============  ============
 Ports           Direction  Setup, SS, make   Setup, SS,    Hold, FF, make  Hold, FF,
                            port-budget       view          port-budget     view
 ==============  =========  ================  ============  ==============  ============
-PHY receive     in         +989.9 ps         +987.1 ps     +155.4 ps       +158.4 ps
-PHY transmit    out        +426.0 ps         +432.6 ps     +43.3 ps        +50.1 ps
-AXI4            in         +12.8 ps          +12.8 ps      +17.0 ps        +10.2 ps
-AXI4            out        +12.8 ps          +12.8 ps      +54.9 ps        +61.7 ps
-``freeze``      out        +292.4 ps         +299.0 ps     +96.3 ps        +103.1 ps
-APB             in         +5,189.8 ps       +5,189.8 ps   +11.3 ps        +11.5 ps
-APB             out        +5,447.7 ps       +5,447.8 ps   +50.5 ps        +50.3 ps
-``scan_in``     in         +326.0 ps         +319.5 ps     +16.5 ps        +9.7 ps
-``scan_out``    out        +419.9 ps         +426.4 ps     +51.6 ps        +58.4 ps
-resets          in         +460.2 ps         +453.6 ps     no check        no check
+PHY receive     in         +986.6 ps         +988.4 ps     +156.1 ps       +157.1 ps
+PHY transmit    out        +431.4 ps         +429.2 ps     +54.9 ps        +53.0 ps
+AXI4            in         +37.1 ps          +39.3 ps      +5.3 ps         +7.2 ps
+AXI4            out        +192.5 ps         +190.3 ps     +65.2 ps        +63.3 ps
+``freeze``      out        +277.1 ps         +274.9 ps     +116.8 ps       +114.9 ps
+APB             in         +5,181.2 ps       +5,177.9 ps   +9.8 ps         +12.5 ps
+APB             out        +5,420.4 ps       +5,423.7 ps   +53.3 ps        +50.6 ps
+``scan_in``     in         +438.6 ps         +440.9 ps     +8.8 ps         +10.7 ps
+``scan_out``    out        +423.0 ps         +420.8 ps     +56.5 ps        +54.6 ps
+resets          in         +331.0 ps         +333.3 ps     no check        no check
 ==============  =========  ================  ============  ==============  ============
 
 Outline and pins
@@ -192,7 +154,7 @@ corner to the pin's centre (run |run|, ``make port-budget``):
 Clock pin      Edge    Layer  Position
 =============  ======  =====  =================
 ``clk_core``   north   M5     x = 128.076 um
-``pclk``       north   M5     x = 36.396 um
+``pclk``       north   M5     x = 31.020 um
 ``rx_clk_0``   west    M4     y = 149.388 um
 ``rx_clk_1``   west    M4     y = 104.268 um
 ``rx_clk_2``   west    M4     y = 87.084 um
@@ -226,20 +188,21 @@ The static drop was analysed with the grid fed only at those crossings. We
 assumed chip M8 strap pairs every 50 um running east to west, with VDD at y =
 16.8, 66.8, 116.8 and 166.8 um and VSS 5.4 um above each, and a source point at
 every crossing of such a strap with a block M7 strap of the same net. On the
-straps of run |run| that gives 184 source points on VDD and 188 on VSS. The specification's limit of 3% static
-drop is the block's own, measured from those points to the cell rails. The drop
-of the chip grid above M7 and of the bumps is the chip's and comes on top, and a
-chip grid with a wider M8 pitch than 50 um will see more drop inside the block.
+straps of run |run| that gives 184 source points on VDD and 188 on VSS. The
+specification's limit of 3% static drop is the block's own, measured from
+those points to the cell rails. The drop of the chip grid above M7 and of the
+bumps is the chip's and comes on top, and a chip grid with a wider M8 pitch
+than 50 um will see more drop inside the block.
 
 =====  ================  =========================  =======  =======================
 Rail   Static drop       Worst place                Limit    Source
 =====  ================  =========================  =======  =======================
-VDD    2.33% (16.3 mV)   ``u_cache/u_tag2`` macro   3%       sign-off of run r14
-VSS    2.76% (19.3 mV)   ``u_cache/u_tag2`` macro   3%       sign-off of run r14
+VDD    2.34% (16.4 mV)   ``u_cache/u_tag2`` macro   3%       sign-off of run |run|
+VSS    2.77% (19.4 mV)   ``u_cache/u_tag2`` macro   3%       sign-off of run |run|
 =====  ================  =========================  =======  =======================
 
-Both rails meet the limit. The tag block, whose macros draw their current
-through the straps above them, stays the worst place on both.
+Both rails meet the limit, and the tag macro ``u_cache/u_tag2`` is the worst
+place on both.
 
 Sign-off's power check of run |run| gave 101.0 mW at TT for the bench's
 workload at the 1.25 ns period. The check's table of power by instance, from
@@ -254,45 +217,45 @@ the macros. By unit, the table of run |run| (sign-off's power check,
 ================  ====================  ======================
 Unit              Cells                 Macros, Liberty views
 ================  ====================  ======================
-``u_cache``       1.26 mW               18.34 mW
-``u_wcb``         1.66 mW               8.93 mW
-``u_rob``         3.01 mW               4.63 mW
-``u_deskew``      1.33 mW
-``u_tracker``     1.31 mW
+``u_cache``       1.23 mW               18.33 mW
+``u_wcb``         1.67 mW               8.93 mW
+``u_rob``         3.00 mW               4.63 mW
+``u_tracker``     1.34 mW
+``u_deskew``      1.31 mW
 ``u_link_tx``     1.14 mW
-``u_axi_if``      0.73 mW
-``u_lane0..3``    0.51 to 0.71 mW each
-``u_crc_check``   0.53 mW
+``u_axi_if``      0.74 mW
+``u_lane0..3``    0.50 to 0.68 mW each
+``u_crc_check``   0.55 mW
 ``u_lookup``      0.50 mW
 ``u_csr``         0.40 mW
 ``u_prefetch``    0.37 mW
-``u_link_rx``     0.31 mW
-top level         18.03 mW
-Total             33.07 mW              31.90 mW
+``u_link_rx``     0.30 mW
+top level         18.17 mW
+Total             33.14 mW              31.89 mW
 ================  ====================  ======================
 
 The top level holds the upper levels of the clock trees, which are SLVT, the
-hold buffers and the port buffers. The SLVT cells take 19.4 mW of the cells'
+hold buffers and the port buffers. The SLVT cells take 19.5 mW of the cells'
 33.1 mW.
 
 Leakage does not depend on the workload, and ``make leakage-report`` reads it at
-TT (0.7 V, 25 C) from the kit's typical Liberty. For run |run| it gives 656.2 uW
+TT (0.7 V, 25 C) from the kit's typical Liberty. For run |run| it gives 678.8 uW
 in the cells and 1,546.8 uW in the twelve macros, whose Liberty views give every
-macro the same placeholder of 128.9 uW. The SLVT cells are 19.6% of the cells
-and leak 87.3% of the cells' leakage:
+macro the same placeholder of 128.9 uW. The SLVT cells are 19.5% of the cells
+and leak 87.6% of the cells' leakage:
 
 ===========  ============  =====================  ====================
 Threshold    Cells         Leakage at TT          Share of the cells'
 ===========  ============  =====================  ====================
-LVT          34,364        79.0 uW                12.0%
-RVT          57,379        4.5 uW                 0.7%
-SLVT         22,314        572.7 uW               87.3%
+LVT          34,818        79.8 uW                11.8%
+RVT          57,334        4.4 uW                 0.7%
+SLVT         22,283        594.5 uW               87.6%
 Macros       12            1,546.8 uW
-Total                      2,203.0 uW
+Total                      2,225.6 uW
 ===========  ============  =====================  ====================
 
-Eight bridges therefore add 8 x 2,203.0 uW = 17.6 mW of leakage at TT to the
-chip. Of that, 8 x 656.2 uW = 5.2 mW is in the cells and 8 x 1,546.8 uW =
+Eight bridges therefore add 8 x 2,225.6 uW = 17.8 mW of leakage at TT to the
+chip. Of that, 8 x 678.8 uW = 5.4 mW is in the cells and 8 x 1,546.8 uW =
 12.4 mW is the macros' placeholder, which the chip team should replace by the
 leakage of its real SRAMs. By unit, the leakage of run
 |run| at TT is:
@@ -300,20 +263,20 @@ leakage of its real SRAMs. By unit, the leakage of run
 ================  ====================  ===========
 Unit              Cells                 Macros
 ================  ====================  ===========
-``u_cache``       18.1 uW               1,031.2 uW
-``u_rob``         43.2 uW               257.8 uW
-``u_wcb``         34.8 uW               257.8 uW
-``u_tracker``     32.7 uW
-``u_link_tx``     18.0 uW
-``u_crc_check``   16.2 uW
-``u_deskew``      13.4 uW
-``u_lane0..3``    10.4 to 12.5 uW each
+``u_cache``       18.6 uW               1,031.2 uW
+``u_rob``         45.0 uW               257.8 uW
+``u_wcb``         35.6 uW               257.8 uW
+``u_tracker``     33.9 uW
+``u_crc_check``   18.9 uW
+``u_link_tx``     16.7 uW
+``u_deskew``      13.8 uW
+``u_lane0..3``    10.1 to 10.6 uW each
 ``u_prefetch``    8.4 uW
-``u_axi_if``      7.6 uW
-``u_csr``         6.1 uW
+``u_axi_if``      8.0 uW
 ``u_lookup``      6.1 uW
+``u_csr``         5.4 uW
 ``u_link_rx``     2.1 uW
-top level         404.6 uW
+top level         424.8 uW
 ================  ====================  ===========
 
 Clocks
@@ -344,27 +307,28 @@ between a launching and a capturing register is already in every setup and
 hold path, which sign-off times early on one side and late on the other, so it
 is not counted into the skew a second time.
 
-The figures are those of run |run|, measured on run r15's exact rebuild of its
-final database with the parasitics that sign-off extracts from it (``make
-views``, which writes ``maia_mmb_clocks_slow.rpt`` and
-``maia_mmb_clocks_fast.rpt``, or ``make clock-report`` with sign-off's
-``SS.spef`` and ``FF.spef``).
+The figures are those of run |run|, measured on its final database with the
+parasitics that sign-off extracts from it (``make views``, which writes
+``maia_mmb_clocks_slow.rpt`` and ``maia_mmb_clocks_fast.rpt``, or ``make
+clock-report`` with sign-off's ``SS.spef`` and ``FF.spef``).
 
 =============  ======  ==================  =========  ==================  =========  ==============
 Clock          Sinks   Arrival at SS       Skew, SS   Arrival at FF       Skew, FF   Limit at SS
 =============  ======  ==================  =========  ==================  =========  ==============
-``clk_core``   19,068  264.4 to 337.2 ps   72.8 ps    176.2 to 241.8 ps   65.5 ps    350 / 80 ps
-``rx_clk_0``   1,122   144.5 to 156.1 ps   11.6 ps    96.3 to 106.7 ps    10.4 ps    350 / 80 ps
-``rx_clk_1``   1,122   146.9 to 163.0 ps   16.0 ps    97.0 to 112.0 ps    14.9 ps    350 / 80 ps
-``rx_clk_2``   1,122   159.7 to 173.0 ps   13.3 ps    104.1 to 116.9 ps   12.7 ps    350 / 80 ps
-``rx_clk_3``   1,122   165.6 to 178.5 ps   12.9 ps    109.8 to 122.1 ps   12.4 ps    350 / 80 ps
-``pclk``       155     69.3 to 72.5 ps     3.2 ps     46.0 to 49.4 ps     3.4 ps     80 ps skew
+``clk_core``   19,068  259.2 to 336.0 ps   76.9 ps    176.2 to 240.2 ps   63.9 ps    350 / 80 ps
+``rx_clk_0``   1,133   149.0 to 161.7 ps   12.8 ps    98.1 to 109.1 ps    11.0 ps    350 / 80 ps
+``rx_clk_1``   1,133   148.3 to 161.5 ps   13.2 ps    97.9 to 110.3 ps    12.3 ps    350 / 80 ps
+``rx_clk_2``   1,133   161.8 to 172.2 ps   10.4 ps    105.7 to 115.8 ps   10.1 ps    350 / 80 ps
+``rx_clk_3``   1,133   166.6 to 180.7 ps   14.0 ps    110.5 to 123.0 ps   12.5 ps    350 / 80 ps
+``pclk``       155     73.1 to 82.5 ps     9.4 ps     47.3 to 57.5 ps     10.3 ps    80 ps skew
 =============  ======  ==================  =========  ==================  =========  ==============
 
-Every tree meets its limits at SS, ``clk_core`` with 12.8 ps of insertion
-and 7.2 ps of skew to spare. The 19,068 sinks of ``clk_core`` are 19,054
+Every tree meets its limits at SS, ``clk_core`` with 14.0 ps of insertion
+and 3.1 ps of skew to spare. The 19,068 sinks of ``clk_core`` are 19,054
 register clock pins and 14 macro clock pins. The macros' clock pins arrive
-at 265.9 to 299.2 ps at SS, inside the registers' range.
+at 271.8 to 284.1 ps at SS, inside the registers' range. Each lane's
+1,133 sinks include the 11 registers that find the frame's skip by its place
+in the frame.
 
 The chip should build the trees that feed ``clk_core`` and ``rx_clk_i`` so that
 the neighbours' registers see about the same insertion as the block's own. The
@@ -373,7 +337,7 @@ so the chip-level timing of an interface only adds up when both ends have
 matching insertion. For those trees the chip team also needs the whole window
 in which an edge can reach the block's sinks, from the earliest early-derated
 rising arrival to the latest late-derated one. That window is what OpenSTA's
-``report_clock_latency`` gives (230.8 to 337.2 ps for ``clk_core`` at SS). It
+``report_clock_latency`` gives (225.6 to 336.0 ps for ``clk_core`` at SS). It
 is wider than the skew, mostly because of the 10% between the two derates, and
 it is not the measure that the limits are held to. The latest falling arrival
 is given beside it, although no register or macro of the block is clocked on
@@ -382,12 +346,12 @@ that edge.
 =============  ==================  ==================  ============  ============
 Clock          Early to late, SS   Early to late, FF   Fall, SS      Fall, FF
 =============  ==================  ==================  ============  ============
-``clk_core``   230.8 to 337.2 ps   153.8 to 241.8 ps   361.4 ps      258.8 ps
-``rx_clk_0``   123.9 to 156.1 ps   83.2 to 106.7 ps    167.7 ps      109.5 ps
-``rx_clk_1``   126.5 to 163.0 ps   84.2 to 112.0 ps    175.1 ps      115.7 ps
-``rx_clk_2``   138.5 to 173.0 ps   90.8 to 116.9 ps    185.0 ps      121.2 ps
-``rx_clk_3``   141.7 to 178.5 ps   94.6 to 122.1 ps    191.9 ps      127.8 ps
-``pclk``       57.2 to 72.5 ps     38.7 to 49.4 ps     76.6 ps       51.3 ps
+``clk_core``   225.6 to 336.0 ps   153.7 to 240.2 ps   362.1 ps      257.7 ps
+``rx_clk_0``   128.2 to 161.7 ps   84.9 to 109.1 ps    172.9 ps      112.1 ps
+``rx_clk_1``   127.8 to 161.5 ps   85.0 to 110.3 ps    173.5 ps      114.2 ps
+``rx_clk_2``   140.0 to 172.2 ps   92.0 to 115.8 ps    183.7 ps      119.8 ps
+``rx_clk_3``   142.9 to 180.7 ps   94.9 to 123.0 ps    193.9 ps      128.2 ps
+``pclk``       61.1 to 82.5 ps     40.1 to 57.5 ps     87.1 ps       60.5 ps
 =============  ==================  ==================  ============  ============
 
 The Liberty models carry each tree's insertion in their clock tree arcs, which
@@ -400,12 +364,12 @@ table:
 =============  =====================  =====================
 Clock          Tree at SS, min/max    Tree at FF, min/max
 =============  =====================  =====================
-``clk_core``   218.1 / 295.9 ps       152.3 / 220.5 ps
-``rx_clk_0``   119.2 / 136.3 ps       82.4 / 96.0 ps
-``rx_clk_1``   119.6 / 140.6 ps       82.5 / 100.1 ps
-``rx_clk_2``   124.2 / 142.6 ps       86.9 / 102.6 ps
-``rx_clk_3``   128.3 / 148.5 ps       91.6 / 108.2 ps
-``pclk``       50.8 / 58.4 ps         36.2 / 42.2 ps
+``clk_core``   212.5 / 294.7 ps       152.2 / 218.9 ps
+``rx_clk_0``   119.6 / 137.8 ps       82.5 / 96.6 ps
+``rx_clk_1``   120.7 / 138.9 ps       83.3 / 98.4 ps
+``rx_clk_2``   125.8 / 141.7 ps       88.3 / 101.6 ps
+``rx_clk_3``   128.4 / 149.5 ps       91.6 / 108.6 ps
+``pclk``       51.8 / 65.0 ps         36.4 / 48.7 ps
 =============  =====================  =====================
 
 Port budgets
@@ -425,37 +389,40 @@ Both sessions read ``SS.spef``, which is the same file as ``FF.spef``.
 ================  ============  ===========  =====================  ===========  ==========
 Ports             Direction     Clock        Budget (min / max)     Setup, SS    Hold, FF
 ================  ============  ===========  =====================  ===========  ==========
-PHY receive       in            rx_clk_i     150 / 1,250 ps         +989.9 ps    +155.4 ps
-PHY transmit      out           clk_core     0 / 560 ps             +426.0 ps    +43.3 ps
-AXI4              in            clk_core     0 / 500 ps             +12.8 ps     +17.0 ps
-AXI4              out           clk_core     0 / 500 ps             +12.8 ps     +54.9 ps
-``freeze``        out           clk_core     0 / 680 ps             +292.4 ps    +96.3 ps
-APB               in            pclk         0 / 4,000 ps           +5,189.8 ps  +11.3 ps
-APB               out           pclk         0 / 4,000 ps           +5,447.7 ps  +50.5 ps
-``scan_in``       in            chain's      0 / 40% of period      +326.0 ps    +16.5 ps
-``scan_out``      out           chain's      0 / 40% of period      +419.9 ps    +51.6 ps
-resets            in            own domain   1,000 ps at most       +460.2 ps    no check
+PHY receive       in            rx_clk_i     150 / 1,250 ps         +986.6 ps    +156.1 ps
+PHY transmit      out           clk_core     0 / 560 ps             +431.4 ps    +54.9 ps
+AXI4              in            clk_core     0 / 500 ps             +37.1 ps     +5.3 ps
+AXI4              out           clk_core     0 / 500 ps             +192.5 ps    +65.2 ps
+``freeze``        out           clk_core     0 / 680 ps             +277.1 ps    +116.8 ps
+APB               in            pclk         0 / 4,000 ps           +5,181.2 ps  +9.8 ps
+APB               out           pclk         0 / 4,000 ps           +5,420.4 ps  +53.3 ps
+``scan_in``       in            chain's      0 / 40% of period      +438.6 ps    +8.8 ps
+``scan_out``      out           chain's      0 / 40% of period      +423.0 ps    +56.5 ps
+resets            in            own domain   1,000 ps at most       +331.0 ps    no check
 ================  ============  ===========  =====================  ===========  ==========
 
-In release 1.0.1 the worst AXI4 input and output path is the one
-combinational arc of the block, from ``axi_arvalid`` to ``axi_awready``,
-which is low in a cycle in which a read address is taken. Between the two
-budgets of 500 ps that path has 210 ps inside the block at SS, after the
-40 ps of setup uncertainty, and it leaves 12.8 ps of them. Release 1.1 has
-no such arc (Release 1.1 above).
+``make port-paths`` finds no path from an input port to an output port on run
+|run|'s final database, so no output depends on an input in the same cycle.
+The worst AXI4 input path at SS runs from ``axi_arvalid`` into the AXI4
+interface's ``arready_q`` register, and the worst AXI4 output is
+``axi_bvalid``, which comes from the core reset synchronizer. At FF the AXI4
+inputs hold with the least to spare, from ``axi_wstrb[4]`` into the strobe
+field of the first burst slot, and their 5.3 ps are close to the block's own
+worst hold (Margins below).
 
 Margins
 ~~~~~~~
 
-The block alone closes with +12.8 ps of setup slack at SS and +4.0 ps of
-hold slack at FF in both modes (sign-off of run r14). The setup figure is the
-AXI4 arc above, and the worst paths inside the block are listed in run r14's
-record (``runs/r13_crossing_sinks.rst``, Worst paths). These are all the margin
-that the chip has. Flat timing at the chip reads hold a few picoseconds worse
-than the block alone, because the block's clock pins are then driven by the
-chip's trees with their own slew and variation in place of the BUFx4 that the
-block's constraints assume. That leaves little of the +4.0 ps, so the chip team
-should expect some hold repair inside the block's paths at the chip level.
+The block alone closes with +6.4 ps of setup slack at SS and +4.0 ps of hold
+slack at FF in both modes (sign-off of run |run|). The setup figure is a path
+inside the block, from ``ack_tag[0]`` of the link receiver into
+``generation[51]`` of the write buffer, and the hold figure is the cache's
+write data into a data macro. These are all the margin that the chip has. Flat
+timing at the chip reads hold a few picoseconds worse than the block alone,
+because the block's clock pins are then driven by the chip's trees with their
+own slew and variation in place of the BUFx4 that the block's constraints
+assume. That leaves little of the +4.0 ps, so the chip team should expect some
+hold repair inside the block's paths at the chip level.
 
 Eight AXI4 inputs are unread (``axi_araddr[3:0]`` and ``axi_awaddr[3:0]``), two
 AXI4 outputs are constant (``axi_bresp[0]`` and ``axi_rresp[0]``) and 16 APB
@@ -475,14 +442,14 @@ latency included. The limits are 1,000 ps of datapath and 300 ps of skew (run
 =======================  ==================  ============  ==================  ============
 Bus                      Datapath, SS        Skew, SS      Datapath, FF        Skew, FF
 =======================  ==================  ============  ==================  ============
-lane 0 write pointer     117.8 ps            69.7 ps       61.1 ps             38.6 ps
-lane 0 read pointer      108.9 ps            80.8 ps       56.7 ps             51.3 ps
-lane 1 write pointer     112.4 ps            62.5 ps       59.9 ps             36.0 ps
-lane 1 read pointer      113.3 ps            85.1 ps       58.8 ps             51.4 ps
-lane 2 write pointer     127.5 ps            81.6 ps       65.8 ps             45.0 ps
-lane 2 read pointer      118.7 ps            90.5 ps       61.0 ps             53.3 ps
-lane 3 write pointer     103.7 ps            57.7 ps       53.9 ps             32.8 ps
-lane 3 read pointer      109.8 ps            82.7 ps       57.1 ps             49.7 ps
+lane 0 write pointer     101.1 ps            54.3 ps       53.2 ps             31.4 ps
+lane 0 read pointer      109.0 ps            83.5 ps       56.5 ps             50.2 ps
+lane 1 write pointer     124.7 ps            77.8 ps       64.3 ps             43.1 ps
+lane 1 read pointer      115.9 ps            86.8 ps       60.0 ps             51.5 ps
+lane 2 write pointer     116.9 ps            71.2 ps       60.4 ps             39.9 ps
+lane 2 read pointer      121.6 ps            90.9 ps       62.4 ps             52.1 ps
+lane 3 write pointer     118.9 ps            72.2 ps       61.3 ps             39.9 ps
+lane 3 read pointer      138.6 ps            114.5 ps      68.8 ps             63.3 ps
 =======================  ==================  ============  ==================  ============
 
 All eight buses meet both limits at both corners.
@@ -495,19 +462,19 @@ any time without a clock. The block synchronizes assertion and release itself,
 so the chip only has to keep a reset low for at least four edges of the domain's
 clock. In the functional mode the reset ports reach only the synchronizers'
 first two flops, with a bound of 1,000 ps from the port and no hold check, and
-run |run| meets that bound with 460.2 ps to spare at SS (``make port-budget``,
+run |run| meets that bound with 331.0 ps to spare at SS (``make port-budget``,
 from ``rst_core_n`` into a lane's synchronizer).
 
 ``freeze`` is driven straight from a flop on ``clk_core``, and the chip's target
 clock generator has 680 ps of each 1.25 ns period for it, up to the next edge at
-the block's registers. The block delivers it with 292.4 ps to spare at SS, and
-it holds 96.3 ps longer than the hold budget asks at FF (run |run|, ``make
+the block's registers. The block delivers it with 277.1 ps to spare at SS, and
+it holds 116.8 ps longer than the hold budget asks at FF (run |run|, ``make
 port-budget``).
 
 ``scan_mode`` must be held low in functional operation. In scan it hands each
 reset port straight to its domain, so the tester controls the resets, and
 ``scan_en`` opens every clock gate and selects the chain inputs. The chains do
-not mix clocks and need no lockup latches at the block boundary. In the shift
-mode, sign-off of run r8, before any ECO round, meets hold (+12.6 ps at FF)
-and removal, and the flow's first ECO round repairs under the shift
-constraints as well.
+not mix clocks and need no lockup latches at the block boundary. The flow's
+first ECO round repairs hold under the shift mode's constraints as well, and
+in that mode sign-off of run |run| meets hold with +4.0 ps at FF and removal
+with +17.1 ps at FF (``presetn`` into its synchronizer).

@@ -568,9 +568,17 @@ Limits of the bench
   (``place_inflight``, the one proved above), mutant 96 (the slot 42
   ``slot_readers`` miss above) and mutant 13, new in this draw: in
   ``mmb_deskew``, ``pop_good && !restart_request`` inverted in the statement
-  under ``if (!rst_n)`` that sets ``flit_valid``. It passed every bench run.
-  Whether it shows at the ports, and why release 1.0.1's bench caught 29 of
-  its own draw, was not analysed; it is a listed miss of release 1.1's bench.
+  under ``if (!rst_n)`` that sets ``flit_valid``. It passed every bench run
+  of release 1.1 and was not analysed. Release 1.2's bench catches it, in
+  the link errors run.
+- Release 1.2's mutant check (run r17's whole sign-off run) caught 29 of 30
+  mutants over all modules (96.7%) and 19 of 20 in control logic (95%). Its
+  survivors are mutant 2 (``place_inflight``, proved above) and mutant 96
+  (the slot 42 ``slot_readers`` miss above). A first check on release 1.2's
+  sources left mutant 103 too, ``u_tracker.age[23]`` bit 2 stuck at 1, which
+  re-requests entry 23 after one or two ticks; the registers run now holds
+  the answers of 32 misses and fails on any request sent again within 1,000
+  cycles, which a copy of the RTL with that bit held at 1 fails.
 - The model counterexamples M1 to M4 are swept around their critical cycles,
   but the bench cannot see that a step met the cycle. M2 and M3 show from
   MISS_COUNT on which side of the victim choice or of the retirement a step
@@ -624,8 +632,8 @@ Check                          What it measures                               Ba
                                start: no control output unknown from the      takes the freeze register's reset out;
                                third core edge of a reset on, with a read     ``freeze`` stays unknown
                                taken in the first cycle after it
-``make csr-cdc``               Icarus, RTL only (not in ``make signoff``):    ``tests/cases/csr_cdc_unmended.patch``
-                               ``mmb_csr`` alone, ``pclk`` and                turns it back into release 1.1's
+``make csr-cdc``               Icarus, RTL only, also in CI: ``mmb_csr``      ``tests/cases/csr_cdc_unmended.patch``
+                               alone, ``pclk`` and                            turns it back into release 1.1's
                                ``clk_core`` at unrelated periods, 600 reads   ``mmb_csr``, whose core reset clears the
                                of ``HIT_COUNT`` and 600 configuration         toggles and the snapshot; ``CSR CDC
                                writes with a core reset placed around each.   FAIL ... read_data_reg loaded ... from a
@@ -633,6 +641,12 @@ Check                          What it measures                               Ba
                                the toggle that announced it, each read        toggle`` (``make csr-cdc-cases``)
                                returns a count of its time or zero, and the
                                written configuration reaches the core
+``make port-paths``            OpenSTA on the final database in the           ``tests/cases/port_path_through.tcl``
+                               functional mode: no path from an input port    drives ``axi_awready`` from
+                               to an output port                              ``axi_arvalid`` through a buffer;
+                                                                              ``PORT PATHS: axi_arvalid to
+                                                                              axi_awready`` (``make
+                                                                              port-paths-cases``)
 ``make clock-report``          insertion and skew over every register and     ``tests/cases/clock_late_leaf.tcl`` puts
                                macro clock pin of each clock, one corner a    500 fF more on one ``clk_core`` leaf net;
                                session (350 ps at SS and 80 ps)               ``clk_core all ... FAIL (insertion, skew)``
