@@ -112,4 +112,11 @@ x2     0745d69    ECO on the       +0.0077    0          +0.0040       \-       
                   base rebuilt,                                                                             removed; incremental synthesis;
                   GDS and whole                                                                             AXI4 in +25.5 ps (x2 record)
                   sign-off run
+x3     6b8049b    make signoff     +0.0132    0          +0.0040       \-         0      114k   19,347      release 1.1 rebuilt: record and
+                  end to end       (sign-                (FF)                                               rebuilt checks pass, 17 checksums
+                  (clean           off)                                                                     match; SIGNOFF PASS, 2 h 51 min on
+                  checkout)                                                                                 a shared machine (x3 record)
+r17    a838510    GDS and whole    +0.0064    0          +0.0040       0          0      114k   19,437      release 1.2 laid out from its RTL;
+                  sign-off run     (sign-                (FF)                                   (routed)    one slew swap; SIGNOFF PASS
+                                   off)                                                                     (r17 record)
 =====  =========  ===============  =========  =========  ============  =========  =====  =====  ==========  =====================================
