@@ -13,7 +13,7 @@ Release    Commit                     Design database
 1.0.1      e273b7d                    run r14 (rebuilt by runs r15 and r16)
 1.1        6b8049b                    run x2, the ECO on run r14's database
                                       (rebuilt by run x3)
-1.2        RELEASE_COMMIT             run r17, the flow on release 1.2's RTL
+1.2        e47eccb                    run r17, the flow on release 1.2's RTL
 =========  =========================  ==========================================
 
 Each release is named by its commit. At release 1.1's commit, ``make

@@ -17,7 +17,7 @@ Drawn by `make finish` (`flow/layout_image.tcl`) and scaled by `make
 doc-images`; the placed picture of the same run is
 `doc/images/maia_mmb_placed.png`.*
 
-**Status: release 1.2 is signed off: run r17's whole sign-off run ended in
+**Status: release 1.2 (commit e47eccb) is signed off: run r17's whole sign-off run ended in
 SIGNOFF PASS in both modes (29 checks passed; frozen, antenna, levels, faults
 and record not applicable), with the project's own scripts passing
 (`runs/r17_release_1_2.rst`). Open for release 1.2 (`signoff/pending`): its
@@ -40,7 +40,7 @@ floorplan are release 1.1's, but 465 of its 952 pins moved along their edges
 
 | Release | Commit | Design database | Signed off by |
 |---|---|---|---|
-| 1.2 | RELEASE_COMMIT | run r17, the flow on release 1.2's RTL | `make signoff` (`signoff/maia_mmb.toml`) |
+| 1.2 | e47eccb | run r17, the flow on release 1.2's RTL | `make signoff` (`signoff/maia_mmb.toml`) |
 | 1.1 | 6b8049b | run x2: the ECO on release 1.0.1's database (rebuilt by run x3) | `make signoff` at that commit |
 | 1.0.1 | e273b7d | run r14 (rebuilt by runs r15 and r16) | `make signoff-1.0.1` at release 1.1's commit, `make signoff` at its own |
 | 1.0 | 439fba9 | run r14 | `make signoff` at that commit |
